@@ -1,0 +1,838 @@
+Sackville-PF specification
+==========================
+
+Sackville-PF is a spatio-temporal region prefetcher for the L2 of a four-core
+server cluster. It records which 64-byte blocks of each 2 KB region are touched
+while the region is active (the footprint), stores the footprint under the PC
+hash and block offset of the access that opened the region (the trigger), and
+logs trigger regions in the order they occur. When a logged trigger region is
+seen again, a replay stream walks the log from that point, fetches the stored
+footprints of the regions that followed, and issues their blocks to the L2 as
+prefetch requests.
+
+The block is built on ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V,
+100 C). It has two levels: a top (``spf_top``) that contains four history bank
+partitions (``spf_bank``, instances ``u_bank0`` to ``u_bank3``) and one replay
+partition (``spf_replay``, instance ``u_replay``). Each partition is hardened
+once and placed as a block at the top. The bank is placed four times from one
+layout.
+
+The port-level behaviour, the register map and the outcome of every collision
+are given in the interface specification (doc/interface.rst). This document
+describes how the block is built.
+
+Levels and memories
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planned cells
+     - memories
+   * - top
+     - ``spf_top``
+     - 1
+     - 10,000 own
+     - 2 x ``fakeram7_2048x39`` (miss-order log)
+   * - history bank
+     - ``spf_bank``
+     - 4
+     - 20,000 each
+     - 3 x ``fakeram_256x64`` (two pattern ways, one index table)
+   * - replay
+     - ``spf_replay``
+     - 1
+     - 20,000
+     - 2 x ``fakeregfile_32x46`` (staging store)
+
+Every memory, clock gate and synchronizer sits behind a wrapper:
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - contents
+   * - ``spf_sram_256x64``
+     - ``fakeram_256x64``, single port, no write mask
+   * - ``spf_sram_2048x39``
+     - ``fakeram7_2048x39``, single port, no write mask
+   * - ``spf_sram_32x46_2p``
+     - ``fakeregfile_32x46``, one write port and one read port on one clock
+   * - ``spf_clock_gate``
+     - ``ICGx2_ASAP7_75t_L``, test enable tied to ``scan_en``
+   * - ``spf_sync``
+     - two-flop synchronizer
+   * - ``spf_reset_sync``
+     - two-flop reset synchronizer with a ``test_mode`` bypass
+
+The kit's memory models are not used for simulation. Their writes OR the new
+word into the stored one, the two-port model has the wrong ports, and the
+single-port models drive X on a cycle without a read. The wrappers carry their
+own models. These write plainly and start with every bit at X. Their read data
+is valid only in the cycle after a read and is X after any other cycle, so
+logic that needs a read value for longer keeps its own copy. A two-port read of
+the row written in the same cycle returns the old word.
+
+The sizing parameter ``ACTIVE_REGIONS`` is the number of active-region entries
+per bank. It is allowed from 8 to 24 and is set from the first synthesis to
+bring the bank nearest 20,000 cells (see Sizing).
+
+Revisions
+---------
+
+The base revision is built first. The final revision adds accuracy throttling
+(see Final revision). The revision is selected by the package
+``spf_rev_pkg``, of which there is one file per revision
+(rtl/spf_rev_base_pkg.sv and rtl/spf_rev_final_pkg.sv). Each level's design
+file names one of them. Every port of the final revision is present in the
+base revision, where its inputs are unread and its outputs are tied low.
+
+Data formats
+------------
+
+The physical address is 46 bits. A block address is PA[45:6] (40 bits), a
+region is PA[45:11] (35 bits) and a block offset is PA[10:6] (5 bits). A
+pattern key is the 23-bit PC hash and the 5-bit block offset of a trigger,
+``{pc_hash, offset}`` (28 bits).
+
+.. list-table:: Access record ``acc_data[63:0]``
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - 63:24
+     - block address PA[45:6] (region in 63:29, offset in 28:24)
+   * - 23:1
+     - PC hash
+   * - 0
+     - 1 for an L2 miss, 0 for an L2 hit
+
+.. list-table:: Prefetch request ``pf_data[47:0]``
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - 47:8
+     - block address PA[45:6]
+   * - 7:5
+     - stream number
+   * - 4:2
+     - stream epoch, the stream's allocation count modulo 8
+   * - 1:0
+     - key check, the XOR fold of the pattern key that produced the block
+
+The key check is ``key[1:0] ^ key[3:2] ^ ... ^ key[27:26]``. The L2 returns
+``pf_data`` unchanged as ``fb_data`` with its feedback.
+
+Hash functions
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - definition
+   * - bank of a region
+     - XOR fold of the region in 2-bit pairs, ``r[1:0] ^ r[3:2] ^ ... ^ r[33:32] ^ {1'b0, r[34]}``
+   * - index row
+     - ``r[9:2]``
+   * - index tag
+     - ``r[33:10]`` (24 bits)
+   * - pattern row
+     - ``k[7:0] ^ k[15:8] ^ k[23:16] ^ {4'b0, k[27:24]}`` for key ``k``
+
+Two regions of one bank with the same index row and tag differ only in bits 34
+and 0. The log check described under Replay catches that alias.
+
+Memory words
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - bits
+     - content
+   * - pattern way (256x64)
+     - 63
+     - valid
+   * -
+     - 62:35
+     - pattern key
+   * -
+     - 34:3
+     - footprint, bit i for block offset i
+   * -
+     - 2:1
+     - confidence
+   * -
+     - 0
+     - zero
+   * - index table (256x64)
+     - 63
+     - valid
+   * -
+     - 62:39
+     - index tag (region bits 33:10)
+   * -
+     - 38:28
+     - log position
+   * -
+     - 27:0
+     - pattern key of the trigger
+   * - log entry (2 x 2048x39, 78 bits)
+     - 77:64
+     - zero
+   * -
+     - 63
+     - lap bit of the write pointer at the append
+   * -
+     - 62:28
+     - trigger region
+   * -
+     - 27:0
+     - pattern key of the trigger
+
+Bits 38:0 of a log entry are held in the low memory (``u_log_lo``) and bits
+77:39 in the high one (``u_log_hi``). Both are read and written together.
+
+Data flow
+---------
+
+Ingress (top) registers one access record per cycle, computes the bank of the
+region, and sends the access over the bank crossbar to that bank. Every access
+goes to exactly one bank, so at most one bank receives an access in a cycle,
+and at most one bank produces a trigger or an index result in a cycle.
+
+A bank matches the access against its active-region table. A match sets the
+block's bit in the region's footprint. A miss is a trigger. It opens a new
+generation in a free entry or in the least recently used one, whose generation
+is then closed. A trigger also reads the index table for the region, and the
+trigger is sent to the log.
+
+The log (top) gives every trigger the next position and appends the entry. The
+position is returned to the bank, which writes the index entry for the region.
+If the index read found an earlier position for the region (an index hit), the
+result goes over the crossbar to the replay partition as a repeat trigger.
+
+The replay decides whether the repeat trigger starts a stream. A stream reads
+the log entries after the trigger's old position, sends a pattern read with
+each entry's key to the bank of the entry's region, and writes each returned
+footprint into the staging store. The expander takes staged regions in order
+and emits one block address per cycle into the issue queue, which drives the
+prefetch port through one register stage in the top.
+
+Latency of a repeat trigger
+---------------------------
+
+A repeat trigger presented at the access port gives its first prefetch at the
+prefetch port within 17 cycles when nothing contends. Latency is counted in
+clock edges, from the edge at which the access port samples the trigger
+(``acc_valid`` and ``acc_ready`` high) to the edge after which ``pf_valid`` is
+first high for its stream. Each row below is one register stage, clocked at the
+edge of its number. A memory "read" stage is the edge at which the memory
+captures its address. Its data is compared or registered at the next edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - level
+     - stage
+   * - 0
+     - top
+     - access port register
+   * - 1
+     - top
+     - ingress bank hash, key and region
+   * - 2
+     - top
+     - crossbar request register
+   * - 3
+     - bank
+     - bank input register
+   * - 4
+     - bank
+     - active-region match and update; index memory captures its row; trigger register (``trig_``)
+   * - 5
+     - bank, top
+     - index tag compare into the result register (``idx_``); the log assigns the trigger's position
+   * - 6
+     - top
+     - crossbar return register (``hit_``); position back to the bank (``logpos_``)
+   * - 7
+     - replay, top
+     - stream allocation; the log memories capture position p+1 from the replay
+   * - 8
+     - replay
+     - log entry register
+   * - 9
+     - top
+     - crossbar request register for the pattern read
+   * - 10
+     - bank
+     - bank input register
+   * - 11
+     - bank
+     - both pattern ways capture their row
+   * - 12
+     - bank
+     - tag compare and way select into the response register (``pat_rsp_``)
+   * - 13
+     - top
+     - crossbar return register
+   * - 14
+     - replay
+     - staging write, with bypass into the expander
+   * - 15
+     - replay
+     - expander emits the first block through the empty issue queue
+   * - 16
+     - top
+     - prefetch port register, ``pf_valid`` high
+
+The table gives 16 edges, one under the bound. Edge 7 is the only path that
+runs through a partition without a register. It goes from the top's crossbar
+return register into the replay, through the increment of the position and the
+read-address multiplexer, and back out to the log memories' address pins, so
+the replay's ``log_rd_`` pins face the log. The own-entry check of the new
+stream reads position p at edge 9, when the log port is otherwise idle in the
+uncontended case, and its result is registered at edge 10, before the first
+staging write, so it adds no stage. A stage that does not fit in one cycle
+after placement is split only where the total stays at 17 or fewer.
+
+History bank
+------------
+
+Active-region table
+~~~~~~~~~~~~~~~~~~~
+
+The table is fully associative with ``ACTIVE_REGIONS`` entries, numbered from 0.
+An entry holds valid, the region, the footprint, the trigger's pattern key and
+an 8-bit age. Every access that reaches the bank is processed in one cycle
+(edge 4), in this order:
+
+#. Match. If a valid entry holds the access's region, the block's footprint bit
+   is set and the entry's age is cleared.
+#. Trigger. Otherwise the access is a trigger. The entry used is the lowest
+   numbered invalid entry or, if every entry is valid, the entry with the
+   largest age (the lowest numbered among equals). A valid entry so replaced
+   is evicted. The entry is loaded with the region, a footprint holding only
+   the access's block, the access's pattern key and age 0.
+#. Ageing. The age of every other valid entry is incremented, saturating at 255.
+#. Closing. If ``cfg_age_limit`` is not 0 and this access evicted nothing, the
+   lowest numbered valid entry other than the one just used whose age is at
+   least ``cfg_age_limit`` is closed and becomes invalid.
+
+An evicted or closed entry ends its generation. Its key and footprint are
+pushed into the generation write queue. Back-to-back accesses to one region see
+each other's updates, because the match and the update complete in the same
+cycle. Cycles without an access change nothing.
+
+Index table
+~~~~~~~~~~~
+
+The index table is one 256x64 memory, addressed by the index row of a region.
+It maps a trigger region to its newest log position. Every trigger reads it at
+edge 4. The read is an index hit when the stored entry is valid and its tag
+equals the region's index tag. The result register (edge 5) carries valid, hit,
+the trigger's L2 miss flag, the stored position and the trigger's region out on
+the ``idx_`` port.
+
+The log returns the trigger's position on ``logpos_`` exactly two cycles after
+``trig_valid``. The bank then queues an index write of ``{valid, tag, position,
+key}`` for the trigger's row. Every trigger is logged and written, whether it
+hit or missed in the L2.
+
+Pattern table
+~~~~~~~~~~~~~
+
+The pattern table is two 256x64 memories, one per way, both addressed by the
+pattern row of a key. A 256-bit register holds, for each row, the way written
+last. A pattern read (from the replay) reads both ways. It is a hit when a way
+is valid and holds the requested key. The response carries hit and the
+footprint. A miss returns hit 0 and an empty footprint.
+
+A generation write is a read-modify-write. It reads both ways of its row, then
+writes the way that already holds its key, or else an invalid way (way 0
+first), or else the way not written last. A way that already held the key keeps
+its stored confidence. Otherwise the confidence is set to 2. The base revision
+writes nothing else into the confidence field.
+
+Memory schedule
+~~~~~~~~~~~~~~~
+
+The bank memories are single-port. Reads keep fixed slots and are never
+delayed. The index memory is read at edge 4 of every trigger. The pattern
+memories are read at edge 11, the cycle after a pattern request reaches the
+bank input register. Writes wait in queues and use cycles without a read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - queue
+     - depth
+     - contents
+     - memory
+   * - index write queue
+     - 4
+     - row, tag, position, key
+     - index
+   * - generation write queue
+     - 4
+     - key, footprint
+     - pattern ways
+   * - confidence update queue (final revision)
+     - 4
+     - region, used, key check
+     - index, then pattern ways
+
+A write that finds its queue full is dropped and counted on an ``evt_`` strobe.
+Each queue is served oldest first. At most one read-modify-write per table is
+in flight.
+
+Reads see queued writes. An index read compares its row with the queued index
+writes and takes the newest match in place of the memory word, so a trigger
+always sees the position of an earlier trigger to the same region. A trigger
+of the previous cycle to the same row has no position yet. The read then
+reports no hit, which is what the row holds once that trigger is written. Two
+triggers to one region are at least two cycles apart, because the entry opened
+by the first is matched by any access to the region in the next cycle. A
+pattern read of a row whose generation write has chosen its way
+but not yet written takes the new word for that way.
+
+Initialization walk
+~~~~~~~~~~~~~~~~~~~
+
+Memory contents are undefined at power-up and are not reset. After every core
+reset each bank writes rows 0 to 255 of the index and both pattern ways
+invalid, one row per cycle, in 256 cycles. The way-written register is cleared
+by the reset. During the walk, accesses are taken and the active-region table
+is updated as usual. The index is not read, no ``idx_`` result is sent, index and
+generation writes are discarded without being counted, and pattern reads return
+hit 0. Triggers are still sent to the log.
+
+Replay partition
+----------------
+
+Streams
+~~~~~~~
+
+The replay runs 8 streams, numbered 0 to 7. A stream holds valid, its epoch, the
+trigger's region and old position, the start, read and limit pointers, the
+own-entry check state and its place in the replacement order. Log pointers are
+12 bits, the log position with the write pointer's lap bit above it. The log's
+write pointer ``W`` (``log_rd_wptr``) is the position that the next append takes.
+
+A repeat trigger (``hit_valid``) carries the old position p of the region's
+previous trigger. The replay extends p to 12 bits with the lap that makes
+``W - p`` fall in 1 to 2048. The window of an active stream runs from its start
+minus one (the trigger's own entry) to its limit. For each repeat trigger:
+
+#. Every active stream whose window holds p advances its limit by one and
+   becomes the most recently used stream. No stream is allocated.
+#. Otherwise, if the trigger missed in the L2 and ``cfg_enable`` is 1, a stream
+   is allocated. It is the lowest numbered free stream below ``cfg_streams``
+   or, if none is free, the least recently used one, which is replaced. Its
+   epoch increments. Start and read pointers are p+1, the limit is
+   p + ``cfg_lookahead``, and the stream becomes the most recently used.
+#. Otherwise nothing happens.
+
+A stream may read its read pointer R when R is at most its limit, ``W - R`` is
+in 1 to 2048, the own-entry check has not failed, and the staging store has
+room for the result. The first read of a new stream is made at edge 7 straight
+from the repeat trigger. Every later read comes from the stream's registers.
+Log reads are granted one per cycle in this order: the first read of a new
+stream, a pending own-entry check (oldest first), then stream reads in
+round-robin order.
+
+A stream ends when its own-entry check fails, when a log entry it reads has a
+lap bit other than R's, or when an append reaches its read position (the append
+takes position R - 2048, so ``W - R`` would exceed 2048). A stream that has
+read up to its limit, or has caught up with ``W``, stays active and resumes when
+its limit advances or the log grows. When a stream ends or is replaced, its
+responses still in flight and its entries in the staging store are discarded.
+
+Own-entry check
+~~~~~~~~~~~~~~~
+
+An index entry can point at a position that has since been overwritten. The
+replay therefore reads position p of each new stream and compares the stored
+region and lap bit with the trigger's region and p's lap. On a mismatch the
+stream ends before any of its blocks is issued, and the cancel is counted.
+
+Pattern reads and staging
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each log entry read by a stream is registered at edge 8 and sent as a pattern
+read with its key to the bank of its region. The response returns at a fixed
+latency of five cycles. A response that hits with a non-empty footprint is
+written into the staging store with its region, footprint, stream, epoch and
+key check. A miss is not staged. The staging store is a 32-entry FIFO in two
+``fakeregfile_32x46`` memories side by side. A stream reads the log only while
+the staging entries in use plus the reads in flight are fewer than 32, so no
+response is ever refused.
+
+Expander and issue queue
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The expander takes staged entries in order and emits one block address per
+cycle, lowest offset first, into a 32-entry issue queue. A staged entry whose
+stream has its own-entry check pending is held until the check completes. The
+queue drives the partition's ``pf_`` port, and a register stage in the top
+drives the block's ``pf_valid`` and ``pf_data``. When the L2 holds ``pf_ready``
+low, the queue fills, the expander stops, the staging store fills and the
+streams stop reading. Nothing is dropped in the replay.
+
+Top
+---
+
+Miss-order log
+~~~~~~~~~~~~~~
+
+The log is 2,048 entries of 78 bits. The write pointer W and its lap bit
+advance for every trigger at edge 5. The entry waits in a 4-entry append queue
+until a cycle in which the replay does not read the log. Replay reads always
+win and are served in their cycle. A read of a position that is still in the
+append queue returns the queued entry. An append that finds the queue full is
+dropped and counted. Its position is still taken, so the memory keeps the older
+entry there, whose lap bit then differs. The write pointer and its lap bound
+the valid entries, so the log is never cleared.
+
+Crossbar
+~~~~~~~~
+
+The crossbar carries four streams: accesses from ingress to the banks, pattern
+reads from the replay to the banks, trigger events and index results from the
+banks to the log and the replay, and pattern responses from the banks to the
+replay. Each has one register stage on the spine in each direction. The return
+streams from the four banks are ORed, since at most one bank drives each in a
+cycle.
+
+Prefetch output stage
+~~~~~~~~~~~~~~~~~~~~~
+
+The top registers ``pf_valid`` and ``pf_data`` in a two-entry skid buffer. The
+ready it gives the replay is registered, so no path runs from the ``pf_ready``
+pin into the replay.
+
+Register block
+~~~~~~~~~~~~~~
+
+The register block lives in the core domain. It holds the control registers,
+whose values reach the partitions on ``cfg_`` ports, and the event counters,
+fed by the top's own events and the partitions' ``evt_`` strobes. It is reached
+from the register port through a four-phase level handshake (see Clocks and
+resets). The register map is in the interface specification.
+
+Partition ports
+---------------
+
+Every partition input is registered inside the partition, and every output
+leaves a register, except the path of edge 7 through the replay (``hit_`` to
+``log_rd_valid`` and ``log_rd_addr``) and the pattern request, which leaves
+the replay from the log entry register through the bank hash.
+
+.. list-table:: ``spf_bank``
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock, synchronized core reset (synchronous, active low)
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - scan chains 0 to 3 of the bank
+   * - ``cfg_age_limit``
+     - in
+     - 8
+     - closing age, 0 for none
+   * - ``cfg_conf_threshold``
+     - in
+     - 2
+     - final revision: masking threshold
+   * - ``acc_valid``
+     - in
+     - 1
+     - an access for this bank
+   * - ``acc_region``
+     - in
+     - 35
+     - region
+   * - ``acc_key``
+     - in
+     - 28
+     - pattern key; bits 4:0 are the block offset
+   * - ``acc_miss``
+     - in
+     - 1
+     - the access missed in the L2
+   * - ``trig_valid``
+     - out
+     - 1
+     - a trigger, registered at edge 4
+   * - ``trig_region``, ``trig_key``
+     - out
+     - 35, 28
+     - the trigger's region and key
+   * - ``logpos_valid``, ``logpos_pos``
+     - in
+     - 1, 11
+     - the position of the trigger sent two cycles earlier
+   * - ``idx_valid``
+     - out
+     - 1
+     - an index result, registered at edge 5 (one per trigger outside the walk)
+   * - ``idx_hit``, ``idx_miss``
+     - out
+     - 1, 1
+     - index hit; the trigger's L2 miss flag
+   * - ``idx_pos``, ``idx_region``
+     - out
+     - 11, 35
+     - stored position; the trigger's region
+   * - ``pat_req_valid``, ``pat_req_key``
+     - in
+     - 1, 28
+     - a pattern read
+   * - ``pat_rsp_valid``, ``pat_rsp_hit``, ``pat_rsp_footprint``
+     - out
+     - 1, 1, 32
+     - its response, two cycles after the request is registered
+   * - ``conf_valid``, ``conf_used``, ``conf_region``, ``conf_check``
+     - in
+     - 1, 1, 35, 2
+     - final revision: a confidence update
+   * - ``evt_index_drop``, ``evt_gen_drop``, ``evt_conf_drop``
+     - out
+     - 1 each
+     - a write dropped at a full queue
+
+.. list-table:: ``spf_replay``
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - as for the bank
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - scan chains 16 to 19
+   * - ``cfg_enable``
+     - in
+     - 1
+     - stream allocation enabled
+   * - ``cfg_streams``
+     - in
+     - 4
+     - streams in use, 0 to 8 (values above 8 act as 8)
+   * - ``cfg_lookahead``
+     - in
+     - 5
+     - entries read ahead per stream (0 acts as 1)
+   * - ``cfg_useful_threshold``
+     - in
+     - 8
+     - final revision: degree threshold
+   * - ``hit_valid``, ``hit_miss``, ``hit_pos``, ``hit_region``
+     - in
+     - 1, 1, 11, 35
+     - a repeat trigger, from the top's return register (edge 6)
+   * - ``log_rd_wptr``
+     - in
+     - 12
+     - the log's write pointer with its lap bit
+   * - ``log_rd_valid``, ``log_rd_addr``
+     - out
+     - 1, 11
+     - a log read, captured by the log at the end of the cycle
+   * - ``log_rd_data``
+     - in
+     - 78
+     - the entry, valid in the cycle after the read
+   * - ``pat_req_valid``, ``pat_req_bank``, ``pat_req_key``
+     - out
+     - 1, 2, 28
+     - a pattern read, registered by the top at the end of the cycle
+   * - ``pat_rsp_valid``, ``pat_rsp_hit``, ``pat_rsp_footprint``
+     - in
+     - 1, 1, 32
+     - the response, five cycles after the read left
+   * - ``fb_valid``, ``fb_used``, ``fb_data``
+     - in
+     - 1, 1, 48
+     - final revision: feedback
+   * - ``pf_valid``, ``pf_data``, ``pf_ready``
+     - out, out, in
+     - 1, 48, 1
+     - prefetch requests to the top's output stage
+   * - ``evt_alloc``, ``evt_cancel``
+     - out
+     - 1 each
+     - a stream allocated; a stream cancelled by its own-entry check
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+     - capture
+   * - core
+     - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - 10 ns
+   * - register port
+     - ``cfg_clk``
+     - 4.0 ns, asynchronous to ``clk``
+     - 10 ns
+     - 10 ns
+
+The modes are ``func``, ``shift`` (``test_mode`` = 1, ``scan_en`` = 1) and
+``capture`` (``test_mode`` = 1, ``scan_en`` = 0). The clocks are asynchronous
+in every mode. Uncertainty is 30 ps for setup and 8 ps for hold in every mode,
+and hold is met at the fast corner too.
+
+Each domain has its own active-low asynchronous reset input, ``rst_n`` for the
+core and ``cfg_rst_n`` for the register port. Each is synchronized at the top
+by ``spf_reset_sync`` and used as a synchronous reset, because no ASAP7 scan
+flop has an asynchronous reset. ``test_mode`` bypasses the synchronizers. The
+partitions receive the synchronized core reset on ``rst_n``.
+
+Register-port handshake
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The register port samples ``cfg_req``, ``cfg_we``, ``cfg_addr`` and
+``cfg_wdata`` in the ``cfg_clk`` domain. The request level crosses into the
+core domain through ``spf_sync``. On its rising edge the core performs the
+access once, captures the read data and raises its acknowledge level. The
+acknowledge level crosses back through ``spf_sync``. The register port then
+captures the read data into its own register and raises ``cfg_ack``. Address,
+write data and read data are held stable by the handshake, so they cross as
+qualified data. After ``cfg_req`` falls the core drops its acknowledge, and
+``cfg_ack`` falls when that reaches the register port.
+
+After a reset of the register-port domain, ``cfg_ack`` and the request level
+are held low for four ``cfg_clk`` cycles and then until the synchronized core
+acknowledge is low. Only then is a request accepted, so an acknowledge left
+from before the reset cannot answer a new request.
+
+Clock gating
+~~~~~~~~~~~~
+
+No clock gate is inferred. Register groups with a common enable (active-region
+entries, stream state, queue and staging entries, counters) are clocked through
+``spf_clock_gate``. A group that holds reset state has the synchronous reset in
+its gate enable, so it is cleared by a reset even when its functional enable is
+low.
+
+Scan
+----
+
+Each partition has four chains and the top has four of its own, 24 at the top
+ports. Chains 0 to 15 are the banks' (bank n has chains 4n to 4n+3), 16 to 19
+the replay's, 20 to 22 the top's core-clock flops and 23 the register-port
+flops. No chain mixes clocks, so no lockup latch is needed. The scan ports are
+declared in the RTL with their outputs tied low. The flow replaces every flop
+with its scan twin (``DFFHQNx1`` to ``SDFHx1``) and stitches the chains by
+location. The synchronizers' flops stay off the chains, so no chain ends on a
+synchronizer's first stage.
+
+Sizing
+------
+
+``ACTIVE_REGIONS`` and the cell counts of the first synthesis of every level
+are recorded here and in the run table under runs/.
+
+Floorplan
+---------
+
+The top is near square, about 310 x 316 um. The L2 interfaces are on the west
+edge and the register port on the south edge. A 30 x 30 um keep-out for the
+cluster's thermal and process monitor sits at the northeast corner and blocks
+M1 to M7.
+
+The four banks are 1:2 rectangles of about 140 x 70 um in one column along the
+east side, with 10 um channels. Bank 3 stands 30 um west of the others to
+clear the keep-out, and the corner pocket east of it belongs to the top. Each
+bank's interface pins are on its west edge, in the lower half for R0, facing the
+crossbar spine. Banks 1 and 3 are mirrored (MX), so the replay stands against
+the column between banks 0 and 1, 10 um from both, without covering a pin.
+Routes from the spine to bank 0 pass south of the replay. The spine is at least
+40 um wide along its whole length.
+
+The two log memories stand upright north of the replay, mirrored so their pins
+face east, with a channel between them for the western one's pins. The replay's
+``log_rd_`` pins face the log. Ingress sits at the west edge and the register
+block at the south edge. The replay is about 76 x 76 um.
+
+Channels between partitions are at most 12 um. The starting utilization,
+measured on the floorplan with the scan netlist, taps and macros over the core
+area, is 49% for the bank and 50% for the replay in the base revision, and no
+more than 53% and 54% in the final revision in the same outline.
+
+Layers and power
+----------------
+
+Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
+power only. A partition's grid has M1 rails and M5 and M6 straps, with the M6
+straps as its supply pins. The memories' M4 supply stripes are reached by M5
+straps over each macro. The top has the same rails and M5 and M6 straps over
+its own rows and over the log memories, M7 straps that land on the partitions'
+M6 pins and its own M6, and M8 and M9 straps above. The top is fed on its M9
+straps at the chip's power bump sites.
+
+Static IR drop is at most 3% per rail in total, shared as 2.25% for the top and
+0.75% inside a partition, since their drops add. The memories count 3 mW per
+``fakeram_256x64``, 5 mW per ``fakeram7_2048x39`` and 1.5 mW per
+``fakeregfile_32x46``.
+
+Cells are LVT by default. SLVT is allowed where timing needs it, up to 28% of
+the cells at each level.
+
+Final revision
+--------------
+
+The final revision adds accuracy throttling. It is not built yet. These rules
+are fixed now because the prefetch tag ships with the base revision.
+
+- Feedback goes to the bank of its block's region on ``conf_``. The bank reads
+  the index entry of the region and takes the pattern key stored there. If the
+  key's check equals the tag's key check, the confidence of the pattern entry
+  with that key is raised by one for a used block and lowered by one for an
+  unused one, saturating at 0 and 3. An update that finds no entry, a
+  different key check or a full queue is dropped and counted.
+- A generation write that finds its key stored raises the confidence by one
+  when the new footprint equals the stored one, so a masked pattern that has
+  become accurate again is unmasked.
+- The bank masks the footprint of a pattern whose confidence is below
+  ``cfg_conf_threshold`` before ``pat_rsp_`` leaves the bank.
+- Each stream keeps a useful count from feedback that carries its stream number
+  and current epoch. A stream whose useful count is below
+  ``cfg_useful_threshold`` reads one log entry ahead instead of its lookahead.
+
+The logic grows by about 8%, mostly in the banks' pattern update and the
+expander. The growth budget from the outline is about 14% of a bank's logic
+area and 8% of the replay's.
