@@ -267,10 +267,14 @@ Register access
 The register port uses a four-phase level handshake. The requester drives
 ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and raises ``cfg_req``. It holds them
 until ``cfg_ack`` is high, then lowers ``cfg_req``, and may raise it again once
-``cfg_ack`` is low. ``cfg_rdata`` is valid while ``cfg_ack`` is high after a
-read. An access takes effect once, in the core domain, between the rise of
-``cfg_req`` and the rise of ``cfg_ack``. A write is seen by every later access
-and by the logic from the cycle after it takes effect.
+``cfg_ack`` is low. ``cfg_ack`` stays high while ``cfg_req`` is held, even
+across a core reset. ``cfg_rdata`` is valid while ``cfg_ack`` is high after a
+read, and is undefined after a write. An access takes effect once, in the core
+domain, between the rise of ``cfg_req`` and the rise of ``cfg_ack``. A write is
+seen by every later access, and by the logic within three ``clk`` cycles after
+it takes effect. After each access the port waits at least four ``cfg_clk``
+cycles and until the core's acknowledge has fallen before it takes the next
+request. Counters lag their events by up to three cycles.
 
 Resets
 ------
@@ -284,12 +288,12 @@ be reset alone.
    * - event
      - outcome
    * - ``rst_n`` low
-     - Within three ``clk`` cycles ``acc_ready``, ``fb_ready`` and ``pf_valid``
+     - Within four ``clk`` cycles ``acc_ready``, ``fb_ready`` and ``pf_valid``
        are low and stay low until the core leaves reset. Records taken in those
        cycles are lost. Streams, queues and counters are cleared and the control
        registers return to their reset values.
    * - ``rst_n`` high
-     - ``acc_ready`` and ``fb_ready`` rise within three cycles. For the next 256
+     - ``acc_ready`` and ``fb_ready`` rise within four cycles. For the next 256
        cycles the banks clear their tables. Records are taken and learned, but
        no repeat trigger is found, so nothing is prefetched from history older
        than the reset.

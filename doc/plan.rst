@@ -265,10 +265,10 @@ captures its address. Its data is compared or registered at the next edge.
      - crossbar return register (``hit_``); position back to the bank (``logpos_``)
    * - 7
      - replay, top
-     - stream allocation; the log memories capture position p+1 from the replay
+     - repeat trigger register; the log memories capture position p+1 from the replay
    * - 8
      - replay
-     - log entry register
+     - log entry register; stream allocation
    * - 9
      - top
      - crossbar request register for the pattern read
@@ -298,10 +298,14 @@ The table gives 16 edges, one under the bound. Edge 7 is the only path that
 runs through a partition without a register. It goes from the top's crossbar
 return register into the replay, through the increment of the position and the
 read-address multiplexer, and back out to the log memories' address pins, so
-the replay's ``log_rd_`` pins face the log. The own-entry check of the new
-stream reads position p at edge 9, when the log port is otherwise idle in the
-uncontended case, and its result is registered at edge 10, before the first
-staging write, so it adds no stage. A stage that does not fit in one cycle
+the replay's ``log_rd_`` pins face the log. The read at edge 7 is made before
+the allocation is decided, because the window compares and the choice of stream
+take most of a cycle on their own. The allocation is registered at edge 8 with
+the entry. If the trigger allocates no stream, the entry is dropped and the log
+cycle is lost to appends. The own-entry check of the new stream reads position
+p at edge 10, when the log port is otherwise idle in the uncontended case. Its
+result is registered at edge 11, before the first staging write, so it adds no
+stage. A stage that does not fit in one cycle
 after placement is split only where the total stays at 17 or fewer.
 
 History bank
@@ -433,7 +437,9 @@ previous trigger. The replay extends p to 12 bits with the lap that makes
 minus one (the trigger's own entry) to its limit. For each repeat trigger:
 
 #. Every active stream whose window holds p advances its limit by one and
-   becomes the most recently used stream. No stream is allocated.
+   becomes the most recently used stream. No stream is allocated. A window
+   holds at most 64 entries, so once the stream's own-entry check has passed,
+   an advance of a 64-entry window moves its lower end up by one as well.
 #. Otherwise, if the trigger missed in the L2 and ``cfg_enable`` is 1, a stream
    is allocated. It is the lowest numbered free stream below ``cfg_streams``
    or, if none is free, the least recently used one, which is replaced. Its
@@ -444,7 +450,9 @@ minus one (the trigger's own entry) to its limit. For each repeat trigger:
 A stream may read its read pointer R when R is at most its limit, ``W - R`` is
 in 1 to 2048, the own-entry check has not failed, and the staging store has
 room for the result. The first read of a new stream is made at edge 7 straight
-from the repeat trigger. Every later read comes from the stream's registers.
+from the repeat trigger, whenever the trigger missed in the L2 and allocation is
+enabled, and is kept only if the trigger allocates a stream with staging room
+and p+1 is readable. Every later read comes from the stream's registers.
 Log reads are granted one per cycle in this order: the first read of a new
 stream, a pending own-entry check (oldest first), then stream reads in
 round-robin order.
@@ -716,10 +724,14 @@ in every mode. Uncertainty is 30 ps for setup and 8 ps for hold in every mode,
 and hold is met at the fast corner too.
 
 Each domain has its own active-low asynchronous reset input, ``rst_n`` for the
-core and ``cfg_rst_n`` for the register port. Each is synchronized at the top
-by ``spf_reset_sync`` and used as a synchronous reset, because no ASAP7 scan
-flop has an asynchronous reset. ``test_mode`` bypasses the synchronizers. The
-partitions receive the synchronized core reset on ``rst_n``.
+core and ``cfg_rst_n`` for the register port. Each passes through
+``spf_reset_sync`` at the top, whose two flops are cleared at once by the pin
+and released on the clock, so a reset that spans a single clock edge still
+clears the domain at that edge. Everywhere else the reset is synchronous,
+because no ASAP7 scan flop has an asynchronous reset. The two synchronizer
+flops are the only flops with an asynchronous clear and stay off the scan
+chains. ``test_mode`` bypasses the synchronizers. The partitions receive the
+synchronized core reset on ``rst_n``.
 
 Register-port handshake
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -734,10 +746,12 @@ write data and read data are held stable by the handshake, so they cross as
 qualified data. After ``cfg_req`` falls the core drops its acknowledge, and
 ``cfg_ack`` falls when that reaches the register port.
 
-After a reset of the register-port domain, ``cfg_ack`` and the request level
-are held low for four ``cfg_clk`` cycles and then until the synchronized core
-acknowledge is low. Only then is a request accepted, so an acknowledge left
-from before the reset cannot answer a new request.
+After every access, and after a reset of the register-port domain, the request
+level is held low for four ``cfg_clk`` cycles and then until the synchronized
+core acknowledge is low. Only then is a request accepted, so an acknowledge
+left from an earlier access or from before the reset cannot answer a new
+request. ``cfg_ack`` falls only after ``cfg_req`` has fallen, so a write whose
+acknowledge is pending is not lost when the core is reset under it.
 
 Clock gating
 ~~~~~~~~~~~~

@@ -1,0 +1,1137 @@
+#!/usr/bin/env python3
+import argparse
+import difflib
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from spf_model import (make_record, key_check, offsets, bank_of, pattern_row, index_row, REG_CTRL,
+                       REG_STREAMS, REG_LOOKAHEAD, REG_AGE_LIMIT, REG_CONF_THRESHOLD,
+                       REG_USEFUL_THRESHOLD, REG_ID, CONTROL_RESET, CONTROL_MASK, COUNTERS, LOG_ENTRIES)
+from case_builder import (Builder, Spec, OP_PF_READY, OP_LATENCY, OP_MODE, OP_ALLOW, OP_FEEDBACK,
+                          OP_CORE_RESET_HOLD, OP_CFG_RESET_WRITE, OP_CFG_STALE_READ,
+                          OP_CORE_RESET_WRITE, OP_CFG_RESET_PULSE, OP_DUP_WINDOW, OP_READ_EITHER,
+                          OP_READ_LIVE, OP_WRITE_IN_RESET, MODE_EXACT, MODE_ALLOWED, MODE_PREFIX,
+                          CHECK_DRAIN, COUNT_ACCESSES, COUNT_PREFETCHES, COUNT_FEEDBACK, COUNT_EPOCHS,
+                          REG_TIME)
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+LATENCY_FIGURE = 0
+LATENCY_BOUND = 1
+
+
+def sequence(b, banks, sizes=None, full=()):
+    specs = []
+    for i, bank in enumerate(banks):
+        size = sizes[i] if sizes else None
+        specs.append(b.names.spec(bank, size, full=i in full))
+    return specs
+
+
+# latency and drain
+
+def case_latency():
+    b = Builder("latency", 101)
+    b.reset()
+    b.write(REG_AGE_LIMIT, 4)
+    b.write(REG_LOOKAHEAD, 1)
+
+    head = b.names.spec(0, 3)
+    full = b.names.spec(2, full=True)
+    b.learn([head, full])
+    b.flush()
+    b.check()
+
+    b.command(OP_LATENCY, arg=LATENCY_FIGURE)
+    b.trigger(head)
+    first = b.check(flags=CHECK_DRAIN)
+    assert b.model.prefetch_count(first) == 32
+
+    # appends queued in the cycles of the replay's log reads
+    b.write(REG_LOOKAHEAD, 2)
+    head = b.names.spec(1, 2)
+    follower = b.names.spec(3, 4)
+    b.learn([head, follower])
+    b.flush()
+    b.check()
+    b.command(OP_LATENCY, arg=LATENCY_BOUND)
+    b.trigger(head)
+    b.noise(3, banks=[0, 2, 3])
+    b.check()
+
+    b.counters()
+    return b.end()
+
+
+# directed tests of the replay rules
+
+def blocks_for(result, stream=None):
+    found = set()
+    for number, lists in result.items():
+        if stream is None or number == stream:
+            found.update(w >> 8 for w in lists[0])
+    return found
+
+
+def block_set(spec, footprint=None):
+    return {(spec.region << 5) | o for o in offsets(spec.footprint if footprint is None else footprint)}
+
+
+def allocations(b, mark):
+    return [e for e in b.model.events[mark:] if e[1] == "allocate"]
+
+
+def case_directed():
+    b = Builder("directed", 202)
+    b.reset()
+    b.write(REG_AGE_LIMIT, 4)
+
+    # replay of a learned sequence
+    seq = sequence(b, [0, 1, 2, 3, 0, 1])
+    b.learn(seq)
+    b.flush()
+    b.check()
+    mark = b.events_mark()
+    b.trigger(seq[0])
+    result = b.check()
+    assert len(allocations(b, mark)) == 1
+    for spec in seq[1:]:
+        assert block_set(spec) <= blocks_for(result)
+
+    # lookahead limit, then extensions by later triggers inside the window
+    b.separate()
+    b.write(REG_LOOKAHEAD, 3)
+    seq = sequence(b, [1, 2, 3, 0, 1, 2, 3, 0, 1, 2])
+    b.learn(seq)
+    b.flush()
+    b.check()
+    mark = b.events_mark()
+    b.trigger(seq[0])
+    b.idle(60)
+    for k in range(1, 6):
+        b.trigger(seq[k], miss=0 if k == 3 else 1, pc=seq[k].pc ^ 0x155)
+        b.idle(40)
+    result = b.check()
+    assert len(allocations(b, mark)) == 1
+    assert block_set(seq[8]) <= blocks_for(result)
+
+    # a learned sequence revisited at one access every two cycles
+    b.separate()
+    b.write(REG_LOOKAHEAD, 8)
+    seq = sequence(b, [i % 4 for i in range(16)], sizes=[3] * 16)
+    b.learn(seq)
+    b.noise(10, gap_every=2)
+    b.flush()
+    b.check()
+    mark = b.events_mark()
+    for spec in seq:
+        b.trigger(spec, spacing=2)
+    result = b.check(allow_drops=True)
+    assert len(allocations(b, mark)) == 1
+    words = b.blocks_of(result)
+    assert len(words) == len(set(w >> 8 for w in words)), "a block repeats in the revisit"
+    for spec in seq[1:]:
+        assert block_set(spec) <= blocks_for(result)
+
+    # a window of 64 entries moves its lower end as it advances
+    b.flush()
+    b.check()
+    b.separate()
+    b.write(REG_LOOKAHEAD, 31)
+    long = sequence(b, [i % 4 for i in range(72)], sizes=[1] * 72)
+    b.learn(long)
+    b.flush()
+    b.check()
+    mark = b.events_mark()
+    b.trigger(long[0], pc=long[0].pc ^ 0x3)
+    b.idle(60)
+    for spec in long[1:3] + long[4:42]:
+        b.trigger(spec, miss=0, pc=spec.pc ^ 0x3, spacing=3)
+    b.idle(60)
+    b.trigger(long[3], pc=long[3].pc ^ 0x3)
+    b.check()
+    assert [e[1] for e in b.model.events[mark:] if e[1] == "allocate"] == ["allocate"] * 2
+    b.flush()
+    b.check()
+
+    # a stream waits at the newest entry and resumes as the log grows
+    b.flush()
+    b.check()
+    b.separate()
+    b.write(REG_LOOKAHEAD, 12)
+    head = b.names.spec(2, 3)
+    first = b.names.spec(3, 4)
+    b.learn([head, first])
+    b.flush()
+    b.check()
+    b.trigger(head)
+    b.idle(60)
+    reuse = [b.names.spec_with(s.bank, s.pc, s.offset, 1) for s in seq[2:6]]
+    b.access([make_record(s.region, s.offset, s.pc, 0) for s in reuse])
+    result = b.check()
+    for spec in reuse:
+        assert (spec.region << 5) | spec.offset in blocks_for(result)
+
+    b.counters()
+
+    # an index alias of a logged region is cancelled by the own-entry check
+    b.separate()
+    b.write(REG_LOOKAHEAD, 2)
+    head = b.names.spec(1, 3)
+    follower = b.names.spec(2, 3)
+    b.learn([head, follower])
+    b.flush()
+    b.check()
+    alias = Spec(b.names.alias(head.region), head.offset, head.pc, head.footprint)
+    assert bank_of(alias.region) == head.bank and index_row(alias.region) == index_row(head.region)
+    mark = b.events_mark()
+    b.trigger(alias)
+    result = b.check()
+    assert any(e[1] == "cancel" for e in b.model.events[mark:]) and not result
+    b.read(0x50)
+
+    # the third key of a pattern row replaces the way not written last
+    b.separate()
+    b.write(REG_LOOKAHEAD, 3)
+    row_keys = [b.names.key(3, row=77) for _ in range(3)]
+    head = b.names.spec(0, 2)
+    row_specs = [b.names.spec_with(3, pc, offset, 3) for pc, offset in row_keys]
+    b.learn([head] + row_specs)
+    b.flush()
+    b.check()
+    b.trigger(head)
+    result = b.check()
+    present = [block_set(s) <= blocks_for(result) for s in row_specs]
+    assert present == [False, True, True], present
+
+    # the later of two generations with one key replaces the earlier
+    b.separate()
+    head = b.names.spec(1, 2)
+    first = b.names.spec(2, 3)
+    b.learn([head, first])
+    b.flush()
+    second = b.names.spec_with(2, first.pc, first.offset, 5)
+    b.learn([second])
+    b.flush()
+    b.check()
+    b.trigger(head)
+    result = b.check()
+    assert {(first.region << 5) | o for o in offsets(second.footprint)} <= blocks_for(result)
+
+    # two streams issue one block each
+    b.separate()
+    b.write(REG_LOOKAHEAD, 1)
+    shared = b.names.spec(0, 4)
+    heads = [b.names.spec(1, 2), b.names.spec(2, 2)]
+    for h in heads:
+        b.learn([h, shared])
+        b.flush()
+    b.check()
+    mark = b.events_mark()
+    b.trigger(heads[0])
+    b.idle(30)
+    b.trigger(heads[1])
+    result = b.check()
+    assert len(allocations(b, mark)) == 2 and len(result) == 2
+
+    # repeat triggers that allocate nothing
+    b.separate()
+    b.write(REG_LOOKAHEAD, 2)
+    heads = []
+    for bank in (0, 1, 2):
+        h = b.names.spec(bank, 2)
+        b.learn([h, b.names.spec((bank + 1) % 4, 2)])
+        b.flush()
+        heads.append(h)
+    b.check()
+    mark = b.events_mark()
+    b.trigger(heads[0], miss=0)
+    b.idle(30)
+    b.write(REG_CTRL, 0)
+    b.trigger(heads[1])
+    b.idle(30)
+    b.write(REG_CTRL, 1)
+    b.write(REG_STREAMS, 0)
+    b.trigger(heads[2])
+    b.idle(30)
+    b.write(REG_STREAMS, 8)
+    result = b.check()
+    assert not allocations(b, mark) and not result
+    b.read(0x4C)
+
+    # closing age 1 with a revisited region, and closing age 0
+    b.separate()
+    b.write(REG_LOOKAHEAD, 2)
+    head = b.names.spec(2, 3)
+    b.learn([head, b.names.spec(3, 2)])
+    b.flush()
+    b.check()
+    b.write(REG_AGE_LIMIT, 1)
+    mark = b.events_mark()
+    spare = b.names.spare_region(2)
+    pc, offset = b.flush_key(2)
+    b.trigger(head, pc=head.pc ^ 0x2AA)
+    b.access([make_record(spare, offset, pc, 0)])
+    b.trigger(head, pc=head.pc ^ 0x3C3)
+    b.flush()
+    b.check()
+    assert len(allocations(b, mark)) == 2
+    b.write(REG_AGE_LIMIT, 0)
+    quiet = b.names.spec(1, 1)
+    busy = b.names.spare_region(1)
+    b.trigger(quiet, miss=0)
+    b.access([make_record(busy, 3, 0x1234, 0)] * 40)
+    triggers = b.model.counters["triggers"]
+    b.trigger(quiet, miss=0)
+    b.access([make_record(busy, 4, 0x1234, 0), make_record(busy, 5, 0x1234, 0)])
+    assert b.model.counters["triggers"] == triggers
+    b.read(0x44)
+    b.write(REG_AGE_LIMIT, 4)
+    b.flush()
+    b.check()
+    b.counters()
+
+    # replacement of the least recently used stream, with more streams than exist
+    b.reset()
+    b.write(REG_AGE_LIMIT, 4)
+    b.write(REG_LOOKAHEAD, 2)
+    b.write(REG_STREAMS, 12)
+    seqs = []
+    for i in range(11):
+        seq = sequence(b, [i % 4, (i + 1) % 4], sizes=[2, 3])
+        b.learn(seq)
+        b.flush()
+        seqs.append(seq)
+    b.check()
+    mark = b.events_mark()
+    for i in range(8):
+        b.trigger(seqs[i][0])
+        b.idle(30)
+    b.check()
+    assert [e[2] for e in allocations(b, mark)] == list(range(8))
+    mark = b.events_mark()
+    b.trigger(seqs[0][1])
+    b.idle(30)
+    b.trigger(seqs[8][0])
+    b.idle(30)
+    b.trigger(seqs[9][0])
+    b.check()
+    assert [e[2:] for e in allocations(b, mark)] == [(1, 2), (2, 2)]
+    b.write(REG_STREAMS, 1)
+    b.trigger(seqs[10][0])
+    b.check()
+    assert [e[2:] for e in allocations(b, mark)][-1] == (0, 2)
+    # each number of streams in use from 2 to 7, after a reset so that every stream is free
+    b.reset()
+    b.write(REG_AGE_LIMIT, 4)
+    b.write(REG_LOOKAHEAD, 1)
+    heads = []
+    for i in range(22):
+        seq = sequence(b, [i % 4, (i + 2) % 4], sizes=[2, 2])
+        b.learn(seq)
+        b.flush()
+        heads.append(seq[0])
+    b.check()
+    used = set()
+    for count in range(2, 8):
+        b.write(REG_STREAMS, count)
+        mark = b.events_mark()
+        for _ in range(count - len(used) + 1):
+            b.trigger(heads.pop(0))
+            b.idle(30)
+        b.check()
+        chosen = [e[2] for e in allocations(b, mark)]
+        assert max(chosen) == count - 1 and chosen[-1] < count - 1, chosen
+        used.update(chosen)
+
+    b.write(REG_LOOKAHEAD, 0)
+    b.write(REG_STREAMS, 8)
+    head = b.names.spec(0, 2)
+    b.learn([head, b.names.spec(1, 3), b.names.spec(2, 3)])
+    b.flush()
+    b.check()
+    b.trigger(head)
+    b.check()
+    b.write(REG_LOOKAHEAD, 31)
+    head = b.names.spec(3, 2)
+    b.learn([head] + sequence(b, [i % 4 for i in range(12)], sizes=[2] * 12))
+    b.noise(24, gap_every=2)
+    b.flush()
+    b.check()
+    b.trigger(head)
+    b.check()
+    b.counters()
+
+    # every footprint bit of the first eight active-region entries of each bank
+    for bank in range(4):
+        b.reset()
+        b.write(REG_AGE_LIMIT, 0)
+        b.write(REG_LOOKAHEAD, 8)
+        head = b.names.spec((bank + 1) % 4, 2)
+        full = [b.names.spec(bank, full=True) for _ in range(8)]
+        b.learn([head] + full)
+        assert b.open_entries(bank) == 8
+        b.write(REG_AGE_LIMIT, 4)
+        b.flush()
+        b.check()
+        b.trigger(head)
+        result = b.check()
+        assert b.model.prefetch_count(result) == 256
+    return b.end()
+
+
+def case_sweep():
+    b = Builder("sweep", 303)
+    b.reset()
+    b.write(REG_AGE_LIMIT, 4)
+    limit = 4
+
+    # a generation write racing a pattern read of its row
+    b.write(REG_LOOKAHEAD, 1)
+    for point, delay in enumerate([-12, 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 24]):
+        bank = point % 4
+        other_key = point % 3 == 2
+        head = b.names.spec((bank + 1) % 4, 2)
+        target = b.names.spec(bank, 3)
+        b.learn([head, target])
+        b.flush()
+        if other_key:
+            prow = pattern_row(target.key)
+            pc, offset = b.names.key(bank, row=prow)
+            b.learn([b.names.spec_with(bank, pc, offset, 2)])
+            b.flush()
+            pc, offset = b.names.key(bank, row=prow)
+            racer = b.names.spec_with(bank, pc, offset, 4)
+            ways, last = b.ways(bank, target.key)
+            assert ways[1 - last][0] == target.key
+        else:
+            racer = b.names.spec_with(bank, target.pc, target.offset, 4)
+            while racer.footprint == target.footprint:
+                racer = b.names.spec_with(bank, target.pc, target.offset, 4)
+        b.check()
+        b.learn([racer])
+        keeper = b.names.spare_region(bank)
+        pc, offset = b.flush_key(bank)
+        b.age_to(bank, racer.region, limit - 1, keeper, pc, offset)
+        if delay < 0:
+            b.access([make_record(keeper, offset, pc, 0)])
+            b.idle(-delay - 1)
+            b.trigger(head)
+        else:
+            b.trigger(head)
+            b.idle(delay - 1)
+            b.access([make_record(keeper, offset, pc, 0)])
+        assert b.entry_age(bank, racer.region) is None
+        b.check()
+        b.flush()
+        b.check()
+    b.counters()
+
+    # two triggers to one bank at every spacing from 1 to 12 cycles
+    b.write(REG_LOOKAHEAD, 2)
+    for spacing in range(1, 13):
+        bank = spacing % 4
+        second = [b.names.spec(bank, 2), b.names.spec((bank + 2) % 4, 2)]
+        first = [b.names.spec(bank, 2), b.names.spec((bank + 1) % 4, 2)]
+        b.learn(second)
+        b.flush()
+        b.learn(first)
+        b.flush()
+        b.check()
+        mark = b.events_mark()
+        b.trigger(first[0], pc=first[0].pc ^ 0x71)
+        b.idle(spacing - 1)
+        b.trigger(second[0], pc=second[0].pc ^ 0x71)
+        b.check()
+        assert len(allocations(b, mark)) == 2
+        b.flush()
+        b.check()
+        mark = b.events_mark()
+        b.trigger(second[0], pc=second[0].pc ^ 0x5)
+        b.idle(30)
+        b.trigger(first[0], pc=first[0].pc ^ 0x5)
+        b.check()
+        assert len(allocations(b, mark)) == 2
+
+        owner = b.names.spec(bank, 2)
+        b.learn([owner, b.names.spec((bank + 3) % 4, 2)])
+        b.flush()
+        b.check()
+        intruder = Spec(b.names.region(bank, index_row(owner.region)), 7, 0x2468, 1 << 7)
+        mark = b.events_mark()
+        b.trigger(intruder)
+        b.idle(spacing - 1)
+        b.trigger(owner, pc=owner.pc ^ 0x9)
+        b.check()
+        assert not allocations(b, mark)
+        b.flush()
+        b.check()
+        b.trigger(owner, pc=owner.pc ^ 0x11)
+        b.idle(30)
+        b.trigger(intruder)
+        b.check()
+        assert [e[1] for e in b.model.events[mark:] if e[1] in ("allocate", "extend")] == ["allocate"]
+    b.counters()
+
+    # three triggers to one bank in consecutive cycles, each found again later
+    b.write(REG_AGE_LIMIT, 4)
+    b.write(REG_LOOKAHEAD, 2)
+    for bank in range(4):
+        b.separate()
+        burst = [b.names.spec(bank, 1) for _ in range(3)]
+        b.learn(burst)
+        b.flush()
+        b.check()
+        for spec in reversed(burst):
+            b.trigger(spec, pc=spec.pc ^ 0x1)
+            b.idle(30)
+        b.check()
+
+    # triggers that find the position of a trigger two to five cycles before them
+    for bank in range(4):
+        for gap in range(4):
+            b.separate()
+            b.write(REG_AGE_LIMIT, 4)
+            keys = [b.names.key(bank) for _ in range(2)]
+            b.learn([b.names.spec_with(bank, pc, offset, 1) for pc, offset in keys])
+            b.flush()
+            b.check()
+            pair = [b.names.spec_with(bank, pc, offset, 1) for pc, offset in keys]
+            b.write(REG_AGE_LIMIT, 1)
+            mark = b.events_mark()
+            b.learn(pair)
+            b.idle(gap)
+            b.learn(pair)
+            b.write(REG_AGE_LIMIT, 4)
+            b.flush()
+            b.check(allow_drops=("gen",))
+            assert allocations(b, mark)
+
+    # the newest of two queued writes to one index row wins, at each phase of the queue,
+    # and the row keeps it once later writes have passed through the queue
+    b.write(REG_LOOKAHEAD, 2)
+    for bank in range(4):
+        for phase, fillers in ((0, 1), (0, 2), (1, 2), (2, 2), (3, 2), (0, 3), (1, 3), (2, 3), (3, 3)):
+            b.separate()
+            b.write(REG_AGE_LIMIT, 4)
+            owner = b.names.spec(bank, 2)
+            b.learn([owner, b.names.spec((bank + 1) % 4, 2)])
+            b.flush()
+            b.check()
+            b.write(REG_AGE_LIMIT, 1)
+            b.access([make_record(b.names.spare_region(bank), 5, 0x777, 0)], spacing=6)
+            while index_writes(b, bank) % 4 != phase:
+                b.access([make_record(b.names.spare_region(bank), 5, 0x777, 0)], spacing=6)
+            assert b.open_entries(bank) == 1
+            intruder = Spec(b.names.region(bank, index_row(owner.region)), 3, 0x4321, 1 << 3)
+            mark = b.events_mark()
+            b.trigger(owner, pc=owner.pc ^ 0x21)
+            b.trigger(intruder)
+            b.access([make_record(b.names.spare_region(bank), 4, 0x4321, 0) for _ in range(fillers)])
+            assert b.entry_age(bank, owner.region) is None
+            b.trigger(owner, pc=owner.pc ^ 0x42)
+            b.idle(8)
+            for _ in range(6):
+                b.access([make_record(b.names.spare_region(bank), 6, 0x999, 0)], spacing=6)
+            b.write(REG_AGE_LIMIT, 4)
+            b.flush()
+            b.check(allow_drops=("gen", "index") if fillers == 3 else ("gen",))
+            assert len(allocations(b, mark)) == 1
+            mark = b.events_mark()
+            b.trigger(owner, pc=owner.pc ^ 0x84)
+            b.idle(30)
+            b.trigger(intruder)
+            b.flush()
+            b.check()
+            assert len(allocations(b, mark)) == 1
+
+    # one region written every third index write, so that each of its writes passes through
+    # every queue entry, and each trigger finds the newest position
+    b.write(REG_LOOKAHEAD, 1)
+    for bank in range(4):
+        b.separate()
+        b.write(REG_AGE_LIMIT, 4)
+        region = b.names.spec(bank, 2)
+        b.learn([region, b.names.spec((bank + 1) % 4, 2)])
+        b.flush()
+        b.check()
+        b.write(REG_AGE_LIMIT, 1)
+        mark = b.events_mark()
+        for visit in range(6):
+            b.trigger(region, pc=region.pc ^ (visit + 1), spacing=4)
+            for _ in range(2):
+                b.access([make_record(b.names.spare_region(bank), 6, 0x5151, 0)], spacing=4)
+        b.write(REG_AGE_LIMIT, 4)
+        b.flush()
+        b.check()
+        assert len(allocations(b, mark)) == 6
+
+    # a pattern read while a generation write to a nearby row is pending
+    b.write(REG_AGE_LIMIT, 4)
+    b.write(REG_LOOKAHEAD, 1)
+    for bank in range(4):
+        for half in range(2):
+            b.separate()
+            head = b.names.spec((bank + 1) % 4, 2)
+            target = b.names.spec(bank, 3)
+            b.learn([head, target])
+            b.flush()
+            b.check()
+            row = pattern_row(target.key)
+            racers = []
+            for bit in range(4 * half, 4 * half + 4):
+                pc, offset = b.names.key(bank, row=row ^ (1 << bit))
+                racers.append(b.names.spec_with(bank, pc, offset, 3))
+            b.write(REG_AGE_LIMIT, 0)
+            b.learn(racers)
+            b.write(REG_AGE_LIMIT, 1)
+            keeper = b.names.spare_region(bank)
+            pc, offset = b.flush_key(bank)
+            b.trigger(head)
+            b.idle(1 + half)
+            b.access([make_record(keeper, offset, pc, 0)] * 6, spacing=2)
+            assert all(b.entry_age(bank, r.region) is None for r in racers)
+            b.write(REG_AGE_LIMIT, 4)
+            result = b.check()
+            assert block_set(target) <= blocks_for(result)
+            b.flush()
+            b.check()
+    b.counters()
+    return b.end()
+
+
+# log wrap, stall and drops
+
+def position_of(b, region):
+    found = set()
+    for model in b.models:
+        found.add(max(i for i, entry in enumerate(model.logged) if entry[0] == region))
+    assert len(found) == 1
+    return found.pop()
+
+
+def index_writes(b, bank):
+    counts = {len(model.banks[bank].index_writes) for model in b.models}
+    assert len(counts) == 1
+    return counts.pop()
+
+
+def noise_to(b, position, gap_every=3):
+    count = position - b.model.write_pointer
+    assert count >= 0
+    b.noise(count, gap_every=gap_every)
+
+
+def replay_at_newest(b, head_bank, follower_bank):
+    # the follower is the newest entry, so the stream waits at the write pointer
+    b.write(REG_AGE_LIMIT, 8)
+    keepers = {}
+    for bank in (head_bank, follower_bank):
+        keepers[bank] = (b.names.spare_region(bank),) + b.flush_key(bank)
+        region, pc, offset = keepers[bank]
+        b.access([make_record(region, offset, pc, 0)])
+    head = b.names.spec(head_bank, 3)
+    follower = b.names.spec(follower_bank, 4)
+    b.learn([head, follower])
+    for bank, spec in ((head_bank, head), (follower_bank, follower)):
+        region, pc, offset = keepers[bank]
+        b.close_with(bank, region, pc, offset)
+    learned = position_of(b, head.region)
+    assert b.model.write_pointer == learned + 2
+    b.idle(40)
+    b.trigger(head)
+    result = b.check()
+    assert blocks_for(result) == block_set(head) | block_set(follower)
+    b.noise(12, gap_every=1)
+    b.check()
+    b.write(REG_AGE_LIMIT, 2)
+    b.flush()
+    b.check()
+    return learned
+
+
+def case_logwrap():
+    b = Builder("logwrap", 404)
+    b.reset()
+    b.write(REG_AGE_LIMIT, 2)
+    b.write(REG_LOOKAHEAD, 8)
+    old = b.names.spec(0, 3)
+    b.learn([old, b.names.spec(1, 2)])
+    b.flush()
+    b.check()
+
+    # first wrap: the stream stops at the newest entry, beyond which lap 0 still holds entries
+    noise_to(b, LOG_ENTRIES + 40)
+    b.check()
+    replay_at_newest(b, 2, 3)
+
+    # the region logged on lap 0 points at an entry since overwritten
+    mark = b.events_mark()
+    b.trigger(old)
+    result = b.check()
+    assert any(e[1] == "cancel" for e in b.model.events[mark:]) and not result
+    b.read(0x50)
+
+    # second wrap, with the 12-bit pointers passing zero inside the window
+    noise_to(b, 2 * LOG_ENTRIES - 4)
+    b.check()
+    learned = replay_at_newest(b, 1, 0)
+    assert learned < 2 * LOG_ENTRIES <= learned + 8
+    b.counters()
+    return b.end()
+
+
+def case_stall():
+    b = Builder("stall", 505)
+    b.reset()
+    b.write(REG_AGE_LIMIT, 4)
+    b.write(REG_LOOKAHEAD, 31)
+    b.noise(40, gap_every=2)
+    b.flush()
+    b.check()
+    heads = []
+    for first in (0, 2):
+        seq = sequence(b, [(first + i) % 4 for i in range(32)], sizes=[8] * 32)
+        b.learn(seq)
+        b.flush()
+        b.separate()
+        heads.append(seq[0])
+    b.check()
+
+    # two streams fill the issue queue and the staging store, then the log laps them twice
+    for model in b.models:
+        model.strict = False
+    b.command(OP_PF_READY, arg=0)
+    for head in heads:
+        b.trigger(head)
+        b.idle(40)
+    b.idle(200)
+    b.noise(2 * LOG_ENTRIES + 100, gap_every=3)
+    b.idle(100)
+    b.command(OP_MODE, arg=MODE_PREFIX)
+    b.command(OP_PF_READY, arg=1)
+    b.check(minimum=32, allow_drops=True)
+    for model in b.models:
+        model.strict = True
+    b.command(OP_MODE, arg=MODE_EXACT)
+
+    b.write(REG_LOOKAHEAD, 4)
+    b.flush()
+    b.check()
+    head = b.names.spec(1, 3)
+    b.learn([head] + sequence(b, [2, 3, 0]))
+    b.flush()
+    b.check()
+    mark = b.events_mark()
+    b.trigger(head)
+    b.check()
+    assert allocations(b, mark)
+    b.counters()
+    return b.end()
+
+
+def case_drops():
+    b = Builder("drops", 606)
+    b.reset()
+
+    # index writes: eight triggers to one bank in consecutive cycles
+    b.write(REG_AGE_LIMIT, 0)
+    crowd = [make_record(b.names.spare_region(0), 1, 0x55, 1) for _ in range(8)]
+    b.access(crowd)
+    b.idle(60)
+    b.read(0x44)
+    b.read_range(0x58, 1, 3)
+    b.read(0x5C)
+
+    # generation writes: one close per cycle in one bank; the first three always land
+    b.write(REG_AGE_LIMIT, 1)
+    head = b.names.spec(2, 1)
+    b.access([make_record(head.region, head.offset, head.pc, 1)])
+    burst = [make_record(b.names.spare_region(1), 2, 0x66 + 2 * i, 0) for i in range(24)]
+    b.access(burst)
+    b.idle(60)
+    b.read(0x44)
+    b.read_range(0x58, 12, 22)
+    b.read_range(0x5C, 3, 19)
+    b.write(REG_LOOKAHEAD, 3)
+    b.access([make_record(b.names.spare_region(2), 9, 0x99, 0)])
+    b.check(allow_drops=True)
+    b.trigger(head)
+    result = b.check(allow_drops=True)
+    assert blocks_for(result) == {((record >> 29) << 5) | 2 for record in burst[:3]}
+
+    # the first index writes of the crowded bank landed
+    b.write(REG_AGE_LIMIT, 1)
+    b.flush(banks=[0])
+    b.check(allow_drops=True)
+    mark = b.events_mark()
+    for record in reversed(crowd[:3]):
+        b.access([record ^ (1 << 1)])
+        b.idle(30)
+    b.check(allow_drops=True)
+    assert len(allocations(b, mark)) == 3
+
+    # log appends: eight streams read the log while triggers arrive every cycle
+    b.write(REG_LOOKAHEAD, 31)
+    heads = []
+    for i in range(8):
+        head = b.names.spec(i % 4, 2)
+        b.learn([head])
+        b.noise(31, gap_every=1)
+        heads.append(head)
+    b.flush()
+    b.check(allow_drops=True)
+    mark = b.events_mark()
+    for head in heads:
+        b.trigger(head)
+    b.noise(48)
+    b.check(allow_drops=True)
+    assert len(allocations(b, mark)) == 8
+    b.read(0x44)
+    b.read(0x4C)
+    b.read_range(0x54, 1, 56)
+    b.read_count(0x40, COUNT_ACCESSES)
+    b.read_count(0x48, COUNT_PREFETCHES)
+    b.read(0x60)
+    return b.end()
+
+
+# resets
+
+def case_core_reset():
+    b = Builder("core_reset", 707)
+    b.reset()
+    b.write(REG_AGE_LIMIT, 4)
+    first = sequence(b, [0, 1, 2, 3])
+    second = sequence(b, [1, 2, 3])
+    b.learn(first)
+    b.flush()
+    b.learn(second)
+    b.flush()
+    b.check()
+    for address, value in ((REG_STREAMS, 5), (REG_LOOKAHEAD, 6), (REG_CONF_THRESHOLD, 3),
+                           (REG_USEFUL_THRESHOLD, 0x44)):
+        b.write(address, value)
+
+    # prefetches wait at the port while accesses and feedback flow into the reset
+    b.command(OP_PF_READY, arg=0)
+    b.trigger(first[0])
+    b.idle(40)
+    b.command(OP_FEEDBACK, arg=2)
+    b.noise(30)
+    b.command(OP_WRITE_IN_RESET, count=REG_LOOKAHEAD, data=3)
+    held = b.names.spec(2, 5)
+    hold = 24
+    b.each(lambda m: m.take_blocks())
+    b.command(OP_CORE_RESET_HOLD, count=hold, data=make_record(held.region, held.offset, held.pc, 1))
+    b.time += hold
+    b.each(lambda m: m.reset(b.time))
+    b.names.clear()
+    b.spare_key = {}
+    b.phase_triggers = 0
+    b.time += 3
+    b.each(lambda m: m.access(b.time, make_record(held.region, held.offset, held.pc, 1)))
+    b.time += 1
+    b.command(OP_PF_READY, arg=1)
+    b.noise(20)
+    b.idle(50)
+    b.command(OP_FEEDBACK, arg=0)
+    b.idle(300)
+    b.each(lambda m: m.write(REG_LOOKAHEAD, 3))
+    b.check()
+    for address in (REG_CTRL, REG_STREAMS, REG_LOOKAHEAD, REG_AGE_LIMIT, REG_CONF_THRESHOLD,
+                    REG_USEFUL_THRESHOLD):
+        b.read(address)
+    b.counters()
+    b.read_count(0x64, COUNT_FEEDBACK)
+
+    # the access taken in the first cycle after the reset was learned
+    rest = [o for o in range(32) if o != held.offset][:4]
+    b.access([make_record(held.region, o, 0x77, 0) for o in rest])
+    head = b.names.spec(0, 2)
+    copy = b.names.spec_with(2, held.pc, held.offset, 1)
+    b.learn([head, copy])
+    b.write(REG_AGE_LIMIT, 4)
+    keeper = b.names.spare_region(2)
+    pc, offset = b.flush_key(2)
+    touches = 0
+    while b.open_entries(2, keep=(keeper, held.region)):
+        b.access([make_record(keeper, offset, pc, 0)], spacing=3)
+        touches += 1
+        if touches % 2 == 0:
+            b.access([make_record(held.region, rest[0], 0x77, 0)], spacing=3)
+    b.close_with(2, keeper, pc, offset)
+    b.flush()
+    b.check()
+    b.write(REG_LOOKAHEAD, 1)
+    b.trigger(head)
+    result = b.check()
+    expected = {(copy.region << 5) | o for o in [held.offset] + rest}
+    assert blocks_for(result) == expected, "the held access is not what the replay shows"
+
+    # history from before the reset is gone in every bank
+    for spec in first + second:
+        b.trigger(spec, pc=spec.pc ^ 0x5A)
+        b.idle(20)
+    b.check()
+    assert b.model.counters["allocated"] == 1
+    b.read(0x4C)
+    b.read(0x50)
+
+    # a core reset while a register write is in flight, at several delays
+    for delay in (0, 2, 4, 7, 11, 16):
+        b.command(OP_CORE_RESET_WRITE, arg=delay, count=REG_AGE_LIMIT, data=0x11)
+        b.time += delay + 60
+        b.each(lambda m: m.reset(b.time))
+        b.names.clear()
+        b.spare_key = {}
+        b.phase_triggers = 0
+        b.idle(320)
+        b.command(OP_READ_EITHER, count=REG_AGE_LIMIT, data=(0x11 << 32) | CONTROL_RESET[REG_AGE_LIMIT])
+        b.time += REG_TIME
+        b.read(REG_STREAMS)
+        b.write(REG_AGE_LIMIT, 4)
+    head = b.names.spec(3, 2)
+    b.learn([head] + sequence(b, [0, 1]))
+    b.flush()
+    b.check()
+    b.trigger(head)
+    b.check()
+    b.counters()
+    return b.end()
+
+
+def case_cfg_reset():
+    b = Builder("cfg_reset", 808)
+    b.reset()
+    b.write(REG_AGE_LIMIT, 4)
+    b.write(REG_STREAMS, 5)
+    b.write(REG_LOOKAHEAD, 6)
+    b.noise(8, gap_every=2)
+    b.flush()
+    seq = sequence(b, [0, 1, 2, 3, 0])
+    b.learn(seq)
+    b.flush()
+    b.check()
+
+    # the core goes on through a register-port reset
+    b.command(OP_CFG_RESET_PULSE, count=3)
+    b.trigger(seq[0])
+    b.idle(20)
+    b.noise(16, gap_every=1)
+    b.check()
+
+    # a register-port reset during a write keeps the old or the new value
+    for delay in range(0, 9):
+        value = 0x10 + delay
+        b.command(OP_CFG_RESET_WRITE, arg=delay, count=REG_LOOKAHEAD, data=value)
+        b.time += 60
+        b.command(OP_READ_EITHER, count=REG_LOOKAHEAD, data=(value << 32) | 6)
+        b.time += REG_TIME
+        b.read(REG_STREAMS)
+        b.read(REG_AGE_LIMIT)
+        b.write(REG_LOOKAHEAD, 6)
+
+    # an acknowledge from before the reset never answers the next request
+    for delay in range(1, 11):
+        b.command(OP_CFG_STALE_READ, arg=delay, count=0x0000, data=(REG_STREAMS << 32) | 5)
+        b.time += 80
+    b.read(REG_LOOKAHEAD)
+    b.counters()
+    return b.end()
+
+
+def case_regmap():
+    b = Builder("regmap", 909)
+    b.reset()
+    b.read(REG_ID, mask=0xFFFFFFFE)
+    for address in sorted(CONTROL_RESET):
+        b.read(address)
+    for address in sorted(COUNTERS):
+        b.read(address)
+    for address in sorted(CONTROL_MASK):
+        for value in (0xFFFFFFFF, 0x00000000, 0xA5A5A5A5, 0x5A5A5A5A):
+            b.write(address, value)
+            b.read(address)
+    for address in [REG_ID] + sorted(COUNTERS):
+        b.write(address, 0xFFFFFFFF)
+        b.read(address, mask=0xFFFFFFFE if address == REG_ID else 0xFFFFFFFF)
+    for address in (0x001C, 0x0020, 0x003C, 0x0068, 0x0080, 0x0100, 0x8004, 0xFFFC):
+        b.write(address, 0xFFFFFFFF)
+        b.read(address)
+    b.write(0x0009, 3)
+    b.read(REG_STREAMS)
+    b.read(0x000B)
+    for address, value in sorted(CONTROL_RESET.items()):
+        b.write(address, value)
+        b.read(address)
+    return b.end()
+
+
+# sustained workload
+
+WORKLOAD_ACCESSES = 16000
+
+
+def region_records(b, spec, hot):
+    rnd = b.random
+    records = [make_record(spec.region, spec.offset, spec.pc, 1)]
+    rest = [o for o in offsets(spec.footprint) if o != spec.offset]
+    rnd.shuffle(rest)
+    for o in rest:
+        if rnd.random() < 0.15:
+            region, offset = rnd.choice(hot)
+            records.append(make_record(region, offset, rnd.getrandbits(23), 0))
+        records.append(make_record(spec.region, o, rnd.getrandbits(23), rnd.getrandbits(1)))
+    return records
+
+
+def predicted_blocks(model):
+    # a logged region with any footprint ever stored under its key
+    stored = {}
+    for bank, key, footprint, _ in model.generations:
+        stored[(bank, key)] = stored.get((bank, key), 0) | footprint
+    blocks = {}
+    for region, key in model.logged:
+        footprint = stored.get((bank_of(region), key), 0)
+        for o in offsets(footprint):
+            block = (region << 5) | o
+            blocks[block] = blocks.get(block, 0) | (1 << key_check(key))
+    return blocks
+
+
+def repeat_distance(model, result):
+    shortest = None
+    for stream, lists in result.items():
+        last = {}
+        for index, word in enumerate(lists[0]):
+            key = (word >> 2) & 0x7, word >> 8
+            if key in last:
+                gap = index - last[key]
+                shortest = gap if shortest is None else min(shortest, gap)
+            last[key] = index
+    return shortest
+
+
+def case_workload():
+    b = Builder("workload", 1001, variants=[(a, 1) for a in range(8, 25)], strict=False)
+    rnd = b.random
+    b.reset()
+    allow_at = len(b.commands)
+    b.command(OP_MODE, arg=MODE_ALLOWED)
+    b.command(OP_PF_READY, arg=2, count=90)
+    b.command(OP_FEEDBACK, arg=1)
+
+    sequences = []
+    for _ in range(14):
+        length = rnd.randint(5, 12)
+        sequences.append([b.names.spec(rnd.randrange(4), rnd.randint(3, 14)) for _ in range(length)])
+    hot = [(b.names.spare_region(bank), rnd.randrange(32)) for bank in range(4) for _ in range(2)]
+    records = []
+    while len(records) < WORKLOAD_ACCESSES:
+        if rnd.random() < 0.75:
+            for spec in rnd.choice(sequences):
+                records.extend(region_records(b, spec, hot))
+        else:
+            for _ in range(rnd.randint(3, 8)):
+                bank = rnd.randrange(4)
+                pc, offset = b.names.key(bank)
+                spec = Spec(b.names.spare_region(bank), offset, pc,
+                            b.names.footprint(offset, rnd.randint(1, 4)))
+                records.extend(region_records(b, spec, hot))
+    records = records[:WORKLOAD_ACCESSES]
+    for start in range(0, len(records), 2000):
+        b.access(records[start:start + 2000])
+        b.command(OP_READ_LIVE, arg=COUNT_ACCESSES, count=0x40)
+    b.idle(800)
+    b.command(OP_PF_READY, arg=1)
+    b.idle(400)
+    b.command(OP_FEEDBACK, arg=0)
+    b.idle(100)
+
+    allowed = {}
+    shortest = None
+    triggers = []
+    for model in b.models:
+        for block, mask in predicted_blocks(model).items():
+            allowed[block] = allowed.get(block, 0) | mask
+        gap = repeat_distance(model, model.take_blocks())
+        if gap is not None:
+            shortest = gap if shortest is None else min(shortest, gap)
+        triggers.append(model.counters["triggers"])
+    window = max(4, min(256, (shortest or 512) // 2))
+    b.allowed = [(mask, block) for block, mask in sorted(allowed.items())]
+    b.commands.insert(allow_at, (OP_ALLOW, 0, len(b.allowed), 0))
+    b.commands.insert(allow_at + 1, (OP_DUP_WINDOW, 0, window, 0))
+
+    b.read_count(0x40, COUNT_ACCESSES)
+    b.read_count(0x48, COUNT_PREFETCHES)
+    b.read_count(0x64, COUNT_FEEDBACK)
+    b.read_count(0x4C, COUNT_EPOCHS)
+    b.read_range(0x44, min(triggers), max(triggers))
+    slack = max(triggers) // 50
+    for address in (0x54, 0x58, 0x5C):
+        b.read_range(address, 0, slack)
+    b.read(0x60)
+    return b.end()
+
+
+CASE_FUNCTIONS = [case_latency, case_directed, case_sweep, case_logwrap, case_stall, case_drops,
+                  case_core_reset, case_cfg_reset, case_regmap, case_workload]
+
+
+def generate(names=None):
+    files = {}
+    for function in CASE_FUNCTIONS:
+        name = function.__name__[len("case_"):]
+        if names and name not in names:
+            continue
+        for kind, text in function().items():
+            files["%s_%s.hex" % (name, kind)] = text
+    return files
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--check", action="store_true",
+                        help="compare tests/cases with freshly generated files")
+    parser.add_argument("--only", nargs="*")
+    args = parser.parse_args()
+    files = generate(args.only)
+    if args.check:
+        failed = False
+        for name, text in sorted(files.items()):
+            path = os.path.join(CASES, name)
+            if not os.path.exists(path):
+                print("missing: tests/cases/%s" % name)
+                failed = True
+                continue
+            with open(path) as handle:
+                stored = handle.read()
+            if stored != text:
+                diff = list(difflib.unified_diff(stored.splitlines(), text.splitlines(), lineterm="",
+                                                 n=0))
+                print("differs: tests/cases/%s (%d lines)" % (name, len(diff)))
+                for line in diff[:6]:
+                    print("  " + line)
+                failed = True
+        if not args.only:
+            for name in sorted(os.listdir(CASES)):
+                if name.endswith(".hex") and name not in files:
+                    print("not generated: tests/cases/%s" % name)
+                    failed = True
+        print("cases %s" % ("differ" if failed else "match"))
+        return 1 if failed else 0
+    os.makedirs(CASES, exist_ok=True)
+    for name, text in sorted(files.items()):
+        with open(os.path.join(CASES, name), "w") as handle:
+            handle.write(text)
+    print("wrote %d files to tests/cases" % len(files))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
