@@ -24,6 +24,32 @@ name = "capture"
 sdc = ["constraints/spf_bank.sdc"]
 vars = { sdc_mode = "capture" }
 
+# port budgets from the floorplan, derived in the specification
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin after synthesis and stitches the chains after global placement"
+
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tb/macros/fakeram7_2048x39.sv"]

@@ -24,6 +24,56 @@ name = "capture"
 sdc = ["constraints/spf_replay.sdc"]
 vars = { sdc_mode = "capture" }
 
+# port budgets from the floorplan, derived in the specification
+[[timing.port]]
+name = ["hit_*"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = ["log_rd_valid", "log_rd_addr*"]
+modes = ["func"]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["log_rd_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["pat_rsp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["pat_req_*"]
+modes = ["func"]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin after synthesis and stitches the chains after global placement"
+
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tb/macros/fakeram7_2048x39.sv"]

@@ -24,6 +24,13 @@ name = "capture"
 sdc = ["constraints/spf_top.sdc"]
 vars = { sdc_mode = "capture" }
 
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin after synthesis and stitches the chains after global placement"
+
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tb/macros/fakeram7_2048x39.sv"]
