@@ -777,18 +777,54 @@ synchronizer's first stage.
 Sizing
 ------
 
-``ACTIVE_REGIONS`` and the cell counts of the first synthesis of every level
-are recorded here and in the run table under runs/.
+Trial synthesis of the bank alone gave 12,282 cells with 16 active-region entries
+and 15,920 with 24, so ``ACTIVE_REGIONS`` is set to 24, the size nearest the
+planned 20,000. The bank is smaller than planned because its tables are in
+memories and its registers are few. No logic is added to reach a size.
+
+.. list-table:: Cells at the first synthesis of the base revision (run ``synth-1``)
+   :header-rows: 1
+
+   * - level
+     - cells
+     - flops
+     - clock gates
+     - memories
+   * - ``spf_bank`` (each)
+     - 16,874
+     - 3,990
+     - 59
+     - 3
+   * - ``spf_replay``
+     - 12,952
+     - 2,875
+     - 62
+     - 2
+   * - ``spf_top`` own
+     - 5,744
+     - 1,212
+     - 18
+     - 2
+   * - all levels
+     - 86,192
+     - 20,047
+     - 316
+     - 16
+
+Cells count every mapped instance but the memories, before scan insertion,
+taps and placement buffers.
 
 Floorplan
 ---------
 
-The top is near square, about 310 x 316 um. The L2 interfaces are on the west
-edge and the register port on the south edge. A 30 x 30 um keep-out for the
+The top is near square, 316.8 x 321.6 um, computed from the partition outlines
+(four banks of 72.1 um and three 10 um channels in one column, with the
+keep-out). The L2 interfaces are on the west edge and the register port on the
+south edge. A 30 x 30 um keep-out for the
 cluster's thermal and process monitor sits at the northeast corner and blocks
 M1 to M7.
 
-The four banks are 1:2 rectangles of about 140 x 70 um in one column along the
+The four banks are 1:2 rectangles of 144.0 x 72.1 um in one column along the
 east side, with 10 um channels. Bank 3 stands 30 um west of the others to
 clear the keep-out, and the corner pocket east of it belongs to the top. Each
 bank's interface pins are on its west edge, in the lower half for R0, facing the
@@ -800,7 +836,13 @@ Routes from the spine to bank 0 pass south of the replay. The spine is at least
 The two log memories stand upright north of the replay, mirrored so their pins
 face east, with a channel between them for the western one's pins. The replay's
 ``log_rd_`` pins face the log. Ingress sits at the west edge and the register
-block at the south edge. The replay is about 76 x 76 um.
+block at the south edge. The replay is 69.2 x 69.4 um.
+
+The partition outlines are computed from the synthesized cell area so that the
+starting utilization is exactly the target (run ``place-1``). Partition pins are
+on M4 on the east and west edges and on M5 on the north and south edges, one
+layer for each direction, because a mirrored bank cannot place pins of both M4
+and M6 on their tracks.
 
 Channels between partitions are at most 12 um. The starting utilization,
 measured on the floorplan with the scan netlist, taps and macros over the core
@@ -811,8 +853,8 @@ Layers and power
 ----------------
 
 Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
-power only. A partition's grid has M1 rails and M5 and M6 straps, with the M6
-straps as its supply pins. The memories' M4 supply stripes are reached by M5
+power only. A partition's grid has M1 rails, doubled on M2 as in the kit's
+grid, and M5 and M6 straps, with the M6 straps as its supply pins. The memories' M4 supply stripes are reached by M5
 straps over each macro. The top has the same rails and M5 and M6 straps over
 its own rows and over the log memories, M7 straps that land on the partitions'
 M6 pins and its own M6, and M8 and M9 straps above. The top is fed on its M9

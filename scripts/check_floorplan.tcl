@@ -1,5 +1,5 @@
 set level $::env(LEVEL)
-set out build/flow/$level
+set out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow/$level"}]
 source flow/levels/$level.tcl
 read_db $out/$::env(CHECKPOINT).odb
 set block [ord::get_db_block]

@@ -38,7 +38,7 @@ output_ns = [0.0, 0.25]
 [[timing.port]]
 name = ["log_rd_data*"]
 modes = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = ["pat_rsp_*"]

@@ -42,3 +42,9 @@ model = ["tb/macros/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["tb/macros/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "spf_bank"
+
+[[macro]]
+name = "spf_replay"

@@ -1,0 +1,123 @@
+set corners {slow SS fast FF}
+set checkpoint 3_3_place
+source flow/open_corners.tcl
+read_constraints func
+free_scan_enable
+
+# clock wires are estimated on M5, whose resistance is about a third of the platform's average
+set_wire_rc -clock -layer M5
+
+# memory clock pins leave the clock while the tree is built, so that the builder puts them on no macro tree of their own
+set clock_nets {}
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    lappend clock_nets [[$block findBTerm [get_full_name $port]] getNet]
+  }
+}
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] in $clock_nets} {
+      lappend memory_clocks [list $iterm [$iterm getNet]]
+    }
+  }
+}
+foreach memory_clock $memory_clocks {
+  [lindex $memory_clock 0] disconnect
+}
+
+# tree of LVT buffers
+clock_tree_synthesis \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable \
+  -repair_clock_nets
+
+# each memory clock pin gets a buffer of its own beside the pin, fed two levels above the nearest leaf buffer of its
+# tree. the memory is then clocked about 40 ps ahead of the registers around it at the fast corner, which covers most
+# of its 50 ps hold requirement on every input, and its read paths have time to spare.
+proc tree_leaves {root} {
+  set nets [list $root]
+  set leaves {}
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    set net [lindex $nets $i]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      set output [[$iterm getInst] findITerm Y]
+      if {[string match BUF* [$master getName]] && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      } elseif {[string match SDFH* [$master getName]] && $net ni $leaves} {
+        lappend leaves $net
+      }
+    }
+  }
+  return $leaves
+}
+foreach memory_clock $memory_clocks {
+  lassign $memory_clock iterm root
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set nearest ""
+  foreach leaf [tree_leaves $root] {
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest [$driver getInst]
+      set nearest_distance $distance
+    }
+  }
+  set feed [[$nearest findITerm A] getNet]
+  set above [$feed getFirstOutput]
+  if {$above ne "NULL" && [string match BUF* [[[$above getInst] getMaster] getName]]} {
+    set feed [[[$above getInst] findITerm A] getNet]
+  }
+  set index [lsearch $memory_clocks $memory_clock]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] memory_clock_buffer_$index]
+  set net [odb::dbNet_create $block memory_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {$pin_x - [ord::microns_to_dbu 2.0]}] $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] through [$buffer getName] from [$feed getName], beside [$nearest getName]"
+}
+
+# port budgets now count from the built tree
+set ::clock_tree_built 1
+read_constraints func
+free_scan_enable
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# setup, then hold at both corners; hold keeps 10 ps in hand, since flat timing at the top reads a block's hold a few ps worse
+repair_timing -setup -skip_last_gasp -max_utilization 70
+repair_timing -hold -hold_margin 10 -max_utilization 70
+
+# legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_db $out/4_cts.odb
+
+# timing in functional mode with the tree
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+set report $out/4_cts_timing.rpt
+file delete $report
+foreach scene [dict keys $corners] {
+  report_clock_skew -setup -scenes $scene >> $report
+  report_clock_skew -hold -scenes $scene >> $report
+  report_clock_latency -scenes $scene >> $report
+}
+foreach scene [dict keys $corners] {
+  report_checks -path_delay max -scenes $scene -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+  report_checks -path_delay min -scenes $scene -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+}
+report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew capacitance fanout} -digits 1 >> $report
+report_checks -path_delay min -scenes fast -group_path_count 3 -fields {slew capacitance fanout} -digits 1 >> $report
+write_summary 4_cts

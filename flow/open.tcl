@@ -1,0 +1,64 @@
+source flow/platform.tcl
+set level $::env(LEVEL)
+set out $::env(FLOW_OUT)
+source flow/levels/$level.tcl
+set_thread_count $::env(THREADS)
+suppress_message STA 1212
+
+# timing views at the slow corner
+foreach vt {LVT SLVT} {
+  foreach lib [cell_libraries $vt SS] {
+    read_liberty $lib
+  }
+}
+read_liberty [lsearch -inline -glob [cell_libraries RVT SS] *INVBUF*]
+foreach name $memory_names {
+  read_liberty $lib_dir/$name.lib
+}
+if {$level eq "spf_top"} {
+  foreach partition {spf_bank spf_replay} {
+    read_liberty build/flow/$partition/$partition.lib
+  }
+}
+
+# design: the previous stage's database, or the synthesized netlist
+if {[info exists checkpoint]} {
+  read_db $out/$checkpoint.odb
+} else {
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach name $memory_names {
+    read_lef $lef_dir/$name.lef
+  }
+  if {$level eq "spf_top"} {
+    foreach partition {spf_bank spf_replay} {
+      read_lef build/flow/$partition/$partition.lef
+    }
+  }
+  read_verilog $out/1_synth.v
+  link_design $top
+}
+set block [ord::get_db_block]
+foreach pattern $dont_use_layout {
+  set_dont_use [get_lib_cells -quiet $pattern]
+}
+source $platform_dir/setRC.tcl
+
+# constraints of one mode; a warning while reading them, such as a name that matches nothing, stops the run
+proc read_constraints {mode} {
+  global level sdc_mode
+  set sdc_mode $mode
+  tee -variable messages [list read_sdc constraints/$level.sdc]
+  if {[regexp {\[(WARNING|ERROR) STA-[0-9]+[^\n]*} $messages found]} {
+    error "constraints/$level.sdc in $mode mode: $found"
+  }
+}
+
+# the flow leaves scan_en free, so that the scan paths are timed and get hold repair. sign-off times the
+# enable's own paths in shift mode at 10 ns, so the flow does not time them at the core period.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}

@@ -1,0 +1,82 @@
+source flow/platform.tcl
+set level $::env(LEVEL)
+set out $::env(FLOW_OUT)
+source flow/levels/$level.tcl
+set_thread_count $::env(THREADS)
+suppress_message STA 1212
+
+# one scene for each corner in the caller's list; the scenes must exist before any library is read
+define_corners {*}[dict keys $corners]
+dict for {scene corner} $corners {
+  foreach vt {LVT SLVT} {
+    foreach lib [cell_libraries $vt $corner] {
+      read_liberty -corner $scene $lib
+    }
+  }
+  read_liberty -corner $scene [lsearch -inline -glob [cell_libraries RVT $corner] *INVBUF*]
+
+  # the memories have a typical view only, which the constraints derate
+  foreach name $memory_names {
+    read_liberty -corner $scene $lib_dir/$name.lib
+  }
+  if {$level eq "spf_top"} {
+    foreach partition {spf_bank spf_replay} {
+      read_liberty -corner $scene build/flow/$partition/views/${partition}_[string tolower $corner].lib
+    }
+  }
+}
+
+# design
+read_db $out/$checkpoint.odb
+set block [ord::get_db_block]
+foreach pattern $dont_use_layout {
+  set_dont_use [get_lib_cells -quiet $pattern]
+}
+source $platform_dir/setRC.tcl
+
+# constraints of one mode; a warning while reading them stops the run
+proc read_constraints {mode} {
+  global level sdc_mode
+  set sdc_mode $mode
+  tee -variable messages [list read_sdc constraints/$level.sdc]
+  if {[regexp {\[(WARNING|ERROR) STA-[0-9]+[^\n]*} $messages found]} {
+    error "constraints/$level.sdc in $mode mode: $found"
+  }
+}
+
+# scan_en stays free so that the shift paths get hold repair; its own paths are timed in shift mode at 10 ns
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}
+
+# stage summary: area, utilization and slack at each corner
+proc write_summary {name} {
+  global block out corners
+  set cell_area 0.0
+  set fixed_area 0.0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+      set fixed_area [expr {$fixed_area + $area}]
+    } elseif {![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
+      set cell_area [expr {$cell_area + $area}]
+      incr cells
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set summary [open $out/$name.rpt w]
+  puts $summary [format "%-22s %9d" cells $cells]
+  puts $summary [format "%-22s %9.1f um2" cell_area $cell_area]
+  puts $summary [format "%-22s %9.1f%%" utilization [expr {100.0 * ($cell_area + $fixed_area) / $core_area}]]
+  foreach scene [dict keys $corners] {
+    puts $summary [format "%-22s %9.1f ps" "setup_wns_$scene" [worst_slack -max -scene $scene]]
+    puts $summary [format "%-22s %9.1f ps" "setup_tns_$scene" [total_negative_slack -max -scene $scene]]
+    puts $summary [format "%-22s %9.1f ps" "hold_wns_$scene" [worst_slack -min -scene $scene]]
+    puts $summary [format "%-22s %9.1f ps" "hold_tns_$scene" [total_negative_slack -min -scene $scene]]
+  }
+  close $summary
+}
