@@ -78,7 +78,9 @@
  "macros": [
   "fakeram7_2048x39",
   "fakeram_256x64",
-  "fakeregfile_32x46"
+  "fakeregfile_32x46",
+  "spf_bank",
+  "spf_replay"
  ],
  "platform": "asap7",
  "flow": {

@@ -1,0 +1,72 @@
+# Sackville-PF
+
+Sackville-PF is a spatio-temporal region prefetcher for the L2 of a four-core
+server cluster. It learns which blocks of each 2 KB region are used while the
+region is active, stores that footprint under the PC and offset of the access
+that opened the region, and logs trigger regions in miss order. When a logged
+region is seen again, a replay stream walks the log and prefetches the stored
+footprints of the regions that followed it. It is built on ASAP7 for 1.0 GHz
+at the slow corner (SS, 0.63 V, 100 C), as a top (`spf_top`) with four
+history bank partitions (`spf_bank`) and one replay partition (`spf_replay`),
+and 16 SRAM macros.
+
+![Placed top level](runs/spf_top_place.png)
+
+The specification is doc/plan.rst, the port and register behaviour is
+doc/interface.rst, and the review table is doc/design_review.rst. Runs and
+their records are under runs/.
+
+## Targets and results
+
+Figures are from the base revision. The run names point into runs/.
+
+| target | limit | measured | run | commit |
+|---|---|---|---|---|
+| repeat trigger to first prefetch | at most 17 cycles | 16 | function-1 | f88f2f0 |
+| 32-block footprint through the port | at most 32 cycles | 32 | function-1 | f88f2f0 |
+| access records taken, outside reset | 100% | 100% | function-1 | f88f2f0 |
+| line and branch coverage, every level | 90% | 98.6% or more | function-1 | f88f2f0 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | bank 17 / 19, replay 27 / 17, top 24 / 19 | function-1 | f88f2f0 |
+| placed setup slack, func, SS | no worse than -50 ps | bank +8.3, replay +2.5, top +139.4 ps | place-1 | 891b8ce |
+| starting utilization | bank 49%, replay 50% | 48.99%, 49.99% | place-1 | 891b8ce |
+| SLVT share per level | at most 28% | 0% | place-1 | 891b8ce |
+| cells per level (synthesized) | bank 20,000, replay 20,000, top 10,000 planned | 16,874, 12,952, 5,744 | synth-1 | f88f2f0 |
+
+## Status
+
+Closed:
+
+- Specification, interface and review table, with the cases of both reviews.
+- RTL of every level at full size, `ACTIVE_REGIONS` = 24.
+- Reference model, generated cases and the self-checking bench, passing at
+  every level with coverage above 98%.
+- Four-state power-up check (Icarus).
+- Constraints for `func`, `shift` and `capture`, and the flow through detailed
+  placement of every level on the designed floorplan. The early sign-off run
+  passes at every level.
+
+Open:
+
+- Mutants: the bank (17 of 30) and the top (24 of 30) miss the bar of 26. The
+  bench is being extended. Both are listed in signoff/pending.
+- Clock trees, routing, GDS, hand-off views and the full sign-off run of every
+  level. Nothing is signed off yet.
+- The scan shift simulation, flat timing across the hierarchy and the
+  project's own target scripts other than the floorplan check.
+- The final revision (accuracy throttling), and the RTL freeze.
+
+## Use
+
+The tools come with the machine: Yosys with read_slang, OpenROAD and OpenSTA,
+Verilator, Icarus Verilog, KLayout, Python 3 and the sign-off command
+`signoff`, which is the project's sign-off. Only SIGNOFF PASS is signed off.
+The ASAP7 platform is used where it lies, under `$FLOW_HOME/platforms/asap7`.
+
+| command | what it does |
+|---|---|
+| `make` | every level through detailed placement, under build/flow |
+| `make ci` | the continuous-integration test: model cases, four-state run, bench and mutants of every level, the bank through global placement with the floorplan check, and the early sign-off run of every level |
+| `make cases` | regenerates tests/cases from the reference model |
+| `make fourstate` | the four-state power-up run |
+
+The test command is `make ci`, which `.ci/run` calls.
