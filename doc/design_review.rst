@@ -5,8 +5,8 @@ The plan was reviewed before design work by reading it against the
 requirements, and a second time later for cases that the first reading missed.
 Each row gives the failing case, its severity, the fix in the specification or
 the reason for none, and the test or run that covers it. Rows R1 to R16 come
-from the first review and S1 to S5 from the second. The status column says what
-has been run, and the run is named under runs/.
+from the first review and S1 to S5 from the second. Every bench run named here
+passes on the base revision's RTL (run ``function-1``).
 
 .. list-table::
    :header-rows: 1
@@ -39,32 +39,35 @@ has been run, and the run is named under runs/.
        interleave with a generation write.
      - Fixed read slots, queued writes that forward to reads of the same row,
        one read-modify-write per table in flight.
-     - Bench run ``bank_races``: eviction and pattern read to one row in one
-       cycle, against the model. The feedback race is a final-revision case.
+     - Bench runs ``sweep`` (a generation write racing a pattern read of its
+       row, both outcomes allowed) and ``memories`` (forwarding into reads at
+       every distance), against the model. The feedback race is a
+       final-revision case.
    * - R4
      - serious
      - Two triggers to one bank a few cycles apart put a position write and an
        index read on one port. With an ageing count of 1 a repeat trigger reads
        a stale position.
      - Index position writes queue and forward to reads of the same row.
-     - Bench run ``bank_races``: triggers to one bank at every spacing from 1 to
-       12 cycles, and ageing count 1 with a revisited region.
+     - Bench runs ``sweep`` (triggers to one bank at every spacing from 1 to 12
+       cycles) and ``directed`` (closing age 1 with a revisited region).
    * - R5
      - serious
      - A replayed sequence whose regions are entered before their prefetches
        arrive makes each region a repeat trigger, and all 8 streams replay one
        sequence.
      - A repeat trigger inside an active stream's window allocates no stream.
-     - Bench run ``streams``: a learned sequence revisited at one access every 2
-       cycles issues no block twice within the window.
+     - Bench run ``directed``: a learned sequence revisited at one access every
+       2 cycles issues no block twice within the window. At that rate the log
+       port is busy with replay reads, so some appends are dropped and counted.
    * - R6
      - serious
      - Gated register groups never see the synchronous reset because their
        enable is low through reset.
      - The reset is in the gate enable of every gated group that holds reset
        state.
-     - Four-state Icarus run, and bench run ``core_reset``: no prefetch from
-       before the reset appears after it.
+     - Four-state Icarus run (scripts/fourstate.sh), and bench run
+       ``core_reset``: no prefetch from before the reset appears after it.
    * - R7
      - serious
      - The first trigger after power-up reads index and pattern rows that were
@@ -72,22 +75,26 @@ has been run, and the run is named under runs/.
        writes, so a clearing write clears nothing.
      - Each bank walks its 256 rows after every core reset. The memory wrappers
        carry models with plain writes and X contents.
-     - Four-state Icarus run, an access in the first cycle after each reset,
-       and gate-level runs from random and all-ones starts.
+     - Four-state Icarus run (scripts/fourstate.sh), bench runs ``core_reset``
+       (an access in the first cycle after the reset) and ``memories`` (no
+       history survives a reset). Gate-level runs from random and all-ones
+       starts come with the sign-off gatesim check, not run yet.
    * - R8
      - serious
      - In a 290 x 316 um top, bank 3 overlaps the northeast keep-out, and moving
        it west cuts the crossbar spine.
      - Top about 310 x 316 um, bank 3 30 um west, spine at least 40 um wide.
-     - The floorplan check script (keep-out, channels, spine width, pin sides).
+     - scripts/check_floorplan.tcl (keep-out, channels, spine width, pin
+       sides), passing on the placed top in run ``place-1``.
    * - R9
      - serious
      - The 17-cycle table had no counting rule and no room for the own-entry
        check, a second read of the single-port log.
      - Latency is counted in edges, 16 in the table. The check reads at edge 9
        and cancels without adding a stage.
-     - Bench figure ``trigger_latency`` at most 17, on RTL and on both
-       revisions' netlists.
+     - Bench figure ``trigger_latency`` (run ``latency``): 16 on RTL. The
+       netlists of both revisions are measured by the gatesim check, not run
+       yet.
    * - R10
      - serious
      - The replay's outline left 8.6% growth at 54%, while the final revision
@@ -109,35 +116,36 @@ has been run, and the run is named under runs/.
        register-port domain is reset at once, and a write in flight at a core
        reset may or may not be repeated.
      - Both outcomes are listed as allowed in the interface specification.
-     - Bench run ``cfg_reset``: each domain's reset during a register write,
-       accepting exactly the listed outcomes.
+     - Bench runs ``core_reset`` and ``cfg_reset``: each domain's reset during a
+       register write, accepting exactly the listed outcomes.
    * - R13
      - minor
      - Drops inside a partition cannot reach the counters in the top.
      - ``evt_`` strobe ports out of each partition.
-     - Bench: counters read after forced drops of each kind.
+     - Bench run ``drops``: counters read after forced drops of each kind.
    * - R14
      - minor
      - One feed point per bump at a 50 um pitch gives about 2.5% of drop at the
        top over the log, above a 2.0% share.
      - Shares of 2.25% for the top and 0.75% in a partition, with feed points
        as wide as the bump pads.
-     - ``signoff`` ir at every level.
+     - ``signoff`` ir at every level, not run yet.
    * - R15
      - minor
      - The top's grid of M7 to M9 reaches neither the log memories' M4 stripes
        nor the top's own rails.
      - The top carries rails and M5 and M6 straps over its own rows and the log
        memories.
-     - ``signoff`` grid at the top, and the unconnected-supply check after
-       placement.
+     - The unconnected-supply check of the grid stage, passing at every level
+       in run ``place-1``, and ``signoff`` grid at the top, not run yet.
    * - R16
      - minor
      - Log appends and replay reads share one port. If appends win, the first
        prefetch slips to 18 cycles.
      - Replay reads win. Appends queue, and reads of a queued position are
        served from the queue.
-     - Bench: trigger latency with appends queued in the same cycles.
+     - Bench run ``latency``: 16 cycles with appends queued in the cycles of
+       the replay's log reads.
    * - S1
      - serious
      - Feedback changes the confidence of the wrong pattern. After a replay,
@@ -166,8 +174,9 @@ has been run, and the run is named under runs/.
      - A stream stays active at its limit. Each repeat trigger whose old
        position lies in its window extends it by one entry, and a new stream
        replaces the least recently used one when all are busy.
-     - Bench run ``streams``: extension by triggers in the window and
-       replacement of the least recently used stream.
+     - Bench run ``directed``: extension by triggers in the window, the
+       64-entry window bound, and replacement of the least recently used
+       stream.
    * - S4
      - serious
      - After the log wraps, a stream reads past the newest entry into the
@@ -175,8 +184,9 @@ has been run, and the run is named under runs/.
      - Log pointers carry the lap bit. A stream reads only while ``W - R`` is
        1 to 2048, waits when it catches up with the newest entry, and ends on
        an entry whose lap bit differs.
-     - Bench run ``log_wrap``: with the log wrapped, a stream stops at the
-       newest entry.
+     - Bench run ``logwrap``: with the log wrapped, a stream stops at the
+       newest entry, and a region logged on an earlier lap is cancelled by its
+       own-entry check.
    * - S5
      - minor
      - After a register-port reset the core's acknowledge of an earlier read
