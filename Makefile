@@ -1,7 +1,7 @@
 LEVELS := spf_bank spf_replay spf_top
 SIGNOFF_DIR := build/signoff
 
-.PHONY: all ci cases check-cases fourstate function early signoff clean
+.PHONY: all ci cases check-cases fourstate function early scan signoff clean
 .DEFAULT_GOAL := all
 
 include flow/flow.mk
@@ -34,6 +34,14 @@ EARLY_INPUT_spf_top = $(FLOW_DIR)/spf_top/1_synth.v
 
 early-%: $$(EARLY_INPUT_$$*)
 	signoff run signoff/$*.toml --early $< --out $(SIGNOFF_DIR)/$*.early
+
+# scan shift through every chain of the placed netlists
+scan: $(addprefix scan-,$(LEVELS))
+
+SCAN_INPUTS_spf_top = $(FLOW_DIR)/spf_bank/3_3_place.odb $(FLOW_DIR)/spf_replay/3_3_place.odb
+
+scan-%: $(FLOW_DIR)/%/3_3_place.odb $$(SCAN_INPUTS_$$*) scripts/scan_shift.sh scripts/scan_netlist.tcl scripts/scan_chains.py tests/scan/scan_shift_tb.sv
+	scripts/scan_shift.sh $*
 
 ci: check-cases fourstate function flow-ci early
 

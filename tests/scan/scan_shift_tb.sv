@@ -1,0 +1,54 @@
+`timescale 1ns / 1ps
+
+module scan_shift_tb;
+
+  parameter int CHAINS = 4;
+  parameter int CYCLES = 1200;
+
+  logic clk = 1'b0;
+  logic test_mode = 1'b1;
+  logic scan_en = 1'b1;
+  logic rst_n = 1'b1;
+  logic [CHAINS-1:0] scan_in;
+  logic [CHAINS-1:0] scan_out;
+
+  // both shift clocks at 10 ns, in phase
+  always #5 clk = ~clk;
+
+  scan_dut u_dut (
+    .clk      (clk),
+    .cfg_clk  (clk),
+    .rst_n    (rst_n),
+    .cfg_rst_n(rst_n),
+    .test_mode(test_mode),
+    .scan_en  (scan_en),
+    .scan_in  (scan_in),
+    .scan_out (scan_out)
+  );
+
+  // with the clock low, drive the next bit of every chain and record it beside what came out
+  initial begin
+    int trace;
+    string path;
+
+    if (!$value$plusargs("trace=%s", path)) begin
+      $fatal(1, "no +trace=FILE given");
+    end
+    trace = $fopen(path, "w");
+    if (trace == 0) begin
+      $fatal(1, "cannot write %s", path);
+    end
+
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        scan_in[chain] = $urandom_range(1, 0);
+      end
+      $fdisplay(trace, "%b %b", scan_in, scan_out);
+      @(negedge clk);
+    end
+
+    $fclose(trace);
+    $finish;
+  end
+
+endmodule
