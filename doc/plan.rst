@@ -539,10 +539,13 @@ resets). The register map is in the interface specification.
 Partition ports
 ---------------
 
-Every partition input is registered inside the partition, and every output
-leaves a register, except the path of edge 7 through the replay (``hit_`` to
-``log_rd_valid`` and ``log_rd_addr``) and the pattern request, which leaves
-the replay from the log entry register through the bank hash.
+Partition inputs are registered inside the partition and outputs leave a
+register, with these exceptions. The synchronized reset ``rst_n`` is used
+directly by the clear logic. The path of edge 7 runs through the replay
+(``hit_`` to ``log_rd_valid`` and ``log_rd_addr``). The pattern request leaves
+the replay from the log entry register through the bank hash. In the replay,
+``pat_rsp_`` is decoded into the staging write and ``pf_ready`` drives the
+issue queue in their arrival cycle. Each has its own budget below.
 
 .. list-table:: ``spf_bank``
    :header-rows: 1
@@ -695,6 +698,54 @@ the replay from the log entry register through the bank hash.
      - out
      - 1 each
      - a stream allocated; a stream cancelled by its own-entry check
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each budget is the external delay given to the partition's constraints, against
+the mean clock arrival, so that the partition and the top's wire share one
+cycle of 1000 ps less 30 ps of uncertainty. The figures measured at the top in
+run ``place-1`` are given beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - external delay
+     - derivation
+   * - registered inputs and outputs (``acc_``, ``logpos_``, ``trig_``, ``idx_``,
+       ``pat_req_`` at the bank, ``cfg_``, ``evt_``, ``rst_n``, ``pf_``,
+       ``log_rd_wptr``)
+     - 600 ps
+     - The top's spine register and up to 400 um of buffered wire take 600 ps,
+       which leaves 370 ps to the partition's own register. The top delivered
+       ``acc_`` by 485 ps and ``rst_n`` by 490 ps at the farthest bank.
+   * - replay ``hit_``
+     - 200 ps
+     - The top's return register stands beside the replay's north edge
+       (103 ps measured). The replay then has 520 ps for edge 7.
+   * - replay ``log_rd_valid``, ``log_rd_addr``
+     - 250 ps
+     - Wire to the log's address pins and their 55 ps setup with its derate.
+       The whole edge-7 path reached the log's pins at 695 ps against 920 ps.
+   * - replay ``log_rd_data``
+     - 600 ps
+     - The log's read (218 ps and 10% derate), the append-queue forwarding
+       multiplexer and the wire from the log's east pins (580 ps measured).
+   * - replay ``pat_rsp_``
+     - 300 ps
+     - The top's return register beside the north edge (184 ps measured). The
+       replay decodes the response into the staging write in the same cycle.
+   * - replay ``pat_req_``
+     - 350 ps
+     - From the log entry register through the bank hash, 350 ps of wire to
+       the spine's request register.
+   * - every port in ``shift`` and ``capture``
+     - 5 ns
+     - Half of the 10 ns test period on each side.
+
+Every partition port has a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load in its
+constraints, as at the top's ports.
 
 Clocks, resets and modes
 ------------------------
