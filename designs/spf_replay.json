@@ -59,6 +59,8 @@
    "+test=latency",
    "+test=directed",
    "+test=sweep",
+   "+test=regions",
+   "+test=memories",
    "+test=logwrap",
    "+test=stall",
    "+test=drops",

@@ -29,6 +29,7 @@ OP_SUMMARY = 0x15
 OP_READ_EITHER = 0x16
 OP_READ_LIVE = 0x17
 OP_WRITE_IN_RESET = 0x18
+OP_TEST_MODE_RESETS = 0x19
 OP_END = 0xFF
 
 MODE_EXACT = 0
@@ -258,7 +259,7 @@ class Builder:
 
     # sequences
 
-    def learn(self, specs, miss=1):
+    def learn(self, specs, miss=1, spacing=1):
         records = []
         for spec in specs:
             records.append(make_record(spec.region, spec.offset, spec.pc, miss))
@@ -267,7 +268,7 @@ class Builder:
             for o in rest:
                 records.append(make_record(spec.region, o, self.random.getrandbits(23),
                                            self.random.getrandbits(1)))
-        self.access(records)
+        self.access(records, spacing)
 
     def trigger(self, spec, miss=1, pc=None, spacing=1):
         self.access([make_record(spec.region, spec.offset, spec.pc if pc is None else pc, miss)],
@@ -337,6 +338,14 @@ class Builder:
                 raise ValueError("%s: target aged past %d" % (self.name, age))
             self.access([make_record(keeper, offset, pc, 0)])
         raise ValueError("%s: ageing does not converge" % self.name)
+
+    def table(self, bank):
+        states = set()
+        for model in self.models:
+            states.add(tuple(None if e is None else e.region for e in model.banks[bank].entries))
+        if len(states) != 1:
+            raise ValueError("%s: active-region table depends on the model variant" % self.name)
+        return list(states.pop())
 
     def ways(self, bank, key):
         states = set()

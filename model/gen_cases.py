@@ -6,15 +6,16 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from spf_model import (make_record, key_check, offsets, bank_of, pattern_row, index_row, REG_CTRL,
-                       REG_STREAMS, REG_LOOKAHEAD, REG_AGE_LIMIT, REG_CONF_THRESHOLD,
-                       REG_USEFUL_THRESHOLD, REG_ID, CONTROL_RESET, CONTROL_MASK, COUNTERS, LOG_ENTRIES)
+from spf_model import (make_record, make_key, key_check, offsets, bank_of, pattern_row, index_row,
+                       REG_CTRL, REG_STREAMS, REG_LOOKAHEAD, REG_AGE_LIMIT, REG_CONF_THRESHOLD,
+                       REG_USEFUL_THRESHOLD, REG_ID, CONTROL_RESET, CONTROL_MASK, COUNTERS, LOG_ENTRIES,
+                       ACTIVE_REGIONS)
 from case_builder import (Builder, Spec, OP_PF_READY, OP_LATENCY, OP_MODE, OP_ALLOW, OP_FEEDBACK,
                           OP_CORE_RESET_HOLD, OP_CFG_RESET_WRITE, OP_CFG_STALE_READ,
                           OP_CORE_RESET_WRITE, OP_CFG_RESET_PULSE, OP_DUP_WINDOW, OP_READ_EITHER,
-                          OP_READ_LIVE, OP_WRITE_IN_RESET, MODE_EXACT, MODE_ALLOWED, MODE_PREFIX,
-                          CHECK_DRAIN, COUNT_ACCESSES, COUNT_PREFETCHES, COUNT_FEEDBACK, COUNT_EPOCHS,
-                          REG_TIME)
+                          OP_READ_LIVE, OP_WRITE_IN_RESET, OP_TEST_MODE_RESETS, MODE_EXACT,
+                          MODE_ALLOWED, MODE_PREFIX, CHECK_DRAIN, COUNT_ACCESSES, COUNT_PREFETCHES,
+                          COUNT_FEEDBACK, COUNT_EPOCHS, REG_TIME)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -603,6 +604,537 @@ def case_sweep():
     return b.end()
 
 
+# active-region table at its full size
+
+FULL_TABLE = [(ACTIVE_REGIONS, 1), (ACTIVE_REGIONS, 3)]
+
+
+def touch(b, region, offset=None, spacing=1):
+    if offset is None:
+        offset = b.random.randrange(32)
+    b.access([make_record(region, offset, b.random.getrandbits(23), 0)], spacing)
+
+
+def count_triggers(b):
+    # the last trigger reaches the counter a few cycles after its access
+    b.idle(8)
+    b.read(0x44)
+
+
+def add_head(b, bank, heads):
+    head = b.names.spec((bank + 1 + len(heads) % 3) % 4, 1)
+    b.learn([head])
+    heads.append((head, b.model.write_pointer - 1))
+
+
+def replay_heads(b, heads):
+    # The log first grows past every window, so that no stream waits at the newest entry, and
+    # nothing is closed while the streams read.
+    b.noise(max(0, heads[-1][1] + 34 - b.model.write_pointer), gap_every=2)
+    b.flush()
+    b.check()
+    b.write(REG_AGE_LIMIT, 0)
+
+    # newest first, so that no head lies in the window of a stream started before it
+    for head, _ in reversed(heads):
+        b.trigger(head)
+        b.check()
+    b.write(REG_AGE_LIMIT, 4)
+    b.flush()
+    b.check()
+
+
+def lru_evictions(b, bank):
+    rnd = b.random
+    b.separate()
+    b.write(REG_AGE_LIMIT, 0)
+    heads = []
+    add_head(b, bank, heads)
+    originals = [b.names.spec(bank, rnd.randint(1, 3)) for _ in range(ACTIVE_REGIONS)]
+    b.learn(originals[:12], miss=0, spacing=2)
+    add_head(b, bank, heads)
+    b.learn(originals[12:], miss=0, spacing=2)
+    assert None not in b.table(bank)
+
+    # a random order of use, then newcomers evict every original in that order
+    order = list(originals)
+    rnd.shuffle(order)
+    for spec in order:
+        touch(b, spec.region, spacing=2)
+    add_head(b, bank, heads)
+    newcomers = [b.names.spec(bank, rnd.randint(1, 2)) for _ in range(ACTIVE_REGIONS)]
+    b.learn(newcomers[:12], miss=0, spacing=3)
+    add_head(b, bank, heads)
+    b.learn(newcomers[12:], miss=0, spacing=3)
+    assert not {s.region for s in originals} & set(b.table(bank))
+
+    # originals return among touches of the newcomers
+    add_head(b, bank, heads)
+    rnd.shuffle(order)
+    mixed = order[:12] + newcomers[::2]
+    rnd.shuffle(mixed)
+    for spec in mixed:
+        touch(b, spec.region, spacing=3)
+    b.write(REG_AGE_LIMIT, 4)
+    b.flush()
+    b.check()
+    b.read(0x44)
+    replay_heads(b, heads)
+
+
+def saturated_tie(b, bank):
+    rnd = b.random
+    b.separate()
+    b.write(REG_AGE_LIMIT, 0)
+    heads = []
+    add_head(b, bank, heads)
+    specs = [b.names.spec(bank, rnd.randint(1, 3)) for _ in range(ACTIVE_REGIONS)]
+    b.learn(specs, miss=0, spacing=2)
+    table = b.table(bank)
+    by_region = {s.region: s for s in specs}
+    low, high = sorted(rnd.sample(range(ACTIVE_REGIONS), 2))
+    others = [by_region[r] for i, r in enumerate(table) if i not in (low, high)]
+
+    # the higher entry is the older until both ages saturate, when the lower goes first
+    touch(b, table[low], rnd.choice(offsets(by_region[table[low]].footprint)))
+    for i in range(256):
+        spec = others[i % len(others)]
+        touch(b, spec.region, rnd.choice(offsets(spec.footprint)))
+    assert b.entry_age(bank, table[low]) == 255 and b.entry_age(bank, table[high]) == 255
+    add_head(b, bank, heads)
+    b.learn([b.names.spec(bank, 2)], miss=0, spacing=3)
+    assert table[low] not in b.table(bank) and table[high] in b.table(bank)
+    touch(b, table[high], spacing=3)
+    touch(b, table[low], spacing=3)
+    b.write(REG_AGE_LIMIT, 4)
+    b.flush()
+    b.check()
+    b.read(0x44)
+    replay_heads(b, heads)
+
+
+def saturated_order(b, bank, round_number):
+    # Twenty entries saturate at 255 after a use in falling order of number, so that a tie goes
+    # against the order of use, and four stay young. The saturated then go one at a time, lowest
+    # number first, evicted by a newcomer or closed, and each region that went is touched again
+    # at once, which takes out the next.
+    rnd = b.random
+    b.separate()
+    b.write(REG_AGE_LIMIT, 0)
+    b.learn([b.names.spec(bank, 1) for _ in range(b.table(bank).count(None))], miss=0, spacing=2)
+    table = b.table(bank)
+    for region in reversed(table):
+        touch(b, region, spacing=2)
+    young = rnd.sample(table, 4)
+    for i in range(300):
+        touch(b, young[i % len(young)])
+    saturated = [region for region in table if region not in young]
+    newcomer = b.names.spec(bank, 1)
+    if round_number % 2 == 0:
+        b.learn([newcomer], miss=0, spacing=3)
+    else:
+        b.write(REG_AGE_LIMIT, 200)
+        touch(b, young[0], spacing=3)
+    for region in saturated[:8 + 6 * (round_number % 3)]:
+        touch(b, region, spacing=3)
+    b.write(REG_AGE_LIMIT, 0)
+    for region in table + [newcomer.region]:
+        touch(b, region, spacing=3)
+    b.write(REG_AGE_LIMIT, 4)
+    b.flush()
+    b.check()
+    b.read(0x44)
+
+
+def age_ladder(b, bank, threshold, rising):
+    # The other entries hold 23 consecutive ages around the threshold, rising or falling with
+    # the entry number, and the closing age is set one above it, so every bit of the threshold
+    # decides which entry is the lowest numbered candidate. The two entries closed are touched
+    # again at once, and each must be a trigger.
+    b.write(REG_AGE_LIMIT, 0)
+    b.learn([b.names.spec(bank, 1) for _ in range(b.table(bank).count(None))], miss=0, spacing=2)
+    table = b.table(bank)
+    keeper = table[b.random.randrange(len(table))]
+    others = [region for region in table if region != keeper]
+    for region in (others if rising else reversed(others)):
+        touch(b, region)
+    for _ in range(max(0, threshold - 11)):
+        touch(b, keeper)
+    b.write(REG_AGE_LIMIT, threshold + 1)
+    for _ in range(2):
+        touch(b, keeper, spacing=3)
+    b.write(REG_AGE_LIMIT, 0)
+    current = b.table(bank)
+    for region in table:
+        if region not in current:
+            touch(b, region, spacing=3)
+    count_triggers(b)
+
+
+def random_use(b, accesses):
+    # every bank in turn, a working set larger than the table, and a new closing age now and then
+    rnd = b.random
+    b.separate()
+    working = {bank: [b.names.region(bank) for _ in range(ACTIVE_REGIONS + 8)] for bank in range(4)}
+    hot = {bank: rnd.sample(working[bank], 6) for bank in range(4)}
+    for i in range(accesses):
+        if i % 256 == 0:
+            count_triggers(b)
+            b.write(REG_AGE_LIMIT, rnd.choice([0, 1, 2, 3, 5, 8, 13, 22, 40, 90, 200]))
+        bank = i % 4
+        region = rnd.choice(hot[bank] if rnd.random() < 0.4 else working[bank])
+        touch(b, region)
+    b.write(REG_AGE_LIMIT, 4)
+    b.flush()
+    b.check()
+    b.read(0x44)
+
+
+def closing_picks(b, bank, rounds):
+    rnd = b.random
+    b.separate()
+    heads = []
+    for r in range(rounds):
+        b.write(REG_AGE_LIMIT, 0)
+        if r % 6 == 0:
+            add_head(b, bank, heads)
+        free = b.table(bank).count(None)
+        b.learn([b.names.spec(bank, rnd.randint(1, 2)) for _ in range(free)], miss=0, spacing=3)
+        table = b.table(bank)
+
+        # three entries untouched for 21 accesses, the others younger, and one of those at 20
+        early = (r * 7) % ACTIVE_REGIONS
+        while True:
+            picks = sorted(rnd.sample([i for i in range(ACTIVE_REGIONS) if i != early], 3))
+            if picks[1] > early or early >= ACTIVE_REGIONS - 2:
+                break
+        first, second, third = picks
+        others = [i for i in range(ACTIVE_REGIONS) if i not in picks and i != early]
+        rnd.shuffle(others)
+        for i in [early] + others:
+            touch(b, table[i])
+
+        # the used entry is the lowest candidate, so only the second is closed
+        b.write(REG_AGE_LIMIT, ACTIVE_REGIONS - 2)
+        touch(b, table[first], spacing=3)
+        touch(b, table[third], spacing=3)
+        current = b.table(bank)
+        assert table[second] not in current and table[third] in current
+        touch(b, table[second], spacing=3)
+        count_triggers(b)
+    b.write(REG_AGE_LIMIT, 4)
+    b.flush()
+    b.check()
+    b.read(0x44)
+    replay_heads(b, heads)
+
+
+def case_regions():
+    b = Builder("regions", 1111, variants=FULL_TABLE)
+    b.reset()
+    b.write(REG_AGE_LIMIT, 4)
+    b.write(REG_LOOKAHEAD, 31)
+    for bank in range(4):
+        lru_evictions(b, bank)
+    b.counters()
+    b.reset()
+    b.write(REG_AGE_LIMIT, 4)
+    b.write(REG_LOOKAHEAD, 31)
+    for bank in range(4):
+        saturated_tie(b, bank)
+    b.counters()
+    b.reset()
+    b.write(REG_AGE_LIMIT, 4)
+    b.write(REG_LOOKAHEAD, 31)
+    for bank in range(4):
+        closing_picks(b, bank, ACTIVE_REGIONS)
+    b.counters()
+    b.reset()
+    for round_number in range(3):
+        for bank in range(4):
+            saturated_order(b, bank, round_number + bank)
+    b.counters()
+    b.reset()
+    for bank in range(4):
+        for bit in range(8):
+            for rising in (False, True):
+                age_ladder(b, bank, 1 << bit, rising)
+        b.write(REG_AGE_LIMIT, 4)
+        b.flush()
+        b.check()
+    b.counters()
+    b.reset()
+    random_use(b, 4096)
+    b.counters()
+    return b.end()
+
+
+# pattern and index memories
+
+def forwarding_burst(b, bank, row, delay, racer_way):
+    # Every target sits alone in a row one bit away from the racer's row, or in the way of the
+    # racer's row that the racer leaves alone. The targets are read on consecutive cycles while
+    # the racer's write waits, so none of them may see its word.
+    rnd = b.random
+    b.separate()
+    b.write(REG_AGE_LIMIT, 4)
+    b.write(REG_LOOKAHEAD, 9)
+    rows = [row ^ (1 << bit) for bit in range(8)]
+    filler_rows = rows if racer_way else [row]
+    fillers = [b.names.spec_with(bank, pc, offset, 1) for pc, offset in
+               (b.names.key(bank, row=r) for r in filler_rows)]
+    b.learn(fillers, spacing=3)
+    b.flush()
+    head = b.names.spec((bank + 1) % 4, 1)
+    targets = [b.names.spec_with(bank, pc, offset, rnd.randint(1, 3)) for pc, offset in
+               (b.names.key(bank, row=r) for r in rows + [row])]
+    b.learn([head] + targets, spacing=3)
+    b.flush()
+    b.check()
+    ways, last = b.ways(bank, targets[-1].key)
+    assert ways[1 - racer_way][0] == targets[-1].key and (ways[0] is None or last != racer_way)
+
+    pc, offset = b.names.key(bank, row=row)
+    racer = b.names.spec_with(bank, pc, offset, 2)
+    b.learn([racer])
+    keeper = b.names.spare_region(bank)
+    keeper_pc, keeper_offset = b.flush_key(bank)
+    b.age_to(bank, racer.region, 3, keeper, keeper_pc, keeper_offset)
+    b.trigger(head)
+    b.idle(delay - 1)
+    b.access([make_record(keeper, keeper_offset, keeper_pc, 0)])
+    assert b.entry_age(bank, racer.region) is None
+    result = b.check()
+    for spec in targets:
+        assert block_set(spec) <= blocks_for(result)
+    assert b.ways(bank, racer.key)[0][racer_way][0] == racer.key
+    b.flush()
+    b.check()
+
+
+def stable_keys(b, bank, count):
+    # keys whose stored footprint is their own block, so that a later generation of one block
+    # under the key stores the same word and races with nothing
+    specs = [b.names.spec(bank, 1) for _ in range(count)]
+    b.learn(specs, miss=0, spacing=3)
+    b.flush()
+    b.check()
+    return [(spec.pc, spec.offset) for spec in specs]
+
+
+def queued_lookup(b, bank, keys, distance):
+    # A region triggered again finds its position in the index write queue at this distance from
+    # the newest write, or on the way in at distance 0. Triggers come every cycle, so the queue
+    # cannot drain, and at distance 4 it is full and drops the write after.
+    b.write(REG_LOOKAHEAD, distance + 1)
+    b.write(REG_AGE_LIMIT, 1)
+    first = b.names.region(bank)
+    followers = [b.names.region(bank) for _ in range(distance + 1)]
+    pc, offset = keys[0]
+    records = [make_record(first, offset, pc, 0)]
+    for region, (follower_pc, follower_offset) in zip(followers, keys[1:]):
+        records.append(make_record(region, follower_offset, follower_pc, 0))
+    records.append(make_record(first, offset, pc, 1))
+
+    # a spare region opened ahead closes whatever was open, and is closed by the first
+    spare_pc, spare_offset = b.flush_key(bank)
+    b.access([make_record(b.names.spare_region(bank), spare_offset, spare_pc, 0)], spacing=6)
+    mark = b.events_mark()
+    b.access(records)
+    assert b.entry_age(bank, first) == 0
+    b.write(REG_AGE_LIMIT, 4)
+    result = b.check(allow_drops=("index", "gen"))
+    assert len(allocations(b, mark)) == 1
+    for region, (_, follower_offset) in zip(followers, keys[1:]):
+        assert (region << 5) | follower_offset in blocks_for(result)
+
+
+def rewritten_row(b, bank, keys, place, between):
+    # A region is written at this place in the index write queue, again after other writes, and
+    # triggered once more before any later write, so it must find its second position.
+    b.separate()
+    b.write(REG_LOOKAHEAD, 1)
+    b.write(REG_AGE_LIMIT, 2)
+    keeper = b.names.spare_region(bank)
+    keeper_pc, keeper_offset = b.flush_key(bank)
+
+    def hold():
+        b.access([make_record(keeper, keeper_offset, keeper_pc, 0)], spacing=6)
+
+    hold()
+    while index_writes(b, bank) % 4 != place:
+        b.access([make_record(b.names.spare_region(bank), 5, 0x777, 0)], spacing=6)
+        hold()
+    region = b.names.region(bank)
+    pc, offset = keys[0]
+
+    def visit(miss):
+        b.access([make_record(region, offset, pc, miss)], spacing=6)
+        while b.entry_age(bank, region) is not None:
+            hold()
+
+    visit(0)
+    for other_pc, other_offset in keys[1:1 + between]:
+        b.access([make_record(b.names.region(bank), other_offset, other_pc, 0)], spacing=6)
+        hold()
+    visit(0)
+    visit(1)
+    b.write(REG_AGE_LIMIT, 4)
+    result = b.check()
+    assert blocks_for(result) == {(region << 5) | offset}
+
+
+def blocked_lookup(b, bank, keys, gap, pause):
+    # A region triggered again just after a trigger of another region in its row reports no
+    # index hit, whether its own earlier write is on the way in, queued or in the memory.
+    b.separate()
+    b.write(REG_LOOKAHEAD, 1)
+    b.write(REG_AGE_LIMIT, 1)
+    spare_pc, spare_offset = b.flush_key(bank)
+    b.access([make_record(b.names.spare_region(bank), spare_offset, spare_pc, 0)], spacing=6)
+    first = b.names.region(bank)
+    rival = b.names.region(bank, index_row(first))
+    pc, offset = keys[0]
+    mark = b.events_mark()
+    b.access([make_record(first, offset, pc, 0)], spacing=1 + pause)
+    records = []
+    for other_pc, other_offset in keys[1:1 + gap]:
+        records.append(make_record(b.names.region(bank), other_offset, other_pc, 0))
+    rival_pc, rival_offset = keys[-1]
+    records.append(make_record(rival, rival_offset, rival_pc, 0))
+    records.append(make_record(first, offset, pc, 1))
+    b.access(records)
+    assert b.entry_age(bank, first) == 0
+    b.write(REG_AGE_LIMIT, 4)
+    result = b.check(allow_drops=("index", "gen"))
+    assert not allocations(b, mark) and not result
+    b.read(0x4C)
+
+
+def walk_clears(b):
+    # Every index row of every bank, and patterns in both ways of many rows, hold entries from
+    # before a core reset. None of them may be found after it.
+    rnd = b.random
+    b.write(REG_AGE_LIMIT, 4)
+    visits = [(b.names.region(bank, row), rnd.randrange(32), rnd.getrandbits(23))
+              for row in range(256) for bank in range(4)]
+    records = [make_record(region, offset, pc, 0) for region, offset, pc in visits]
+    b.access(records)
+    b.flush()
+    b.check()
+    stored = {bank: ([], []) for bank in range(4)}
+    for region, offset, pc in visits:
+        bank = bank_of(region)
+        ways, _ = b.ways(bank, make_key(pc, offset))
+        for way in (0, 1):
+            if ways[way] is not None and ways[way][0] == make_key(pc, offset):
+                stored[bank][way].append((pc, offset))
+    kept = {bank: ways[0][:4] + ways[1][:4] for bank, ways in stored.items()}
+    b.reset()
+
+    # the same regions again under other keys, as misses that would start streams
+    b.write(REG_AGE_LIMIT, 4)
+    mark = b.events_mark()
+    b.access([record ^ 0x3 for record in records])
+    b.flush()
+    b.check()
+    assert not allocations(b, mark)
+    b.read(0x4C)
+
+    # old keys in the log of open regions, read by a stream
+    b.write(REG_AGE_LIMIT, 0)
+    b.write(REG_LOOKAHEAD, 8)
+    for bank in range(4):
+        other = (bank + 1) % 4
+        head = b.names.spec(other, 1)
+        b.learn([head])
+        b.learn([b.names.spec_with(bank, pc, offset, 1) for pc, offset in kept[bank]], miss=0,
+                spacing=3)
+        b.learn([b.names.spec(other, 1) for _ in range(ACTIVE_REGIONS)], miss=0, spacing=3)
+        assert head.region not in b.table(other)
+        b.trigger(head)
+        result = b.check()
+        assert len(result) == 1 and not blocks_for(result)
+    b.write(REG_AGE_LIMIT, 4)
+    b.flush()
+    b.check()
+
+
+def way_replacement(b, bank, rows):
+    # Each row takes a first key in way 0 and a second in way 1, which is then written last.
+    # Three writes to fresh rows follow each second key, and a third key per row must then
+    # replace the first. Every region is closed by the next, so the writes go one at a time.
+    def empty_row():
+        while True:
+            pc, offset = b.names.key(bank)
+            if b.ways(bank, make_key(pc, offset))[0] == (None, None):
+                return b.names.spec_with(bank, pc, offset, 1)
+
+    b.separate()
+    b.write(REG_LOOKAHEAD, 31)
+    b.write(REG_AGE_LIMIT, 1)
+    firsts = [empty_row() for _ in range(rows)]
+    seconds = [b.names.spec_with(bank, *b.names.key(bank, row=pattern_row(s.key)), 1)
+               for s in firsts]
+    thirds = [b.names.spec_with(bank, *b.names.key(bank, row=pattern_row(s.key)), 1)
+              for s in firsts]
+    heads = []
+    add_head(b, bank, heads)
+    b.learn(firsts, miss=0, spacing=6)
+    add_head(b, bank, heads)
+    for spec in seconds:
+        b.learn([spec] + [empty_row() for _ in range(3)], miss=0, spacing=6)
+    add_head(b, bank, heads)
+    b.learn(thirds, miss=0, spacing=6)
+    b.write(REG_AGE_LIMIT, 4)
+    b.flush()
+    b.check()
+    for first, second, third in zip(firsts, seconds, thirds):
+        ways, _ = b.ways(bank, first.key)
+        assert [w[0] for w in ways] == [third.key, second.key]
+    replay_heads(b, heads)
+
+
+def case_memories():
+    b = Builder("memories", 1212, variants=FULL_TABLE)
+    b.reset()
+    rnd = b.random
+    for bank in range(4):
+        for delay in range(6, 11):
+            b.reset()
+            row = rnd.randrange(256)
+            for racer_way in (0, 1):
+                forwarding_burst(b, bank, row ^ (0xFF * racer_way), delay, racer_way)
+    b.counters()
+
+    # each distance of a queued index write from the newest, at each place in the queue
+    for bank in range(4):
+        b.reset()
+        b.write(REG_AGE_LIMIT, 4)
+        keys = stable_keys(b, bank, 6)
+        for between in range(1, 4):
+            for place in range(4):
+                rewritten_row(b, bank, keys, place, between)
+        dropped = 0
+        for distance in range(5):
+            for place in range(4):
+                b.separate()
+                b.write(REG_AGE_LIMIT, 4)
+                while (index_writes(b, bank) - dropped) % 4 != place:
+                    b.access([make_record(b.names.spare_region(bank), 5, 0x777, 0)], spacing=6)
+                queued_lookup(b, bank, keys, distance)
+                if distance == 4:
+                    dropped += 1
+        for gap, pause in ((0, 0), (1, 0), (2, 0), (3, 0), (0, 6)):
+            blocked_lookup(b, bank, keys, gap, pause)
+        way_replacement(b, bank, 6)
+        b.counters()
+    b.reset()
+    walk_clears(b)
+    b.counters()
+    return b.end()
+
+
 # log wrap, stall and drops
 
 def position_of(b, region):
@@ -941,6 +1473,15 @@ def case_cfg_reset():
         b.time += 80
     b.read(REG_LOOKAHEAD)
     b.counters()
+
+    # in test mode both reset pins act at the next edge, here with new regions in flight
+    in_flight = [make_record(b.names.region(i % 4), 3, 0x3A3A, 1) for i in range(8)]
+    b.command(OP_TEST_MODE_RESETS, arg=len(in_flight), count=REG_STREAMS,
+              data=CONTROL_RESET[REG_STREAMS])
+    b.records.extend(in_flight)
+    b.time += len(in_flight) + 4
+    b.each(lambda m: m.reset(b.time))
+    b.time += 3 * REG_TIME
     return b.end()
 
 
@@ -1079,8 +1620,8 @@ def case_workload():
     return b.end()
 
 
-CASE_FUNCTIONS = [case_latency, case_directed, case_sweep, case_logwrap, case_stall, case_drops,
-                  case_core_reset, case_cfg_reset, case_regmap, case_workload]
+CASE_FUNCTIONS = [case_latency, case_directed, case_sweep, case_regions, case_memories, case_logwrap,
+                  case_stall, case_drops, case_core_reset, case_cfg_reset, case_regmap, case_workload]
 
 
 def generate(names=None):

@@ -58,4 +58,6 @@ Records
 
    synth-1
    function-1
+   function-2
    place-1
+   scan-1

@@ -2,7 +2,7 @@
 
 module spf_tb;
 
-  localparam int COMMAND_DEPTH = 16384;
+  localparam int COMMAND_DEPTH = 65536;
   localparam int RECORD_DEPTH = 65536;
   localparam int EXPECT_DEPTH = 32768;
   localparam int ALLOW_DEPTH = 65536;
@@ -31,6 +31,7 @@ module spf_tb;
   localparam logic [7:0] OP_READ_EITHER = 8'h16;
   localparam logic [7:0] OP_READ_LIVE = 8'h17;
   localparam logic [7:0] OP_WRITE_IN_RESET = 8'h18;
+  localparam logic [7:0] OP_TEST_MODE_RESETS = 8'h19;
   localparam logic [7:0] OP_END = 8'hFF;
 
   localparam int MODE_EXACT = 0;
@@ -699,6 +700,80 @@ module spf_tb;
     cfg_busy = 1'b0;
   endtask
 
+  // In capture mode the reset pins bypass their synchronizers, so a core reset that spans a
+  // single edge clears the domain at that edge and releases it at the next. Records in flight
+  // are lost and leave no count. The register port still settles for four cycles before it
+  // takes a request.
+  task automatic test_mode_resets(input int records_in_flight, input logic [15:0] address,
+                                  input logic [31:0] value);
+    logic [15:0] addresses [3];
+    logic [31:0] values [3];
+    logic [31:0] result;
+    int waited;
+    quiet();
+    cfg_wait_idle();
+    cfg_busy = 1'b1;
+    test_mode = 1'b1;
+    step();
+
+    // core reset pin across one edge
+    for (int i = 0; i < records_in_flight; i++)
+      send(records[record_index++]);
+    quiet();
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    clear_counts();
+    step();
+    if (acc_ready !== 1'b0)
+      fail("acc_ready not low after a core reset of one edge in test mode");
+    step();
+    if (acc_ready !== 1'b1)
+      fail("acc_ready not high one cycle after a core reset in test mode");
+
+    // register-port reset pin, with a request waiting as it is released
+    @(negedge cfg_clk);
+    #(cfg_period_ns * 0.2);
+    cfg_rst_n = 1'b0;
+    @(negedge cfg_clk);
+    #(cfg_period_ns * 0.1);
+    cfg_rst_n = 1'b1;
+    addresses = '{address, 16'h0040, 16'h0044};
+    values = '{value, 32'h0, 32'h0};
+    foreach (addresses[i]) begin
+      cfg_we = 1'b0;
+      cfg_addr = addresses[i];
+      cfg_req = 1'b1;
+      cfg_request_level = 1'b1;
+      waited = 0;
+      @(negedge cfg_clk);
+      while (cfg_ack !== 1'b1 && waited <= 2000) begin
+        @(negedge cfg_clk);
+        waited++;
+      end
+      result = cfg_rdata;
+      if (cfg_ack !== 1'b1)
+        fail($sformatf("read of %h in test mode not acknowledged", addresses[i]));
+      else if (result !== values[i])
+        fail($sformatf("read of %h after the resets in test mode gave %h, expected %h",
+                       addresses[i], result, values[i]));
+      cfg_req = 1'b0;
+      waited = 0;
+      while (cfg_ack !== 1'b0 && waited <= 2000) begin
+        @(negedge cfg_clk);
+        waited++;
+      end
+      if (cfg_ack !== 1'b0)
+        fail($sformatf("acknowledge of %h never fell in test mode", addresses[i]));
+      @(negedge cfg_clk);
+    end
+    test_mode = 1'b0;
+    cfg_busy = 1'b0;
+    step();
+  endtask
+
   task automatic read_live(input logic [15:0] address, input int which);
     longint count_start;
     longint count_end;
@@ -946,6 +1021,7 @@ module spf_tb;
         OP_CORE_RESET_WRITE: core_reset_write(count[15:0], data[31:0], arg);
         OP_CFG_RESET_WRITE: cfg_reset_write(count[15:0], data[31:0], arg);
         OP_CFG_STALE_READ: cfg_stale_read(count[15:0], data[47:32], data[31:0], arg);
+        OP_TEST_MODE_RESETS: test_mode_resets(arg, count[15:0], data[31:0]);
         OP_CFG_RESET_PULSE: begin
           fork
             cfg_reset_pulse(count);
