@@ -22,11 +22,12 @@ Figures are from the base revision. The run names point into runs/.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| repeat trigger to first prefetch | at most 17 cycles | 16 | function-1 | f88f2f0 |
-| 32-block footprint through the port | at most 32 cycles | 32 | function-1 | f88f2f0 |
-| access records taken, outside reset | 100% | 100% | function-1 | f88f2f0 |
-| line and branch coverage, every level | 90% | 98.6% or more | function-1 | f88f2f0 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | bank 17 / 19, replay 27 / 17, top 24 / 19 | function-1 | f88f2f0 |
+| repeat trigger to first prefetch | at most 17 cycles | 16 | function-2 | 5fa5668 |
+| 32-block footprint through the port | at most 32 cycles | 32 | function-2 | 5fa5668 |
+| access records taken, outside reset | 100% | 100% | function-2 | 5fa5668 |
+| line and branch coverage, every level | 90% | 100% | function-2 | 5fa5668 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | bank 28 / 20, replay 27 / 17, top 29 / 19 | function-2 | 5fa5668 |
+| scan shift through every chain | 24 chains | 24 pass | scan-1 | 891b8ce |
 | placed setup slack, func, SS | no worse than -50 ps | bank +8.3, replay +2.5, top +139.4 ps | place-1 | 891b8ce |
 | starting utilization | bank 49%, replay 50% | 48.99%, 49.99% | place-1 | 891b8ce |
 | SLVT share per level | at most 28% | 0% | place-1 | 891b8ce |
@@ -39,7 +40,9 @@ Closed:
 - Specification, interface and review table, with the cases of both reviews.
 - RTL of every level at full size, `ACTIVE_REGIONS` = 24.
 - Reference model, generated cases and the self-checking bench, passing at
-  every level with coverage above 98%.
+  every level with 100% line and branch coverage, and mutants above the bar
+  at every level.
+- Scan shift simulation through all 24 chains of the placed netlists.
 - Four-state power-up check (Icarus).
 - Constraints for `func`, `shift` and `capture`, and the flow through detailed
   placement of every level on the designed floorplan. The early sign-off run
@@ -47,12 +50,10 @@ Closed:
 
 Open:
 
-- Mutants: the bank (17 of 30) and the top (24 of 30) miss the bar of 26. The
-  bench is being extended. Both are listed in signoff/pending.
 - Clock trees, routing, GDS, hand-off views and the full sign-off run of every
   level. Nothing is signed off yet.
-- The scan shift simulation, flat timing across the hierarchy and the
-  project's own target scripts other than the floorplan check.
+- Flat timing across the hierarchy, and the project's own target scripts other
+  than the floorplan check.
 - The final revision (accuracy throttling), and the RTL freeze.
 
 ## Use
@@ -68,5 +69,6 @@ The ASAP7 platform is used where it lies, under `$FLOW_HOME/platforms/asap7`.
 | `make ci` | the continuous-integration test: model cases, four-state run, bench and mutants of every level, the bank through global placement with the floorplan check, and the early sign-off run of every level |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make fourstate` | the four-state power-up run |
+| `make scan` | the scan shift simulation of every level's placed netlist |
 
 The test command is `make ci`, which `.ci/run` calls.
