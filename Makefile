@@ -1,7 +1,7 @@
 LEVELS := spf_bank spf_replay spf_top
 SIGNOFF_DIR := build/signoff
 
-.PHONY: all ci cases check-cases fourstate function early scan signoff clean
+.PHONY: all ci cases check-cases fourstate function early scan vt vt-ci signoff clean
 .DEFAULT_GOAL := all
 
 include flow/flow.mk
@@ -43,7 +43,16 @@ SCAN_INPUTS_spf_top = $(FLOW_DIR)/spf_bank/3_3_place.odb $(FLOW_DIR)/spf_replay/
 scan-%: $(FLOW_DIR)/%/3_3_place.odb $$(SCAN_INPUTS_$$*) scripts/scan_shift.sh scripts/scan_netlist.tcl scripts/scan_chains.py tests/scan/scan_shift_tb.sv
 	scripts/scan_shift.sh $*
 
-ci: check-cases fourstate function flow-ci early
+# share of SLVT cells, at most 28% at each level
+vt: $(addprefix vt-,$(LEVELS))
+
+vt-%: $(FLOW_DIR)/%/3_3_place.odb scripts/check_vt.tcl
+	LEVEL=$* CHECKPOINT=3_3_place openroad -no_init -no_splash -exit scripts/check_vt.tcl
+
+vt-ci: $(FLOW_DIR)/spf_bank/3_2_stitch.odb scripts/check_vt.tcl
+	LEVEL=spf_bank CHECKPOINT=3_2_stitch openroad -no_init -no_splash -exit scripts/check_vt.tcl
+
+ci: check-cases fourstate function flow-ci vt-ci early
 
 clean:
 	rm -rf build/*
