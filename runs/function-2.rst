@@ -70,3 +70,10 @@ input of the base revision:
 
 One survivor at the top with seed 3 (row 32 of bank 3 only) shows that the way
 test samples six rows per bank. It is a known weakness of the bench.
+
+The four-state power-up run (``make fourstate``, Icarus) passes on the same
+commit. With the reset held off (``scripts/fourstate.sh +no_reset``) it fails
+as it should::
+
+    FOURSTATE FAIL at 70000: cfg_ack=x
+    FOURSTATE FAIL: 1681 unknown control outputs after reset
