@@ -5,6 +5,7 @@ SIGNOFF_DIR := build/signoff
 .DEFAULT_GOAL := all
 
 include flow/flow.mk
+include flow/backend.mk
 
 all: flow
 
@@ -40,16 +41,16 @@ scan: $(addprefix scan-,$(LEVELS))
 
 SCAN_INPUTS_spf_top = $(FLOW_DIR)/spf_bank/3_3_place.odb $(FLOW_DIR)/spf_replay/3_3_place.odb
 
-scan-%: $(FLOW_DIR)/%/3_3_place.odb $$(SCAN_INPUTS_$$*) scripts/scan_shift.sh scripts/scan_netlist.tcl scripts/scan_chains.py tests/scan/scan_shift_tb.sv
+scan-%: $(FLOW_DIR)/%/3_3_place.odb $$(SCAN_INPUTS_$$*) $(call sum,scripts/scan_shift.sh scripts/scan_netlist.tcl scripts/scan_chains.py tests/scan/scan_shift_tb.sv)
 	scripts/scan_shift.sh $*
 
 # share of SLVT cells, at most 28% at each level
 vt: $(addprefix vt-,$(LEVELS))
 
-vt-%: $(FLOW_DIR)/%/3_3_place.odb scripts/check_vt.tcl
+vt-%: $(FLOW_DIR)/%/3_3_place.odb $(call sum,scripts/check_vt.tcl)
 	LEVEL=$* CHECKPOINT=3_3_place openroad -no_init -no_splash -exit scripts/check_vt.tcl
 
-vt-ci: $(FLOW_DIR)/spf_bank/3_2_stitch.odb scripts/check_vt.tcl
+vt-ci: $(FLOW_DIR)/spf_bank/3_2_stitch.odb $(call sum,scripts/check_vt.tcl)
 	LEVEL=spf_bank CHECKPOINT=3_2_stitch openroad -no_init -no_splash -exit scripts/check_vt.tcl
 
 ci: check-cases fourstate function flow-ci vt-ci early

@@ -6,31 +6,31 @@ backend: $(addprefix backend-,$(FLOW_PARTITIONS))
 $(addprefix backend-,$(FLOW_PARTITIONS)): backend-%: $(FLOW_DIR)/%/6_final.gds $$(foreach corner,ss tt ff,$(FLOW_DIR)/$$*/views/$$*_$$(corner).lib)
 
 # clock tree and routing, repaired at the slow and fast corners
-$(FLOW_DIR)/%/4_cts.odb: $(FLOW_DIR)/%/3_3_place.odb flow/cts.tcl flow/open_corners.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/%/4_cts.odb: $(FLOW_DIR)/%/3_3_place.odb $(call sum,flow/cts.tcl flow/open_corners.tcl) $(FLOW_COMMON)
 	$(FLOW_ENV) $(OPENROAD_RUN) flow/cts.tcl -log $(@D)/4_cts.log
 
-$(FLOW_DIR)/%/5_1_global_route.odb: $(FLOW_DIR)/%/4_cts.odb flow/global_route.tcl flow/open_corners.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/%/5_1_global_route.odb: $(FLOW_DIR)/%/4_cts.odb $(call sum,flow/global_route.tcl flow/open_corners.tcl) $(FLOW_COMMON)
 	$(FLOW_ENV) $(OPENROAD_RUN) flow/global_route.tcl -log $(@D)/5_1_global_route.log
 
-$(FLOW_DIR)/%/5_2_detail_route.odb: $(FLOW_DIR)/%/5_1_global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/%/5_2_detail_route.odb: $(FLOW_DIR)/%/5_1_global_route.odb $(call sum,flow/detail_route.tcl) $(FLOW_COMMON)
 	$(FLOW_ENV) $(OPENROAD_RUN) flow/detail_route.tcl -log $(@D)/5_2_detail_route.log
 
 # filler, final database and DEF, then the GDS streamed by KLayout
-$(FLOW_DIR)/%/6_final.odb $(FLOW_DIR)/%/6_final.def &: $(FLOW_DIR)/%/5_2_detail_route.odb flow/finish.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/%/6_final.odb $(FLOW_DIR)/%/6_final.def &: $(FLOW_DIR)/%/5_2_detail_route.odb $(call sum,flow/finish.tcl) $(FLOW_COMMON)
 	$(FLOW_ENV) $(OPENROAD_RUN) flow/finish.tcl -log $(@D)/6_final.log
 
-$(FLOW_DIR)/%/6_final.gds: $(FLOW_DIR)/%/6_final.def flow/gds.py flow/levels/%.tcl
+$(FLOW_DIR)/%/6_final.gds: $(FLOW_DIR)/%/6_final.def $(call sum,flow/gds.py flow/levels/%.tcl)
 	$(FLOW_ENV) klayout -b -r flow/gds.py > $(@D)/6_final_gds.log 2>&1
 
 # hand-off views, one corner a session; the slow session also writes the abstract, netlist, parasitics and constraints
 define flow_views
-$(FLOW_DIR)/$(1)/views/$(1)_ss.lib $(FLOW_DIR)/$(1)/views/$(1).lef $(FLOW_DIR)/$(1)/views/$(1).v $(FLOW_DIR)/$(1)/views/$(1).spef $(FLOW_DIR)/$(1)/views/$(1).sdc &: $(FLOW_DIR)/$(1)/6_final.odb flow/views.tcl flow/open_corners.tcl constraints/$(1).sdc
+$(FLOW_DIR)/$(1)/views/$(1)_ss.lib $(FLOW_DIR)/$(1)/views/$(1).lef $(FLOW_DIR)/$(1)/views/$(1).v $(FLOW_DIR)/$(1)/views/$(1).spef $(FLOW_DIR)/$(1)/views/$(1).sdc &: $(FLOW_DIR)/$(1)/6_final.odb $(call sum,flow/views.tcl flow/open_corners.tcl constraints/$(1).sdc)
 	LEVEL=$(1) FLOW_OUT=$(FLOW_DIR)/$(1) THREADS=$(FLOW_THREADS) CORNER=SS $(OPENROAD_RUN) flow/views.tcl -log $(FLOW_DIR)/$(1)/views_ss.log
 
-$(FLOW_DIR)/$(1)/views/$(1)_tt.lib: $(FLOW_DIR)/$(1)/6_final.odb flow/views.tcl flow/open_corners.tcl
+$(FLOW_DIR)/$(1)/views/$(1)_tt.lib: $(FLOW_DIR)/$(1)/6_final.odb $(call sum,flow/views.tcl flow/open_corners.tcl)
 	LEVEL=$(1) FLOW_OUT=$(FLOW_DIR)/$(1) THREADS=$(FLOW_THREADS) CORNER=TT $(OPENROAD_RUN) flow/views.tcl -log $(FLOW_DIR)/$(1)/views_tt.log
 
-$(FLOW_DIR)/$(1)/views/$(1)_ff.lib: $(FLOW_DIR)/$(1)/6_final.odb flow/views.tcl flow/open_corners.tcl
+$(FLOW_DIR)/$(1)/views/$(1)_ff.lib: $(FLOW_DIR)/$(1)/6_final.odb $(call sum,flow/views.tcl flow/open_corners.tcl)
 	LEVEL=$(1) FLOW_OUT=$(FLOW_DIR)/$(1) THREADS=$(FLOW_THREADS) CORNER=FF $(OPENROAD_RUN) flow/views.tcl -log $(FLOW_DIR)/$(1)/views_ff.log
 endef
 $(foreach partition,$(FLOW_PARTITIONS),$(eval $(call flow_views,$(partition))))

@@ -2,7 +2,9 @@ FLOW_DIR := build/flow
 FLOW_THREADS ?= 4
 FLOW_LEVELS := spf_bank spf_replay spf_top
 FLOW_PARTITIONS := spf_bank spf_replay
-FLOW_COMMON := flow/platform.tcl flow/open.tcl flow/levels/%.tcl constraints/%.sdc
+SUM_DIR := build/sums
+sum = $(patsubst %,$(SUM_DIR)/%.sum,$(1))
+FLOW_COMMON := $(call sum,flow/platform.tcl flow/open.tcl flow/levels/%.tcl constraints/%.sdc)
 FLOW_ENV = LEVEL=$* FLOW_OUT=$(@D) THREADS=$(FLOW_THREADS) TMPDIR=/tmp QT_QPA_PLATFORM=offscreen
 OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
@@ -10,6 +12,16 @@ OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 .SECONDEXPANSION:
 
 flow: $(addprefix flow-,$(FLOW_LEVELS))
+
+# sources stand in the rules by their checksums, so a stage is redone when a source's content
+# changes and not when only its date does
+$(SUM_DIR)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha1sum $* | cmp -s - $@ || sha1sum $* > $@
+
+FORCE:
+
+.PRECIOUS: $(SUM_DIR)/%.sum
 
 $(addprefix flow-,$(FLOW_LEVELS)): flow-%: $(FLOW_DIR)/%/3_3_place.odb
 
@@ -26,37 +38,37 @@ flow-check: $(addprefix $(FLOW_DIR)/,$(addsuffix /3_3_place.odb,$(FLOW_LEVELS)))
 
 # synthesis
 FLOW_RTL = $(shell sed -n 's/^ *"\(rtl\/[^"]*\)".*/\1/p' designs/$*.json)
-$(FLOW_DIR)/%/1_synth.v: designs/%.json $$(FLOW_RTL) flow/synth.tcl flow/platform.tcl
+$(FLOW_DIR)/%/1_synth.v: $(SUM_DIR)/designs/%.json.sum $$(call sum,$$(FLOW_RTL)) $(call sum,flow/synth.tcl flow/platform.tcl)
 	mkdir -p $(@D)
-	$(FLOW_ENV) DESIGN_JSON=$< yosys -q -l $(@D)/1_synth.log -c flow/synth.tcl
+	$(FLOW_ENV) DESIGN_JSON=designs/$*.json yosys -q -l $(@D)/1_synth.log -c flow/synth.tcl
 
 # the top reads the partitions' abstracts
 FLOW_BLOCKS_spf_top = $(foreach partition,$(FLOW_PARTITIONS),$(FLOW_DIR)/$(partition)/$(partition).lef $(FLOW_DIR)/$(partition)/$(partition).lib)
 
-$(FLOW_DIR)/%/2_1_scan.odb: $(FLOW_DIR)/%/1_synth.v flow/scan.tcl $(FLOW_COMMON) $$(FLOW_BLOCKS_$$*)
+$(FLOW_DIR)/%/2_1_scan.odb: $(FLOW_DIR)/%/1_synth.v $(call sum,flow/scan.tcl) $(FLOW_COMMON) $$(FLOW_BLOCKS_$$*)
 	$(FLOW_ENV) $(OPENROAD_RUN) flow/scan.tcl -log $(@D)/2_1_scan.log
 
-$(FLOW_DIR)/%/2_2_floorplan.odb: $(FLOW_DIR)/%/2_1_scan.odb flow/floorplan_%.tcl flow/outline.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/%/2_2_floorplan.odb: $(FLOW_DIR)/%/2_1_scan.odb $(call sum,flow/floorplan_%.tcl flow/outline.tcl) $(FLOW_COMMON)
 	$(FLOW_ENV) $(OPENROAD_RUN) flow/floorplan_$*.tcl -log $(@D)/2_2_floorplan.log
 
 FLOW_PDN_spf_bank = flow/pdn_partition.tcl
 FLOW_PDN_spf_replay = flow/pdn_partition.tcl
 FLOW_PDN_spf_top = flow/pdn_top.tcl
-$(FLOW_DIR)/%/2_3_pdn.odb: $(FLOW_DIR)/%/2_2_floorplan.odb $$(FLOW_PDN_$$*) $(FLOW_COMMON)
+$(FLOW_DIR)/%/2_3_pdn.odb: $(FLOW_DIR)/%/2_2_floorplan.odb $$(call sum,$$(FLOW_PDN_$$*)) $(FLOW_COMMON)
 	$(FLOW_ENV) $(OPENROAD_RUN) $(FLOW_PDN_$*) -log $(@D)/2_3_pdn.log
 
 # placement
-$(FLOW_DIR)/%/3_1_global.odb: $(FLOW_DIR)/%/2_3_pdn.odb flow/global_place.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/%/3_1_global.odb: $(FLOW_DIR)/%/2_3_pdn.odb $(call sum,flow/global_place.tcl) $(FLOW_COMMON)
 	$(FLOW_ENV) $(OPENROAD_RUN) flow/global_place.tcl -log $(@D)/3_1_global.log
 
-$(FLOW_DIR)/%/3_2_stitch.odb: $(FLOW_DIR)/%/3_1_global.odb flow/stitch.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/%/3_2_stitch.odb: $(FLOW_DIR)/%/3_1_global.odb $(call sum,flow/stitch.tcl) $(FLOW_COMMON)
 	$(FLOW_ENV) $(OPENROAD_RUN) flow/stitch.tcl -log $(@D)/3_2_stitch.log
 
-$(FLOW_DIR)/%/3_3_place.odb: $(FLOW_DIR)/%/3_2_stitch.odb flow/place.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/%/3_3_place.odb: $(FLOW_DIR)/%/3_2_stitch.odb $(call sum,flow/place.tcl) $(FLOW_COMMON)
 	$(FLOW_ENV) $(OPENROAD_RUN) flow/place.tcl -log $(@D)/3_3_place.log
 
 # abstracts of a placed partition, one corner per session
-$(FLOW_DIR)/%.lef $(FLOW_DIR)/%.lib: $(FLOW_DIR)/$$(*D)/3_3_place.odb flow/abstract.tcl
+$(FLOW_DIR)/%.lef $(FLOW_DIR)/%.lib: $(FLOW_DIR)/$$(*D)/3_3_place.odb $(call sum,flow/abstract.tcl)
 	LEVEL=$(*D) FLOW_OUT=$(@D) THREADS=$(FLOW_THREADS) $(OPENROAD_RUN) flow/abstract.tcl -log $(@D)/abstract.log
 
 .PRECIOUS: $(FLOW_DIR)/%/1_synth.v $(addprefix $(FLOW_DIR)/%/,2_1_scan.odb 2_2_floorplan.odb 2_3_pdn.odb 3_1_global.odb 3_2_stitch.odb)

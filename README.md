@@ -66,9 +66,13 @@ The ASAP7 platform is used where it lies, under `$FLOW_HOME/platforms/asap7`.
 | command | what it does |
 |---|---|
 | `make` | every level through detailed placement, under build/flow |
+| `make backend` | clock tree, routing, GDS and hand-off views of the partitions (being brought up, see Status) |
 | `make ci` | the continuous-integration test: model cases, four-state run, bench and mutants of every level, the bank through global placement with the floorplan check, and the early sign-off run of every level |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make fourstate` | the four-state power-up run |
 | `make scan` | the scan shift simulation of every level's placed netlist |
 
-The test command is `make ci`, which `.ci/run` calls.
+The test command is `make ci`, which `.ci/run` calls. A stage is redone when
+the content of one of its sources changes, not its date, because the rules
+depend on checksums of the sources under build/sums. Keep build/ as a link to a
+folder that outlives the work tree, so that later checkouts reuse the results.
