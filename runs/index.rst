@@ -3,8 +3,9 @@ Runs
 
 Each row is one run of the flow or of the sign-off command that decided
 something. Slack is setup slack at the slow corner in ``func`` mode, hold is at
-the fast corner, and area is the scan netlist's standard-cell area at the floorplan, without
-taps, memories and blocks.
+the fast corner, and area is the standard-cell area without taps, memories and blocks, taken
+from the scan netlist at the floorplan for placement rows and from the stage's
+database otherwise.
 A dash means that the stage was not reached or the figure was not measured.
 
 .. list-table::
@@ -50,6 +51,26 @@ A dash means that the stage was not reached or the figure was not measured.
      - --
      - --
      - 854
+   * - ``route-1``
+     - 891b8ce
+     - ``spf_bank``
+     - global route
+     - -3.1
+     - -10.5
+     - +5.2
+     - 0
+     - --
+     - 3,102
+   * - ``route-1``
+     - 891b8ce
+     - ``spf_replay``
+     - global route
+     - -2.4
+     - -5.0
+     - +6.9
+     - 0
+     - --
+     - 2,340
 
 Records
 -------
@@ -61,3 +82,4 @@ Records
    function-2
    place-1
    scan-1
+   route-1
