@@ -30,7 +30,8 @@ Figures are from the base revision. The run names point into runs/.
 | scan shift through every chain | 24 chains | 24 pass | scan-1 | 891b8ce |
 | placed setup slack, func, SS | no worse than -50 ps | bank +8.3, replay +2.5, top +139.4 ps | place-1 | 891b8ce |
 | starting utilization | bank 49%, replay 50% | 48.99%, 49.99% | place-1 | 891b8ce |
-| SLVT share per level | at most 28% | 0% | place-1 | 891b8ce |
+| SLVT share per level | at most 28% | 0.03% or less | place-1 | 891b8ce |
+| setup and hold at global route, partitions | not negative | setup -3.1 (bank), -2.4 ps (replay); hold +5.2, +6.9 ps at FF | route-1 | 891b8ce |
 | cells per level (synthesized) | bank 20,000, replay 20,000, top 10,000 planned | 16,874, 12,952, 5,744 | synth-1 | f88f2f0 |
 
 ## Status
@@ -50,8 +51,10 @@ Closed:
 
 Open:
 
-- Clock trees, routing, GDS, hand-off views and the full sign-off run of every
-  level. Nothing is signed off yet.
+- Routing, GDS, hand-off views and the full sign-off run of every level. The
+  partitions have clock trees and global routes with no overflow and setup
+  within 4 ps of met (run route-1); their detailed routing has not converged
+  yet, and the top has neither. Nothing is signed off yet.
 - Flat timing across the hierarchy, and the project's own target scripts other
   than the floorplan check.
 - The final revision (accuracy throttling), and the RTL freeze.
