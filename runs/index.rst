@@ -5,7 +5,8 @@ Each row is one run of the flow or of the sign-off command that decided
 something. Slack is setup slack at the slow corner in ``func`` mode, hold is at
 the fast corner, and area is the standard-cell area without taps, memories and blocks, taken
 from the scan netlist at the floorplan for placement rows and from the stage's
-database otherwise.
+database otherwise. Timing in the ``route-1`` rows is at global route, with
+estimated parasitics.
 A dash means that the stage was not reached or the figure was not measured.
 
 .. list-table::
@@ -54,22 +55,22 @@ A dash means that the stage was not reached or the figure was not measured.
    * - ``route-1``
      - 891b8ce
      - ``spf_bank``
-     - global route
+     - detailed route
      - -3.1
      - -10.5
      - +5.2
      - 0
-     - --
+     - 0
      - 3,102
    * - ``route-1``
      - 891b8ce
      - ``spf_replay``
-     - global route
+     - detailed route
      - -2.4
      - -5.0
      - +6.9
      - 0
-     - --
+     - 0
      - 2,340
 
 Records

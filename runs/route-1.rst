@@ -1,5 +1,5 @@
-route-1: clock trees and global routing of the partitions
-=========================================================
+route-1: clock trees and routing of the partitions
+===================================================
 
 ``make backend`` started on the placed partitions of run ``place-1``. The clock
 tree is built with clock wires estimated on M5, the memories' clock pins hung
@@ -54,13 +54,31 @@ Global routing of the bank used 18% of the M2 to M6 resources with no
 overflow (M2 31%, M3 30%, M4 14%, M5 3%, M6 8%). Timing at global route is
 within 4 ps of met at both partitions, so detailed routing was started.
 
-Detailed routing is slow on this machine. The first pass took over half an
-hour on each partition and left 5,057 violations in the bank and 4,006 in the
-replay, most of them on M1 to V3 where the router reaches the cells' pins. The
-replay's second pass brought its count to 608. Later passes had not finished
-when this record was written. The stock M1 and M2 rails with their via arrays make about
+Detailed routing is slow on this machine but converges. The first pass took
+over half an hour on each partition and left 5,057 violations in the bank and
+4,006 in the replay, most of them on M1 to V3 where the router reaches the
+cells' pins. Both partitions then routed clean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - violations after each pass
+     - elapsed
+     - antenna violations
+   * - ``spf_bank``
+     - 5,057, 697, 451, 6, 0
+     - 1 h 51 min on 4 threads
+     - 0
+   * - ``spf_replay``
+     - 4,006, 608, 375, 5, 0
+     - about 1 h 50 min on 4 threads
+     - 0
+
+Both ran side by side with other jobs on a loaded machine. The stock M1 and M2 rails with their via arrays make about
 800,000 V1 shapes in the bank, which the router checks at every pin access.
-No GDS, hand-off view or full sign-off run exists yet for either partition.
+Fill, GDS, hand-off views and the full sign-off runs of the partitions come
+next and are not recorded here.
 
 The cells added by the tree and by repair raise the replay from 50.0% to
 56.9%. The final revision's limit of 54% is measured at the floorplan, as the
