@@ -32,6 +32,7 @@ Figures are from the base revision. The run names point into runs/.
 | starting utilization | bank 49%, replay 50% | 48.99%, 49.99% | place-1 | 891b8ce |
 | SLVT share per level | at most 28% | 0.03% or less | place-1 | 891b8ce |
 | setup and hold at global route, partitions | not negative | setup -3.1 (bank), -2.4 ps (replay); hold +5.2, +6.9 ps at FF | route-1 | 891b8ce |
+| detailed route violations, partitions | 0 | 0 and 0 | route-1 | 891b8ce |
 | cells per level (synthesized) | bank 20,000, replay 20,000, top 10,000 planned | 16,874, 12,952, 5,744 | synth-1 | f88f2f0 |
 
 ## Status
@@ -51,10 +52,10 @@ Closed:
 
 Open:
 
-- Routing, GDS, hand-off views and the full sign-off run of every level. The
-  partitions have clock trees and global routes with no overflow and setup
-  within 4 ps of met (run route-1); their detailed routing has not converged
-  yet, and the top has neither. Nothing is signed off yet.
+- GDS, hand-off views and the full sign-off run of every level. The
+  partitions have clock trees and clean detailed routes with no antenna
+  violation, and setup within 4 ps of met at global route (run route-1); the
+  top has neither yet. Nothing is signed off yet.
 - Flat timing across the hierarchy, and the project's own target scripts other
   than the floorplan check.
 - The final revision (accuracy throttling), and the RTL freeze.
