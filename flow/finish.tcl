@@ -1,8 +1,8 @@
 set checkpoint 5_2_detail_route
 source flow/open.tcl
 
-# filler in every gap; the one-site filler leaves none
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# filler in every gap, of the threshold beside it; the one-site filler leaves none
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 
 # rows fully covered by cells, taps and filler
@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict for {start span} [dict get $rows [$box yMin]] {
     if {[$box xMin] >= $start && [$box xMax] <= [lindex $span 0]} {
-      dict set rows [$box yMin] $start [list [lindex $span 0] [expr {[lindex $span 1] + [$box dx]}]]
+      dict set rows [$box yMin] $start [list [lindex $span 0] [expr {[lindex $span 1] + [$box getDX]}]]
       break
     }
   }

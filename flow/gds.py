@@ -44,24 +44,23 @@ for cell in final.each_cell():
     if cell.is_empty() and not cell.name.startswith("fake"):
         errors.append(f"cell {cell.name} has no layout")
 
-# every via layer of the level's routing stack must carry shapes
-vias = {}
-via_layers = ((21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0))[: top_layer - 1]
-for index, (number, datatype) in enumerate(via_layers, start=1):
-    count = 0
-    layer = final.find_layer(number, datatype)
-    if layer is not None:
-        shapes = final_top.begin_shapes_rec(layer)
-        while not shapes.at_end():
-            if shapes.cell().name.startswith("VIA") or shapes.cell().cell_index() == final_top.cell_index():
-                count += 1
-            shapes.next()
-    vias[f"V{index}"] = count
-    if count == 0:
-        errors.append(f"no shapes on via layer V{index} ({number}/{datatype})")
-print("via shapes by layer: " + ", ".join(f"{name} {count}" for name, count in vias.items()))
+# the router's vias are the technology LEF's; streamed without that LEF they are lost with only a warning
+cut_layers = ((21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0))
+placed = {}
+for lower in range(1, top_layer):
+    name = f"VIA{lower}{lower + 1}"
+    cell = final.cell(f"VIA_{name}")
+    layer = final.find_layer(*cut_layers[lower - 1])
+    if cell is None or layer is None or cell.shapes(layer).is_empty():
+        errors.append(f"the via {name} has no cut shapes")
+        continue
+    placed[name] = sum(parent.inst().size() for parent in cell.each_parent_inst())
+    if placed[name] == 0:
+        errors.append(f"the via {name} is never placed")
+print("signal vias: " + ", ".join(f"{name} {count}" for name, count in placed.items()))
 
-final.write(os.path.join(out, "6_final.gds"))
 for error in errors:
     print(f"error: {error}")
-sys.exit(1 if errors else 0)
+if errors:
+    sys.exit(1)
+final.write(os.path.join(out, "6_final.gds"))

@@ -1,23 +1,26 @@
-set corner $::env(CORNER)
-set name [string tolower $corner]
-set corners [dict create $name $corner]
+set corners [dict create [string tolower $::env(CORNER)] $::env(CORNER)]
 set checkpoint 6_final
 source flow/open_corners.tcl
+set scene [lindex [dict keys $corners] 0]
 file mkdir $out/views
 
 # parasitics of the routed wires by the platform's extraction rules
-define_process_corner -ext_model_index 0 $name
+define_process_corner -ext_model_index 0 $scene
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
 # timing view of one corner, from the clock alone, so that no port driver, load or derate is counted into the arcs
 create_clock -name clk -period 1000 [get_ports clk]
 set_propagated_clock [all_clocks]
-write_timing_model -library_name ${level}_$name -cell_name $level $out/views/${level}_$name.lib
+write_timing_model -library_name ${level}_$scene -cell_name $level $out/views/${level}_$scene.lib
 
 # views that do not depend on the corner, written once with the slow one
-if {$corner eq "SS"} {
+if {$scene eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $out/views/$level.lef
-  write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $out/views/$level.v
+  write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL TAPCELL_ASAP7_75t_L} $out/views/$level.v
   write_spef $out/views/$level.spef
-  file copy -force constraints/$level.sdc $out/views/$level.sdc
+  set source [open constraints/$level.sdc]
+  set copy [open $out/views/$level.sdc w]
+  puts -nonewline $copy [read $source]
+  close $source
+  close $copy
 }
