@@ -80,6 +80,8 @@ Both ran side by side with other jobs on a loaded machine. The stock M1 and M2 r
 Fill, GDS, hand-off views and the full sign-off runs of the partitions come
 next and are not recorded here.
 
+The routed bank is shown in spf_bank_route.png beside this record.
+
 The cells added by the tree and by repair raise the replay from 50.0% to
 56.9%. The final revision's limit of 54% is measured at the floorplan, as the
 starting utilization is, so this is not a miss, but it leaves the replay less
