@@ -84,3 +84,4 @@ Records
    place-1
    scan-1
    route-1
+   signoff-1

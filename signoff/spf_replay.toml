@@ -67,6 +67,22 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# final revision ports and unused log bits
+[[allow]]
+what = "unread_input"
+names = ["cfg_useful_threshold", "fb_valid", "fb_used", "fb_data"]
+reason = "the useful count and degree throttling of the final revision read these; the base revision has the ports and leaves them unread"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the replay has no reset synchronizer or test mux, so test mode changes nothing inside it"
+
+[[allow]]
+what = "unread_input"
+names = ["log_rd_data[64]", "log_rd_data[65]", "log_rd_data[66]", "log_rd_data[67]", "log_rd_data[68]", "log_rd_data[69]", "log_rd_data[70]", "log_rd_data[71]", "log_rd_data[72]", "log_rd_data[73]", "log_rd_data[74]", "log_rd_data[75]", "log_rd_data[76]", "log_rd_data[77]"]
+reason = "log entry bits 77 to 64 are written as zero and hold nothing"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
