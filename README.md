@@ -33,6 +33,9 @@ Figures are from the base revision. The run names point into runs/.
 | SLVT share per level | at most 28% | 0.03% or less | place-1 | 891b8ce |
 | setup and hold at global route, partitions | not negative | setup -3.1 (bank), -2.4 ps (replay); hold +5.2, +6.9 ps at FF | route-1 | 891b8ce |
 | detailed route violations, partitions | 0 | 0 and 0 | route-1 | 891b8ce |
+| setup at SS and hold at FF, signed-off timing, func | not negative | bank +16.7 / +5.3 ps, replay -0.9 / +4.8 ps | signoff-1 | 5fa5668 |
+| static IR drop inside a partition (estimate) | at most 0.75% | bank 0.45%, replay 2.71% | signoff-1 | 5fa5668 |
+| DRC and LVS, partitions | clean | clean at both | signoff-1 | 5fa5668 |
 | cells per level (synthesized) | bank 20,000, replay 20,000, top 10,000 planned | 16,874, 12,952, 5,744 | synth-1 | f88f2f0 |
 
 ## Status
@@ -52,10 +55,12 @@ Closed:
 
 Open:
 
-- GDS, hand-off views and the full sign-off run of every level. The
-  partitions have clock trees and clean detailed routes with no antenna
-  violation, and setup within 4 ps of met at global route (run route-1); the
-  top has neither yet. Nothing is signed off yet.
+- Sign-off. The partitions are routed clean, with GDS and views, and have had
+  one full sign-off run each (run signoff-1). The bank passes every check but
+  two unbuffered scan outputs. The replay also misses static IR drop at its
+  staging memory, 0.9 ps of setup in func, and its edge-7 feed-through in the
+  test modes. Each miss stands in signoff/pending with its figure and cause.
+  The top has no clock tree or routing yet. Nothing is signed off.
 - Flat timing across the hierarchy, and the project's own target scripts other
   than the floorplan check.
 - The final revision (accuracy throttling), and the RTL freeze.
