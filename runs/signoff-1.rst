@@ -83,3 +83,8 @@ Causes of the misses:
 
 Not run: the top's clock tree, routing and sign-off, and flat timing across
 the hierarchy.
+
+A second full run of the bank with ``--record`` and the ``[[allow]]`` entries
+passed 26 checks. It failed only ``electrical`` on the two unbuffered scan
+outputs, which stand in signoff/pending, and wrote the bank's main figures to
+runs/signoff.csv.
