@@ -88,3 +88,6 @@ A second full run of the bank with ``--record`` and the ``[[allow]]`` entries
 passed 26 checks. It failed only ``electrical`` on the two unbuffered scan
 outputs, which stand in signoff/pending, and wrote the bank's main figures to
 runs/signoff.csv.
+
+The replay's second run passed 24 checks, ``structure`` included, and failed
+``ir``, ``slack`` and ``electrical`` as in the first run.
