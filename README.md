@@ -33,7 +33,7 @@ Figures are from the base revision. The run names point into runs/.
 | SLVT share per level | at most 28% | 0.03% or less | place-1 | 891b8ce |
 | setup and hold at global route, partitions | not negative | setup -3.1 (bank), -2.4 ps (replay); hold +5.2, +6.9 ps at FF | route-1 | 891b8ce |
 | detailed route violations, partitions | 0 | 0 and 0 | route-1 | 891b8ce |
-| setup at SS and hold at FF, signed-off timing, func | not negative | bank +16.7 / +5.3 ps, replay -0.9 / +4.8 ps | signoff-1 | 5fa5668 |
+| setup at SS and hold at FF in the sign-off run, func | not negative | bank +16.7 / +5.3 ps, replay -0.9 / +4.8 ps | signoff-1 | 5fa5668 |
 | static IR drop inside a partition (estimate) | at most 0.75% | bank 0.45%, replay 2.71% | signoff-1 | 5fa5668 |
 | DRC and LVS, partitions | clean | clean at both | signoff-1 | 5fa5668 |
 | cells per level (synthesized) | bank 20,000, replay 20,000, top 10,000 planned | 16,874, 12,952, 5,744 | synth-1 | f88f2f0 |
