@@ -27,3 +27,8 @@ period_ns = 10.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze (143.964 x 72.090 um, 49% starting utilization), for both revisions
+[[goal]]
+figure = "die_area_um2"
+max = 10379

@@ -27,3 +27,8 @@ period_ns = 10.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze (69.228 x 69.390 um, 50% starting utilization), for both revisions
+[[goal]]
+figure = "die_area_um2"
+max = 4804

@@ -86,3 +86,8 @@ max = 32
 [[goal]]
 figure = "bench_min_accept_rate_pct"     # access records taken per cycle offered, outside reset
 min = 100
+
+# outline fixed at RTL freeze (316.8 x 321.6 um), for both revisions
+[[goal]]
+figure = "die_area_um2"
+max = 101883
