@@ -7,6 +7,7 @@ SIGNOFF_DIR := build/signoff
 include flow/flow.mk
 include flow/backend.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 all: flow
 
@@ -42,7 +43,7 @@ scan: $(addprefix scan-,$(LEVELS))
 
 SCAN_INPUTS_spf_top = $(FLOW_DIR)/spf_bank/3_3_place.odb $(FLOW_DIR)/spf_replay/3_3_place.odb
 
-scan-%: $(FLOW_DIR)/%/3_3_place.odb $$(SCAN_INPUTS_$$*) $(call sum,scripts/scan_shift.sh scripts/scan_netlist.tcl scripts/scan_chains.py tests/scan/scan_shift_tb.sv)
+scan-%: $(FLOW_DIR)/%/3_3_place.odb $$(SCAN_INPUTS_$$*) $(call sum,scripts/scan_shift.sh scripts/scan_netlist.tcl scripts/scan_chains.py scripts/scan_definition.py tests/scan/scan_shift_tb.sv)
 	scripts/scan_shift.sh $*
 
 # share of SLVT cells, at most 28% at each level

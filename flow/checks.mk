@@ -70,3 +70,15 @@ check-own-checks: $(CHECKS_TOP) $(CHECKS_VIEWS) $(foreach partition,$(FLOW_PARTI
 	! PORT_SKEW_LIMIT=1 FLOW_DIR=$(FLOW_DIR) CHECKS_DIR=$(CHECKS_DIR)/bad/clocks CORNER=SS $(CHECKS_STA) scripts/check_port_clocks.tcl \
 	  > $(CHECKS_DIR)/bad/port_clocks.log 2>&1
 	grep -m 3 "^FAIL .* ps apart" $(CHECKS_DIR)/bad/port_clocks.log
+	mkdir -p $(CHECKS_DIR)/bad/handoff
+	openroad -python -no_init -no_splash -exit scripts/compare_pins.py move $(FLOW_DIR)/spf_bank/6_final.odb acc_valid \
+	  $(CHECKS_DIR)/bad/handoff/spf_bank_moved.odb > $(CHECKS_DIR)/bad/handoff/move_pin.log 2>&1
+	! openroad -python -no_init -no_splash -exit scripts/compare_pins.py compare $(FLOW_DIR)/spf_bank/6_final.odb \
+	  $(CHECKS_DIR)/bad/handoff/spf_bank_moved.odb > $(CHECKS_DIR)/bad/handoff/compare_pins.log 2>&1
+	grep "^FAIL pin acc_valid: " $(CHECKS_DIR)/bad/handoff/compare_pins.log
+	openroad -python -no_init -no_splash -exit scripts/scan_definition.py spf_bank $(FLOW_DIR)/spf_bank/6_final.odb \
+	  $(CHECKS_DIR)/bad/handoff/spf_bank_scan.txt > $(CHECKS_DIR)/bad/handoff/scan_definition.log 2>&1
+	python3 scripts/scan_chains.py swap $(CHECKS_DIR)/bad/handoff/spf_bank_scan.txt 2 500 $(CHECKS_DIR)/bad/handoff/spf_bank_swapped.txt
+	! SCAN_THREADS=$(CHECKS_THREADS) scripts/scan_shift.sh --checkpoint 6_final --definition $(CHECKS_DIR)/bad/handoff/spf_bank_swapped.txt \
+	  --out $(CHECKS_DIR)/bad/handoff/scan_swapped spf_bank > $(CHECKS_DIR)/bad/handoff/scan_swapped.log 2>&1
+	grep "listed at position 500: it sits at position 501" $(CHECKS_DIR)/bad/handoff/scan_swapped.log

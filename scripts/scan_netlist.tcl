@@ -1,9 +1,9 @@
 read_db $::env(SCAN_DB)
 set block [ord::get_db_block]
 
-# taps carry no logic
+# taps and fillers carry no logic
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+  if {[[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER}} {
     odb::dbInst_destroy $inst
   }
 }

@@ -7,36 +7,52 @@ fail() {
   exit 1
 }
 
+usage="usage: scripts/scan_shift.sh [--break CHAIN] [--checkpoint NAME] [--definition FILE] [--out DIR] spf_bank|spf_replay|spf_top"
 break_chain=""
-if [ "${1:-}" = "--break" ]; then
-  break_chain=${2:-}
-  [[ $break_chain =~ ^[0-9]+$ ]] || fail "--break needs a chain number"
+checkpoint=3_3_place
+definition=""
+out=""
+while [ $# -gt 1 ]; do
+  case $1 in
+    --break) break_chain=$2 ;;
+    --checkpoint) checkpoint=$2 ;;
+    --definition) definition=$2 ;;
+    --out) out=$2 ;;
+    *) fail "$usage" ;;
+  esac
   shift 2
+done
+if [ -n "$break_chain" ]; then
+  [[ $break_chain =~ ^[0-9]+$ ]] || fail "--break needs a chain number"
 fi
 level=${1:-}
 case $level in
-  spf_bank | spf_replay) designs="$level" ;;
-  spf_top) designs="spf_top spf_bank spf_replay" ;;
-  *) fail "usage: scripts/scan_shift.sh [--break CHAIN] spf_bank|spf_replay|spf_top" ;;
+  spf_bank | spf_replay) partitions="" ;;
+  spf_top) partitions="spf_bank spf_replay" ;;
+  *) fail "$usage" ;;
 esac
+designs="$partitions $level"
 
 for tool in openroad yosys verilator make python3 timeout; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 export TMPDIR=/tmp
+threads=${SCAN_THREADS:-4}
 
-out=build/scan/$level
-if [ -n "$break_chain" ]; then
-  out=$out/break_$break_chain
+if [ -z "$out" ]; then
+  out=build/scan/$level
+  if [ -n "$break_chain" ]; then
+    out=$out/break_$break_chain
+  fi
 fi
 rm -rf "$out"
 mkdir -p "$out"
 start=$SECONDS
 
-# netlists from the placed databases, the partitions' own at the top
+# netlists from the databases, the partitions' own at the top
 for design in $designs; do
-  database=build/flow/$design/3_3_place.odb
+  database=build/flow/$design/$checkpoint.odb
   [ -f "$database" ] || fail "$database not found"
   breaking=""
   if [ "$design" = "$level" ]; then
@@ -44,7 +60,7 @@ for design in $designs; do
   fi
   SCAN_DB=$database SCAN_CHAINS=build/flow/$design/scan_chains.txt SCAN_BREAK=$breaking \
     SCAN_NETLIST=$out/$design.v \
-    timeout 300 openroad -no_init -no_splash -exit -threads 4 scripts/scan_netlist.tcl \
+    timeout 600 openroad -no_init -no_splash -exit -threads "$threads" scripts/scan_netlist.tcl \
     > "$out/netlist_$design.log" 2>&1
   status=$?
   if [ $status -ne 0 ] || grep -q '^\[ERROR\|^Error' "$out/netlist_$design.log" || [ ! -s "$out/$design.v" ]; then
@@ -54,7 +70,25 @@ for design in $designs; do
   grep '^chain' "$out/netlist_$design.log"
 done
 
-python3 scripts/scan_chains.py prepare "$level" "$out" || exit 1
+# chain definitions traced in the same databases, unless one is given
+if [ -z "$definition" ]; then
+  given=""
+  for design in $designs; do
+    timeout 600 openroad -python -no_init -no_splash -exit scripts/scan_definition.py "$design" \
+      "build/flow/$design/$checkpoint.odb" "$out/${design}_scan.txt" $given > "$out/definition_$design.log" 2>&1
+    status=$?
+    if [ $status -ne 0 ] || [ ! -s "$out/${design}_scan.txt" ]; then
+      tail -n 3 "$out/definition_$design.log"
+      fail "the chains of $design could not be traced (status $status, see $out/definition_$design.log)"
+    fi
+    given+=" --partition $design=$out/${design}_scan.txt"
+  done
+  definition=$out/${level}_scan.txt
+fi
+[ -s "$definition" ] || fail "$definition not found"
+echo "chain definition: $definition"
+
+python3 scripts/scan_chains.py prepare "$level" "$out" "$definition" || exit 1
 
 # cell functions from the slow-corner Liberty. it leaves out the clock gate, whose model is the bench's own.
 libraries=$(ls "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,SLVT,RVT}_SS_nldm_*.lib*) ||
@@ -70,14 +104,15 @@ timeout 300 yosys -q -l "$out/cells.log" -p "$commands write_verilog -noattr $ou
 chains=$(wc -l < "$out/lengths.txt")
 longest=$(sort -n -k 2 "$out/lengths.txt" | tail -n 1 | cut -d ' ' -f 2)
 cycles=$((longest + 256))
+flops=$(grep -c '^flop ' "$definition")
 netlists=""
 for design in $designs; do
   netlists+=" $out/$design.v"
 done
-timeout 900 verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
-  --top-module scan_shift_tb -GCHAINS="$chains" -GCYCLES="$cycles" --Mdir "$out/sim" -o scan_sim \
-  "$out/cells.v" tb/cells/*.v tb/macros/*.sv $netlists "$out/scan_dut.sv" tests/scan/scan_shift_tb.sv \
-  > "$out/compile.log" 2>&1
+timeout 1800 verilator --binary --timing --timescale 1ns/1ps -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
+  --top-module scan_shift_tb -GCHAINS="$chains" -GCYCLES="$cycles" -GFLOPS="$flops" --Mdir "$out/sim" -o scan_sim \
+  "$out/cells.v" tb/cells/*.v tb/macros/*.sv $netlists "$out/scan_dut.sv" "$out/scan_probe.sv" \
+  tests/scan/scan_shift_tb.sv > "$out/compile.log" 2>&1
 status=$?
 if [ $status -ne 0 ] || [ ! -x "$out/sim/scan_sim" ]; then
   grep -m 10 '%Error' "$out/compile.log"
@@ -91,8 +126,8 @@ if [ $status -ne 0 ] || grep -q '%Error\|%Fatal' "$out/run.log"; then
   fail "the simulation stopped with status $status (see $out/run.log)"
 fi
 
-echo "$level: $chains chains shifted for $cycles cycles at 10 ns"
-python3 scripts/scan_chains.py check "$out"
+echo "$level: $chains chains of the $checkpoint netlist shifted for $cycles cycles at 10 ns"
+python3 scripts/scan_chains.py check "$out" "$definition"
 status=$?
 echo "run time $((SECONDS - start)) s"
 exit $status
