@@ -23,6 +23,9 @@ if {$sdc_mode eq "func"} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# the partitions' timing views carry no transition limit, so their pins are held to the cells' own 320 ps
+set_max_transition 320 [current_design]
+
 # derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -89,10 +92,12 @@ if {$sdc_mode eq "func"} {
   set_output_delay {*}$port -max 400 $port_test_outputs
   set_output_delay {*}$port -min 0 $port_test_outputs
 
-  # the resets are asynchronous and reach only their synchronizers, bounded to one core period
+  # the resets are asynchronous and reach only their synchronizers and the port enables, bounded to one core period.
+  # their release is held like a data input, as in the test modes, so that the synchronizers' removal check is met
+  # in every mode.
   set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
-  # no hold check on an asynchronous input
-  set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+  set_input_delay {*}$core -min 0 [get_ports rst_n]
+  set_input_delay {*}$port -min 0 [get_ports cfg_rst_n]
 } else {
   # test modes: half of the 10 ns test period on each side, and the resets drive the logic directly
   set core_inputs [concat $access_inputs $prefetch_inputs $feedback_inputs $core_test_inputs [get_ports rst_n]]

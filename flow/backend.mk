@@ -3,7 +3,8 @@
 backend: $(addprefix backend-,$(FLOW_PARTITIONS))
 
 # a partition is done when its layout and every hand-off view are written
-$(addprefix backend-,$(FLOW_PARTITIONS)): backend-%: $(FLOW_DIR)/%/6_final.gds $$(foreach corner,ss tt ff,$(FLOW_DIR)/$$*/views/$$*_$$(corner).lib)
+$(addprefix backend-,$(FLOW_PARTITIONS)): backend-%: $(FLOW_DIR)/%/6_final.gds $$(foreach corner,ss tt ff,$(FLOW_DIR)/$$*/views/$$*_$$(corner).lib) \
+  $$(foreach corner,ss ff,$(FLOW_DIR)/$$*/views/$$*_port_clock_$$(corner).txt)
 
 # the top is done with its layout, into which the partitions' layouts are merged
 backend-spf_top: $(FLOW_DIR)/spf_top/6_final.gds
@@ -11,7 +12,9 @@ FLOW_GDS_spf_top = $(foreach partition,$(FLOW_PARTITIONS),$(FLOW_DIR)/$(partitio
 
 # clock tree and routing, repaired at the slow and fast corners
 FLOW_CTS_spf_top = flow/cts_top.tcl
-$(FLOW_DIR)/%/4_cts.odb: $(FLOW_DIR)/%/3_3_place.odb $(call sum,flow/cts.tcl flow/open_corners.tcl) $$(call sum,$$(FLOW_CTS_$$*)) $(FLOW_COMMON)
+# the top's tree is balanced against the partitions' port registers
+FLOW_CTS_INPUTS_spf_top = $(foreach partition,$(FLOW_PARTITIONS),$(foreach corner,ss ff,$(FLOW_DIR)/$(partition)/views/$(partition)_port_clock_$(corner).txt))
+$(FLOW_DIR)/%/4_cts.odb: $(FLOW_DIR)/%/3_3_place.odb $(call sum,flow/cts.tcl flow/open_corners.tcl) $$(call sum,$$(FLOW_CTS_$$*)) $(FLOW_COMMON) $$(FLOW_CTS_INPUTS_$$*)
 	$(FLOW_ENV) $(OPENROAD_RUN) flow/cts.tcl -log $(@D)/4_cts.log
 
 $(FLOW_DIR)/%/5_1_global_route.odb: $(FLOW_DIR)/%/4_cts.odb $(call sum,flow/global_route.tcl flow/open_corners.tcl) $(FLOW_COMMON)
@@ -41,6 +44,13 @@ $(FLOW_DIR)/$(1)/views/$(1)_tt.lib: $(FLOW_DIR)/$(1)/6_final.odb $(call sum,flow
 
 $(FLOW_DIR)/$(1)/views/$(1)_ff.lib: $(FLOW_DIR)/$(1)/6_final.odb $(call sum,flow/views.tcl flow/open_corners.tcl)
 	LEVEL=$(1) FLOW_OUT=$(FLOW_DIR)/$(1) THREADS=$(FLOW_THREADS) CORNER=FF $(OPENROAD_RUN) flow/views.tcl -log $(FLOW_DIR)/$(1)/views_ff.log
+
+# clock arrival at the port registers after the clock pin, one corner a session, carried with the views
+$(FLOW_DIR)/$(1)/views/$(1)_port_clock_ss.txt: $(FLOW_DIR)/$(1)/views/$(1).spef $(call sum,flow/port_clock.tcl flow/open_corners.tcl)
+	LEVEL=$(1) FLOW_OUT=$(FLOW_DIR)/$(1) THREADS=$(FLOW_THREADS) CORNER=SS $(OPENROAD_RUN) flow/port_clock.tcl -log $(FLOW_DIR)/$(1)/port_clock_ss.log
+
+$(FLOW_DIR)/$(1)/views/$(1)_port_clock_ff.txt: $(FLOW_DIR)/$(1)/views/$(1).spef $(call sum,flow/port_clock.tcl flow/open_corners.tcl)
+	LEVEL=$(1) FLOW_OUT=$(FLOW_DIR)/$(1) THREADS=$(FLOW_THREADS) CORNER=FF $(OPENROAD_RUN) flow/port_clock.tcl -log $(FLOW_DIR)/$(1)/port_clock_ff.log
 endef
 $(foreach partition,$(FLOW_PARTITIONS),$(eval $(call flow_views,$(partition))))
 

@@ -2,7 +2,7 @@ set corners {slow SS fast FF}
 set checkpoint 3_3_place
 source flow/open_corners.tcl
 read_constraints func
-free_scan_enable
+free_test_controls
 
 # buffers at the ports
 insert_port_buffers
@@ -33,9 +33,10 @@ foreach inst [$block getInsts] {
 foreach clock_pin [concat $memory_clocks $block_clocks] {
   [lindex $clock_pin 0] disconnect
 }
+# the blocks' clock pins stay off the clock while the builder makes the registers' tree, and get a branch of their
+# own afterwards
 if {[llength $block_clocks]} {
   source flow/cts_top.tcl
-  block_root $block_clocks
 }
 
 # tree of LVT buffers
@@ -43,7 +44,8 @@ clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable \
-  -repair_clock_nets
+  -repair_clock_nets \
+  {*}$cts_args
 
 # each memory clock pin gets a buffer of its own beside the pin, fed two levels above the nearest leaf buffer of its
 # tree. the memory is then clocked ahead of the registers around it, which covers part of its 50 ps hold requirement
@@ -98,24 +100,28 @@ foreach memory_clock $memory_clocks {
 }
 
 if {[llength $block_clocks]} {
-  block_root_on_port
+  block_root_on_port $block_clocks
 }
 
 # port budgets now count from the built tree
 set ::clock_tree_built 1
 read_constraints func
-free_scan_enable
+free_test_controls
 estimate_parasitics -placement
 if {[llength $block_clocks]} {
   balance_blocks $block_clocks
+  estimate_parasitics -placement
 }
 report_worst_slack -max
 report_worst_slack -min
 
-# setup, then hold at both corners; hold keeps 10 ps in hand, since flat timing at the top reads a block's hold a few ps worse
+# setup, then hold at both corners with a margin, since flat timing at the top reads a block's hold a few ps worse,
+# and last the slews of whatever the repairs left
 repair_timing -setup -skip_last_gasp -max_utilization 70
-repair_timing -hold -hold_margin 10 -max_utilization 70
+repair_timing -hold -hold_margin $hold_margin -max_utilization 70
 insert_port_buffers
+estimate_parasitics -placement
+repair_design {*}$repair_design_args
 
 # legal placement
 detailed_placement
@@ -124,7 +130,7 @@ check_placement -verbose
 write_db $out/4_cts.odb
 
 # timing in functional mode with the tree
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 set report $out/4_cts_timing.rpt
 file delete $report

@@ -1,18 +1,14 @@
-# insertion delay inside a block at one corner, midway between the earliest and latest rising arrival that its
-# view gives
+# clock arrival at a block's port registers after its clock pin at one corner, measured in the block's own routed
+# run and carried with its views (flow/port_clock.tcl)
 proc block_insertion {master corner} {
-  set view [open build/flow/$master/views/${master}_$corner.lib]
-  set text [read $view]
-  close $view
-  set times {}
-  foreach kind {min max} {
-    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $kind]
-    if {![regexp $pattern $text found time]} {
-      error "the $corner view of $master gives no ${kind}_clock_tree_path"
-    }
-    lappend times $time
+  set name build/flow/$master/views/${master}_port_clock_$corner.txt
+  set summary [open $name]
+  set text [read $summary]
+  close $summary
+  if {![regexp -line {^port_mean_ps ([0-9.]+)$} $text found time]} {
+    error "$name gives no port_mean_ps"
   }
-  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+  return $time
 }
 
 # rising clock arrival at a pin in ps, midway between early and late, at one corner
@@ -25,107 +21,287 @@ proc clock_arrival {pin scene} {
   return [expr {[dict get $rising clk $scene] * 1e12}]
 }
 
-# the blocks' clock pins on a net of their own behind a buffer at the clock port. while the tree is built the buffer
-# stays off the port and drives a clock of its own, so that the blocks get a tree of their own and the builder
-# balances the registers' tree against nothing of theirs.
-proc block_root {block_clocks} {
+# a new buffer of the given master at a place, between a net and the given input pins
+proc buffer_before {master name net iterms location} {
   global block
-  set pin_box [[$block findBTerm clk] getBBox]
-  set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] block_clock_root]
-  set net [odb::dbNet_create $block block_clock]
-  $net setSigType CLOCK
-  [$root findITerm Y] connect $net
-  $root setLocation [$pin_box xMin] [expr {[$pin_box yMax] + [ord::microns_to_dbu 2.0]}]
-  $root setPlacementStatus PLACED
-  foreach block_clock $block_clocks {
-    [lindex $block_clock 0] connect $net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set driven [odb::dbNet_create $block ${name}_net]
+  $driven setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm connect $driven
   }
-  create_clock -name block_clock -period 1000 [get_pins block_clock_root/Y]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $driven
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
-proc block_root_on_port {} {
+# a chain of buffers no more than 70 um apart, each in the middle of its stretch, from a net towards the given place,
+# whose last buffer drives the given pins.
+# it returns the first buffer and the last.
+proc buffer_chain {name net from iterms location} {
+  lassign $from from_x from_y
+  lassign $location to_x to_y
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set hops [expr {max(1, int(ceil([ord::dbu_to_microns $length] / 70.0)))}]
+  set loads $iterms
+  set last ""
+  for {set hop $hops} {$hop >= 1} {incr hop -1} {
+    set fraction [expr {($hop - 0.5) / $hops}]
+    set x [expr {round($from_x + ($to_x - $from_x) * $fraction)}]
+    set y [expr {round($from_y + ($to_y - $from_y) * $fraction)}]
+    set buffer [buffer_before BUFx12_ASAP7_75t_L ${name}_$hop $net $loads [list $x $y]]
+    set loads [list [$buffer findITerm A]]
+    if {$last eq ""} {
+      set last [$buffer getName]
+    }
+  }
+  return [list [$buffer getName] $last]
+}
+
+# the port's clock runs on a trunk to the root of the registers' tree, and from there a chain of buffers no more
+# than 70 um apart feeds each block's clock pin. the last buffer of each chain, the same driver for every block,
+# stands at the pin, so that the four banks see the edge that their one view was measured with. the trunk is common
+# to every register and block, which keeps the part of the tree that on-chip variation derates short.
+proc block_root_on_port {block_clocks} {
   global block
-  delete_clock [get_clocks block_clock]
-  [[$block findInst block_clock_root] findITerm A] connect [[$block findBTerm clk] getNet]
+  set port_net [[$block findBTerm clk] getNet]
+  set pin_box [[$block findBTerm clk] getBBox]
+  set port [list [$pin_box xMin] [expr {[$pin_box yMax] + [ord::microns_to_dbu 2.0]}]]
+
+  # the roots of the registers' tree. where the builder put a wire repeater between the port and the roots, the
+  # repeater moves to the roots and becomes the trunk's last buffer.
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set repeater ""
+  if {[llength $loads] == 1 && [string match wire* [[[lindex $loads 0] getInst] getName]]} {
+    set repeater [[lindex $loads 0] getInst]
+    set roots {}
+    foreach iterm [[[$repeater findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend roots $iterm
+      }
+    }
+  } else {
+    set roots $loads
+  }
+  set x 0
+  set y 0
+  foreach iterm $roots {
+    lassign [[$iterm getInst] getLocation] root_x root_y
+    set x [expr {$x + $root_x / [llength $roots]}]
+    set y [expr {$y + $root_y / [llength $roots]}]
+  }
+  if {$repeater ne ""} {
+    $repeater setLocation $x $y
+    buffer_chain clock_trunk $port_net $port [list [$repeater findITerm A]] [list $x $y]
+    set trunk [[$repeater findITerm Y] getNet]
+    set ::clock_trunk_last [$repeater getName]
+  } else {
+    lassign [buffer_chain clock_trunk $port_net $port $roots [list $x $y]] head ::clock_trunk_last
+    set trunk [[[$block findInst $::clock_trunk_last] findITerm Y] getNet]
+  }
+  set ::clock_trunk_end [list $x $y]
+
+  set width [[[ord::get_db] findMaster BUFx12_ASAP7_75t_L] getWidth]
+  set ::block_chain_heads {}
+  foreach block_clock $block_clocks {
+    set iterm [lindex $block_clock 0]
+    set name [[$iterm getInst] getName]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set driver_x [expr {$pin_x - $width - [ord::microns_to_dbu 1.0]}]
+    set driver [buffer_before BUFx12_ASAP7_75t_L ${name}_clock_driver $trunk [list $iterm] [list $driver_x $pin_y]]
+    set driver_input [$driver findITerm A]
+    $driver_input disconnect
+    lassign [buffer_chain ${name}_clock_chain $trunk [list $x $y] [list $driver_input] [list $driver_x $pin_y]] chain_head
+    lappend ::block_chain_heads $chain_head
+  }
 }
 
 # a delay buffer between a net and the given input pins, beside the first of them or at the given place
 proc delay_before {net iterms {location {}}} {
   global block
   set index [llength [$block getInsts]]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clock_delay_$index]
-  set delayed [odb::dbNet_create $block clock_delayed_$index]
-  $delayed setSigType CLOCK
-  foreach iterm $iterms {
-    $iterm connect $delayed
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $delayed
   if {![llength $location]} {
     lassign [[lindex $iterms 0] getAvgXY] found x y
     set location [list [expr {$x - [ord::microns_to_dbu 2.0]}] $y]
   }
-  $buffer setLocation {*}$location
-  $buffer setPlacementStatus PLACED
+  set buffer [buffer_before BUFx4_ASAP7_75t_L clock_delay_$index $net $iterms $location]
+  [[$buffer findITerm Y] getNet] rename clock_delayed_$index
   return $buffer
 }
 
-# the blocks' latency with their own insertion at the slow corner, by instance
+# the arrival at a block's port registers at one corner: its clock pin plus the insertion that its view carries
+proc block_latency {iterm scene corner} {
+  set inst [$iterm getInst]
+  return [expr {[clock_arrival [$inst getName]/clk $scene] + [block_insertion [[$inst getMaster] getName] $corner]}]
+}
+
 proc block_latencies {block_clocks} {
   set latencies [dict create]
   foreach block_clock $block_clocks {
-    set inst [[lindex $block_clock 0] getInst]
-    dict set latencies [$inst getName] \
-      [expr {[clock_arrival [$inst getName]/clk slow] + [block_insertion [[$inst getMaster] getName] ss]}]
+    set iterm [lindex $block_clock 0]
+    dict set latencies [[$iterm getInst] getName] [block_latency $iterm slow ss]
   }
   return $latencies
 }
 
-# the latest block meets the mean latency of the top's registers, by delay buffers at the root of the earlier side,
-# and each earlier block is then delayed by buffers at its clock pin
+# the registers behind a clock gate, in the order the tree reaches them through buffers
+proc gated_registers {gate} {
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  set found {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[$inst findITerm CLK] ne "NULL"} {
+        lappend found [$inst getName]/CLK
+      }
+    }
+  }
+  return $found
+}
+
+# the builder does not balance a gated branch against the rest of the tree, and its leaf buffers on the long west
+# strip came 40 to 80 ps after the mean. such a gate or leaf buffer takes its clock from a level further up the tree
+# until its registers' mean is within 20 ps of the mean of every register.
+proc pull_late_branches {} {
+  global block
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival clk slow]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set registers [gated_registers $inst]
+      set clock [$inst findITerm CLK]
+    } elseif {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+      set registers {}
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend registers [[$iterm getInst] getName]/CLK
+        }
+      }
+      set clock [$inst findITerm A]
+    } else {
+      continue
+    }
+    if {![llength $registers]} continue
+    for {set step 0} {$step < 3} {incr step} {
+      if {[catch {lmap register $registers {clock_arrival $register slow}} times]} break
+      set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+      if {$late <= 20.0} break
+      set above [[$clock getNet] getFirstOutput]
+      if {$above eq "NULL" || ![string match BUF* [[[$above getInst] getMaster] getName]]} break
+      $clock connect [[[$above getInst] findITerm A] getNet]
+      incr moved
+      puts [format "%s: %d registers %.1f ps after the mean, now fed ahead of %s" [$inst getName] \
+        [llength $registers] $late [[$above getInst] getName]]
+      estimate_parasitics -placement
+    }
+  }
+  puts "$moved late branches moved up a level"
+}
+
+# the latest block's port registers meet the mean latency of the top's registers, by delay buffers at the root of the
+# earlier side, and each earlier block is then delayed by buffers ahead of its pin driver
 proc balance_blocks {block_clocks} {
   global block
-  set port_net [[$block findBTerm clk] getNet]
-  set pin_box [[$block findBTerm clk] getBBox]
-  set near_port [list [$pin_box xMin] [expr {[$pin_box yMax] + [ord::microns_to_dbu 2.0]}]]
-  set block_feed [$block findInst block_clock_root]
+  pull_late_branches
   for {set step 0} {$step < 12} {incr step} {
     estimate_parasitics -placement
     set mean [mean_clock_arrival clk slow]
     set latest [tcl::mathfunc::max {*}[dict values [block_latencies $block_clocks]]]
-    puts [format "latest block's registers at %6.1f ps, the top's at %6.1f ps at the slow corner" $latest $mean]
-    if {$latest - $mean > 12.0} {
-      set loads {}
-      foreach iterm [$port_net getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getInst] ne $block_feed} {
-          lappend loads $iterm
-        }
+    puts [format "latest block's port registers at %6.1f ps, the top's registers at %6.1f ps at the slow corner" \
+      $latest $mean]
+    if {$latest - $mean <= 12.0} break
+    set trunk [[[$block findInst $::clock_trunk_last] findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$trunk getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $::block_chain_heads} {
+        lappend loads $iterm
       }
-      delay_before $port_net $loads $near_port
-    } elseif {$mean - $latest > 12.0} {
-      set block_feed [delay_before $port_net [list [$block_feed findITerm A]] $near_port]
-    } else {
-      break
+    }
+    delay_before $trunk $loads $::clock_trunk_end
+  }
+
+  foreach block_clock $block_clocks {
+    set iterm [lindex $block_clock 0]
+    set name [[$iterm getInst] getName]
+    set driver [[$block findInst ${name}_clock_driver] findITerm A]
+    for {set step 0} {$step < 6} {incr step} {
+      if {$mean - [block_latency $iterm slow ss] < 15.0} break
+      delay_before [$driver getNet] [list $driver]
+      estimate_parasitics -placement
     }
   }
 
   foreach block_clock $block_clocks {
     set iterm [lindex $block_clock 0]
     set name [[$iterm getInst] getName]
-    for {set step 0} {$step < 6} {incr step} {
-      if {$mean - [dict get [block_latencies $block_clocks] $name] < 15.0} break
-      delay_before [$iterm getNet] [list $iterm]
-      estimate_parasitics -placement
+    puts [format "%-9s port registers at %6.1f ps, slow, and %6.1f ps, fast, behind its pin at %6.1f ps, slow" $name \
+      [block_latency $iterm slow ss] [block_latency $iterm fast ff] [clock_arrival $name/clk slow]]
+  }
+  puts [format "the top's registers at %6.1f ps, slow, and %6.1f ps, fast, behind the trunk at %6.1f ps, slow" \
+    [mean_clock_arrival clk slow] [mean_clock_arrival clk fast] [clock_arrival $::clock_trunk_last/Y slow]]
+  pull_late_port_registers 35.0
+}
+
+# a port register clocked more than the given time after the mean takes its clock from the level above its leaf
+# buffer, which the sign-off skew limit at ports (50 ps) otherwise leaves without margin
+proc pull_late_port_registers {limit} {
+  global block
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival clk slow]
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^(clk|cfg_clk|rst_n|cfg_rst_n|scan_en|test_mode)$} [$bterm getName]]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+      lappend pins [get_property $pin direction] $pin
     }
   }
-
-  foreach block_clock $block_clocks {
-    set inst [[lindex $block_clock 0] getInst]
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    puts [format "%-9s registers at %6.1f ps, slow, and %6.1f ps, fast" $name \
-      [expr {[clock_arrival $name/clk slow] + [block_insertion $master ss]}] \
-      [expr {[clock_arrival $name/clk fast] + [block_insertion $master ff]}]]
+  set registers {}
+  foreach {direction pin} $pins {
+    if {$direction eq "input"} {
+      set found [get_fanout -from $pin -flat -endpoints_only -trace_arcs enabled]
+    } else {
+      set found [get_fanin -to $pin -flat -startpoints_only -trace_arcs enabled]
+    }
+    foreach end $found {
+      if {[$end is_top_level_port]} continue
+      set clock [[$end instance] find_pin CLK]
+      if {$clock ne "NULL"} {
+        dict set registers [get_full_name [$end instance]] 1
+      }
+    }
   }
-  puts [format "the top's registers at %6.1f ps, slow, and %6.1f ps, fast" [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
+  set moved 0
+  foreach name [dict keys $registers] {
+    if {[catch {clock_arrival $name/CLK slow} time]} continue
+    if {$time - $mean <= $limit} continue
+    set iterm [[$block findInst $name] findITerm CLK]
+    set leaf [[$iterm getNet] getFirstOutput]
+    if {$leaf eq "NULL" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} {
+      puts [format "%s at %.1f ps, %.1f ps after the mean, behind no leaf buffer" $name $time [expr {$time - $mean}]]
+      continue
+    }
+    $iterm connect [[[$leaf getInst] findITerm A] getNet]
+    incr moved
+    puts [format "%s at %.1f ps, %.1f ps after the mean, now fed ahead of %s" $name $time [expr {$time - $mean}] \
+      [[$leaf getInst] getName]]
+  }
+  puts "$moved late port registers moved up a level"
 }

@@ -3,7 +3,7 @@ set checkpoint 5_2_detail_route
 source flow/open_corners.tcl
 set ::clock_tree_built 1
 read_constraints func
-free_scan_enable
+free_test_controls
 
 # parasitics of the routed wires, one extraction for both corners as the platform has one set of rules
 define_process_corner -ext_model_index 0 routed

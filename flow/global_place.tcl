@@ -1,7 +1,7 @@
 set checkpoint 2_3_pdn
 source flow/open.tcl
 read_constraints func
-free_scan_enable
+free_test_controls
 
 # macros inside the core, on the grid, apart from each other
 set core [$block getCoreArea]

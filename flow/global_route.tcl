@@ -3,7 +3,7 @@ set checkpoint 4_cts
 source flow/open_corners.tcl
 set ::clock_tree_built 1
 read_constraints func
-free_scan_enable
+free_test_controls
 
 # signals on the level's layers, clocks from M4 up, with a quarter of each layer held back for the detailed router
 set top_layer [lindex [split $routing_layers -] end]
@@ -18,10 +18,12 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
-repair_design
+repair_design {*}$repair_design_args
 repair_timing -setup -setup_margin 10 -skip_last_gasp -max_utilization 70
-repair_timing -hold -hold_margin 10 -max_utilization 70
+repair_timing -hold -hold_margin $hold_margin -max_utilization 70
 insert_port_buffers
+estimate_parasitics -global_routing
+repair_design {*}$repair_design_args
 detailed_placement
 global_route -end_incremental
 
@@ -32,7 +34,7 @@ check_placement -verbose
 write_db $out/5_1_global_route.odb
 
 # timing in functional mode on the global routes
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
 set report $out/5_1_global_route_timing.rpt
 file delete $report

@@ -2,6 +2,13 @@ source flow/platform.tcl
 set level $::env(LEVEL)
 set out $::env(FLOW_OUT)
 source flow/levels/$level.tcl
+
+# margins a level may widen
+foreach {setting value} {repair_design_args {} hold_margin 10 cts_args {}} {
+  if {![info exists $setting]} {
+    set $setting $value
+  }
+}
 set_thread_count $::env(THREADS)
 suppress_message STA 1212
 
@@ -56,9 +63,10 @@ proc read_constraints {mode} {
   }
 }
 
-# the flow leaves scan_en free, so that the scan paths are timed and get hold repair. sign-off times the
-# enable's own paths in shift mode at 10 ns, so the flow does not time them at the core period.
-proc free_scan_enable {} {
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
+# the flow leaves scan_en and test_mode free, so that the scan and test-mode paths are timed with the functional ones
+# and get hold repair, and the test controls' own nets get slew repair. sign-off times the controls' paths in the
+# test modes at 10 ns, so the flow does not time them at the core period.
+proc free_test_controls {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_false_path -from [get_ports {scan_en test_mode}]
 }

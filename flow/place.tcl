@@ -1,11 +1,11 @@
 set checkpoint 3_2_stitch
 source flow/open.tcl
 read_constraints func
-free_scan_enable
+free_test_controls
 
 # electrical repair, then setup repair with SLVT allowed
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_design_args
 repair_timing -setup -skip_last_gasp -max_utilization 70
 
 # legal placement
@@ -18,7 +18,7 @@ foreach net {VDD VSS} {
 write_db $out/3_3_place.odb
 
 # timing in functional mode, ideal clocks
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 set report $out/3_3_place_timing.rpt
 report_worst_slack -max > $report

@@ -2,7 +2,8 @@ module spf_reset_sync (
   input  logic clk,
   input  logic test_mode,
   input  logic async_rst_n,
-  output logic sync_rst_n
+  output logic sync_rst_n,
+  output logic port_enable
 );
 
   logic first_stage;
@@ -23,5 +24,9 @@ module spf_reset_sync (
 
   // the tester drives the reset pin directly in scan modes
   assign sync_rst_n = test_mode ? async_rst_n : second_stage;
+
+  // ports close as soon as the reset pin falls, ahead of the first edge that clears the logic behind them. in test
+  // modes they follow their registers alone, so that no path runs from the reset pin to an output there.
+  assign port_enable = test_mode || second_stage;
 
 endmodule

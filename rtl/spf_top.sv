@@ -28,6 +28,10 @@ module spf_top
 );
 
   logic                              core_rst_n;
+  logic                              core_port_enable;
+  logic                              ingress_acc_ready;
+  logic                              ingress_fb_ready;
+  logic                              stage_pf_valid;
   logic                              port_rst_n;
   logic [3:0]                        ingress_valid;
   logic [REGION_BITS-1:0]            ingress_region;
@@ -96,14 +100,16 @@ module spf_top
     .clk        (clk),
     .test_mode  (test_mode),
     .async_rst_n(rst_n),
-    .sync_rst_n (core_rst_n)
+    .sync_rst_n (core_rst_n),
+    .port_enable(core_port_enable)
   );
 
   spf_reset_sync u_port_reset (
     .clk        (cfg_clk),
     .test_mode  (test_mode),
     .async_rst_n(cfg_rst_n),
-    .sync_rst_n (port_rst_n)
+    .sync_rst_n (port_rst_n),
+    .port_enable()
   );
 
   // ingress
@@ -112,9 +118,9 @@ module spf_top
     .rst_n         (core_rst_n),
     .acc_valid     (acc_valid),
     .acc_data      (acc_data),
-    .acc_ready     (acc_ready),
+    .acc_ready     (ingress_acc_ready),
     .fb_valid      (fb_valid),
-    .fb_ready      (fb_ready),
+    .fb_ready      (ingress_fb_ready),
     .ingress_valid (ingress_valid),
     .ingress_region(ingress_region),
     .ingress_key   (ingress_key),
@@ -375,11 +381,16 @@ module spf_top
     .replay_pf_valid(replay_pf_valid),
     .replay_pf_data (replay_pf_data),
     .replay_pf_ready(replay_pf_ready),
-    .pf_valid       (pf_valid),
+    .pf_valid       (stage_pf_valid),
     .pf_data        (pf_data),
     .pf_ready       (pf_ready),
     .prefetch_event (prefetch_event)
   );
+
+  // no record is taken, and no prefetch offered, from the moment the reset pin falls
+  assign acc_ready = ingress_acc_ready && core_port_enable;
+  assign fb_ready = ingress_fb_ready && core_port_enable;
+  assign pf_valid = stage_pf_valid && core_port_enable;
 
   // register port
   spf_top_cfg_port u_cfg_port (
