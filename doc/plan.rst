@@ -66,7 +66,8 @@ Every memory, clock gate and synchronizer sits behind a wrapper:
    * - ``spf_sync``
      - two-flop synchronizer
    * - ``spf_reset_sync``
-     - two-flop reset synchronizer with a ``test_mode`` bypass
+     - two-flop reset synchronizer with a ``test_mode`` bypass and a port
+       enable taken from its second stage
 
 The kit's memory models are not used for simulation. Their writes OR the new
 word into the stored one, the two-port model has the wrong ports, and the
@@ -358,7 +359,12 @@ an 8-bit age. Every access that reaches the bank is processed in one cycle
    least ``cfg_age_limit`` is closed and becomes invalid.
 
 An evicted or closed entry ends its generation. Its key and footprint are
-pushed into the generation write queue. Back-to-back accesses to one region see
+pushed into the generation write queue. An evicted entry is pushed at edge 4,
+with the access that replaces it. A closed entry is read out of the table in
+the next cycle and pushed at edge 5. At most one generation write is pushed at
+an edge, because the access that follows a closing finds the closed entry
+invalid and so evicts nothing. Writes are therefore queued in the order of the
+accesses that end their generations. Back-to-back accesses to one region see
 each other's updates, because the match and the update complete in the same
 cycle. Cycles without an access change nothing.
 
@@ -381,16 +387,18 @@ Pattern table
 ~~~~~~~~~~~~~
 
 The pattern table is two 256x64 memories, one per way, both addressed by the
-pattern row of a key. A 256-bit register holds, for each row, the way written
-last. A pattern read (from the replay) reads both ways. It is a hit when a way
-is valid and holds the requested key. The response carries hit and the
-footprint. A miss returns hit 0 and an empty footprint.
+pattern row of a key. A 256-bit way-written register holds, for each row, the
+way that the row's last generation write wrote. Only generation writes set it.
+The walk and the confidence writes of the final revision leave it unchanged. A
+pattern read (from the replay) reads both ways. It is a hit when a way is valid
+and holds the requested key. The response carries hit and the footprint. A miss
+returns hit 0 and an empty footprint.
 
 A generation write is a read-modify-write. It reads both ways of its row, then
 writes the way that already holds its key, or else an invalid way (way 0
-first), or else the way not written last. A way that already held the key keeps
-its stored confidence. Otherwise the confidence is set to 2. The base revision
-writes nothing else into the confidence field.
+first), or else the way that the way-written register does not name. A way that
+already held the key keeps its stored confidence. Otherwise the confidence is
+set to 2. The base revision writes nothing else into the confidence field.
 
 Memory schedule
 ~~~~~~~~~~~~~~~
@@ -417,7 +425,7 @@ bank input register. Writes wait in queues and use cycles without a read:
      - pattern ways
    * - confidence update queue (final revision)
      - 4
-     - region, used, key check
+     - region, key check, net step
      - index, then pattern ways
 
 A write that finds its queue full is dropped and counted on an ``evt_`` strobe.
@@ -445,6 +453,15 @@ is updated as usual. The index is not read, no ``idx_`` result is sent, index an
 generation writes are discarded without being counted, and pattern reads return
 hit 0. Triggers are still sent to the log.
 
+The walk is counted from the first edge at which the synchronized core reset is
+high (edge 0 here). It writes row r at edge r and ends after edge 255. The ready
+registers of the access and feedback ports are set at edge 0 too, so the first
+transfer can be made at edge 1. A bank handles an access taken at edge t at
+edge t + 4 (a feedback record at F+4, in the final revision), and handles it as
+during the walk when that edge is at most 255. Accesses and records taken at
+the first 251 edges at which the ports are ready (edges 1 to 251) therefore
+reach the banks during the walk, and all later ones after it.
+
 Replay partition
 ----------------
 
@@ -466,12 +483,26 @@ minus one (the trigger's own entry) to its limit. For each repeat trigger:
    becomes the most recently used stream. No stream is allocated. A window
    holds at most 64 entries, so once the stream's own-entry check has passed,
    an advance of a 64-entry window moves its lower end up by one as well.
-#. Otherwise, if the trigger missed in the L2 and ``cfg_enable`` is 1, a stream
-   is allocated. It is the lowest numbered free stream below ``cfg_streams``
-   or, if none is free, the least recently used one, which is replaced. Its
-   epoch increments. Start and read pointers are p+1, the limit is
-   p + ``cfg_lookahead``, and the stream becomes the most recently used.
+#. Otherwise, if the trigger missed in the L2 and allocation is enabled, a
+   stream is allocated. Allocation is enabled when ``cfg_enable`` is 1 and
+   ``cfg_streams`` is at least 1. The stream is the lowest numbered free stream
+   below ``cfg_streams`` or, if none of those is free, the least recently used
+   stream below ``cfg_streams``, which is replaced. Its epoch increments. Start
+   and read pointers are p+1, the limit is p + ``cfg_lookahead``, and the
+   stream becomes the most recently used.
 #. Otherwise nothing happens.
+
+``cfg_streams`` limits only the choice of a stream to allocate or replace.
+When it is lowered, active streams at or above the new value run on. They keep
+reading and issuing, are extended by repeat triggers in their windows, and end
+only in the ways given below, but they are never replaced and are not
+allocated again until ``cfg_streams`` is raised above them.
+
+Log pointers are compared modulo 4096. A pointer X is at most a pointer Y when
+``Y - X``, modulo 4096, is in 0 to 2047. Every comparison of log pointers in
+this document is of this kind. The pointers that a stream compares with each
+other lie within 65 entries, far from the half-way point, so the comparison
+holds across the end of the log and across a lap.
 
 A stream may read its read pointer R when R is at most its limit, ``W - R`` is
 in 1 to 2048, the own-entry check has not failed, and the staging store has
@@ -551,7 +582,8 @@ Prefetch output stage
 
 The top registers ``pf_valid`` and ``pf_data`` in a two-entry skid buffer. The
 ready it gives the replay is registered, so no path runs from the ``pf_ready``
-pin into the replay.
+pin into the replay. The ``pf_valid`` pin is the skid buffer's valid register
+gated by the core reset synchronizer (see Clocks, resets and modes).
 
 Register block
 ~~~~~~~~~~~~~~
@@ -655,7 +687,8 @@ issue queue in their arrival cycle. Each has its own budget below.
    * - ``evt_index_drop``, ``evt_gen_drop``, ``evt_conf_drop``
      - out
      - 1 each
-     - a write dropped at a full queue
+     - a write dropped at a full queue (``evt_conf_drop`` marks every dropped
+       confidence update, final revision)
 
 .. list-table:: ``spf_replay``
    :header-rows: 1
@@ -816,6 +849,35 @@ flops are the only flops with an asynchronous clear and stay off the scan
 chains. ``test_mode`` bypasses the synchronizers. The partitions receive the
 synchronized core reset on ``rst_n``.
 
+The core domain is in reset from the fall of ``rst_n`` until the synchronizer's
+second stage is set, at the second or third ``clk`` edge after ``rst_n`` rises.
+Its logic is cleared at every edge up to and including the one that sets the
+second stage. The three core handshake outputs that let a transfer complete,
+``acc_ready``, ``fb_ready`` and ``pf_valid``, are each their register ANDed
+with the second stage of the core reset synchronizer. That stage is cleared at
+once by the pin, so the three fall as soon as ``rst_n`` falls, before the first
+``clk`` edge that clears the logic behind them. No record is taken and no
+prefetch is offered at any edge at which ``rst_n`` is low. The registers of
+``acc_ready`` and ``fb_ready`` are set at the first edge after the core domain
+leaves reset, so the ports open one cycle after it. Apart from the static
+``test_mode``, the path from the ``rst_n`` pin through the second stage's clear
+to these three pins is the only one from an input pin to an output pin, and it
+is bounded to one core period with the other reset paths. With ``test_mode``
+high the three follow their registers alone, so that no path runs from the
+reset pin to an output in the test modes. There the reset pin clears their
+registers at the first edge at which it is low, as it does every other flop.
+
+The register port needs no such gate. ``cfg_ack`` is a level of a four-phase
+handshake, and a register-port reset clears it at the next ``cfg_clk`` edge. A
+request is taken when the core performs it and raises its acknowledge level,
+which the core cannot do while it is in reset, and ``cfg_ack`` rises only on
+that level. An acknowledge that is still high between the fall of ``cfg_rst_n``
+and the next ``cfg_clk`` edge answers an access performed before the reset.
+The return synchronizer can also raise ``cfg_ack`` during a core reset for an
+access that the core performed just before it. The reset then clears
+that write, and whether it is performed again is given under Resets in the
+interface specification.
+
 Register-port handshake
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -954,24 +1016,442 @@ the cells at each level.
 Final revision
 --------------
 
-The final revision adds accuracy throttling. It is not built yet. These rules
-are fixed now because the prefetch tag ships with the base revision.
+The final revision adds accuracy throttling to the base revision. The L2's
+feedback on each prefetched block moves a 2-bit confidence in the pattern entry
+that produced the block. A bank masks a pattern whose confidence is below a
+register threshold, and a stream whose prefetches are seldom used reads only
+one log entry ahead. The final revision is not built yet. Its rules are fixed
+now because the prefetch tag and every port they use ship with the base
+revision. What is seen at the ports and registers, with the outcome of each
+collision, is given under Final revision in the interface specification.
 
-- Feedback goes to the bank of its block's region on ``conf_``. The bank reads
-  the index entry of the region and takes the pattern key stored there. If the
-  key's check equals the tag's key check, the confidence of the pattern entry
-  with that key is raised by one for a used block and lowered by one for an
-  unused one, saturating at 0 and 3. An update that finds no entry, a
-  different key check or a full queue is dropped and counted.
-- A generation write that finds its key stored raises the confidence by one
-  when the new footprint equals the stored one, so a masked pattern that has
-  become accurate again is unmasked.
-- The bank masks the footprint of a pattern whose confidence is below
-  ``cfg_conf_threshold`` before ``pat_rsp_`` leaves the bank.
-- Each stream keeps a useful count from feedback that carries its stream number
-  and current epoch. A stream whose useful count is below
-  ``cfg_useful_threshold`` reads one log entry ahead instead of its lookahead.
+Feedback path
+~~~~~~~~~~~~~
 
-The logic grows by about 8%, mostly in the banks' pattern update and the
-expander. The growth budget from the outline is about 14% of a bank's logic
-area and 8% of the replay's.
+``fb_ready`` behaves as in the base revision, like ``acc_ready``. It falls with
+``rst_n`` and rises one cycle after the core domain leaves reset (see Clocks,
+resets and modes). Outside a core reset a record is taken in every cycle that
+offers one, and the L2 is never stalled. A record taken at edge F goes two
+ways. The replay registers its stream, epoch and used flag for the useful
+counts. The top computes the bank of the block's region (``fb_data[47:13]``)
+and sends the region, the used flag and the key check (``fb_data[1:0]``) on
+``conf_`` to that bank alone. The block offset is not used, because every block
+of a region leads to the same index entry and pattern. The top's feedback path
+has its own registers on the spine, so it does not compete with accesses or
+pattern reads.
+
+.. list-table:: Feedback without contention
+   :header-rows: 1
+
+   * - edge
+     - level
+     - stage
+   * - F
+     - top
+     - feedback port register (``fb_valid`` and ``fb_ready`` high)
+   * - F+1
+     - top, replay
+     - the top's feedback register with the bank of the region, and the replay's feedback input register
+   * - F+2
+     - top, replay
+     - crossbar request register (``conf_``), and the stream's useful count
+   * - F+3
+     - bank, replay
+     - bank input register, and the stream's degree
+   * - F+4
+     - bank
+     - the update is queued, merged or dropped
+   * - F+5
+     - bank
+     - the index memory captures the region's row
+   * - F+6
+     - bank
+     - tag and key check compare into the lookup register
+   * - F+7
+     - bank
+     - both pattern ways capture the key's row
+   * - F+8
+     - bank
+     - the way holding the key is found and the new confidence decided
+   * - F+9
+     - bank
+     - the way is written and the update leaves the queue
+
+The ``conf_`` inputs of the bank and the ``fb_`` inputs of the replay are
+registered inputs with the 600 ps budget of the other registered ports.
+
+Confidence
+~~~~~~~~~~
+
+The confidence is bits 2:1 of a pattern word. It is set when a generation
+write creates the entry, and it is then moved by feedback and by later
+generations of the same key. It saturates at 0 and 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event on the way holding the key (confidence c)
+     - confidence after
+   * - generation write into an invalid way or over another key
+     - 2
+   * - generation write over its own key, new footprint equal to the stored one
+     - c + 1, at most 3
+   * - generation write over its own key, footprints different
+     - c
+   * - confidence update with net step s (-3 to +3)
+     - c + s, held within 0 to 3
+
+Footprints are compared over all 32 bits. A generation write stores its new
+footprint in every case, as in the base revision. The walk leaves every way
+invalid, and the confidence of an invalid way is never used.
+
+A masked pattern issues nothing and so receives no feedback. It recovers
+through its own generations, because each generation whose footprint equals
+the stored one raises the confidence by one.
+
+Confidence updates in the bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An update holds the region, the key check and a net step from -3 to +3. It waits
+in the confidence queue, which holds four updates including the one being
+served (the head) and is served oldest first. At edge F+4 an arriving record is
+handled by the first of these rules that applies:
+
+#. While the initialization walk runs, the record is discarded without being
+   counted.
+#. If a queued update other than the head holds the same region and key check,
+   the record is merged into it, whatever its used flag. The net step moves by
+   +1 for a used block and by -1 for an unused one, and is held within -3 to
+   +3. A merged record is neither dropped nor counted.
+#. If the queue holds fewer than four updates, or its head leaves at this edge,
+   the record is queued as a new update, with a net step of +1 for a used block
+   and -1 for an unused one.
+#. Otherwise the record is dropped and ``evt_conf_drop`` is strobed.
+
+The head is taken as it stands before the edge, so an update that becomes the
+head at this edge can still take a record. At most one update other than the
+head can match, because a record is queued as a new update only when none
+does. The write adds the net step to the confidence and holds the result
+within 0 to 3. For the records of one pattern this is the same as applying
+them one by one, unless the confidence or the net step would have saturated
+between them. For example, from confidence 3 a used and then an unused record
+give 3 when merged and 2 one by one.
+
+The head is served alone, in three steps. Each step uses the first cycle that
+the slot table below leaves free, from the edge after the result of the
+previous step is registered (or after the update became the head), as in the
+table of the feedback path.
+
+#. Lookup. The index memory captures the index row of the update's region, and
+   the word is compared at the next edge. It matches when it is valid, its tag
+   equals the region's index tag, and the key check of its pattern key equals
+   the update's key check. On a mismatch the update leaves the queue one edge
+   later and is counted.
+#. Read. On a match the key from the index word starts a read-modify-write of
+   the pattern table, which reads both ways of the key's pattern row. It
+   shares the read-modify-write logic of the generation writes.
+#. Write. If no valid way holds the key, the update leaves the queue one edge
+   after the decision and is counted. Otherwise the way holding the key is
+   written with its key and footprint as read and the new confidence, and the
+   update leaves the queue at that write. The write is made even when the
+   confidence does not change. It leaves the way-written register unchanged,
+   so a confidence update never changes which way a later generation write
+   replaces.
+
+``evt_conf_drop`` is strobed once for each update dropped, at the edge at which
+it is dropped or leaves the queue. At most one of these falls on an edge,
+because an arrival is accepted when the head leaves.
+
+.. list-table:: Memory slots in the final revision, highest priority first
+   :header-rows: 1
+
+   * - memory
+     - users of a cycle
+   * - index
+     - walk write, trigger read, the oldest index position write, lookup of
+       the head of the confidence queue
+   * - pattern ways
+     - walk write, pattern read, write of the read-modify-write in flight, read
+       that starts the next read-modify-write (the oldest generation write, or
+       else the confidence update whose lookup matched)
+
+The lookup and the update's pattern read are the only reads that wait for a
+free cycle. A lookup is made only in a cycle with an empty index write queue,
+so it sees every position write queued before that cycle. At most one read-modify-write
+is in flight in the pattern table, generation write or confidence update, so
+the two never interleave and each reads the word the other wrote. A pattern
+read whose ways capture their row after a read-modify-write of that row has
+read, and before it writes, takes the decided word for that way. This extends
+the forwarding of generation writes to confidence updates.
+
+Service rate
+~~~~~~~~~~~~
+
+Without contention a bank serves its head in five cycles when the lookup
+matches (lookup, compare, read, decision, write) and in three when it does not,
+and the next head looks up at the edge after. A bank thus serves at most one
+matching update every five cycles, and the four banks together 0.8 per cycle.
+Records can arrive at one per cycle, since the prefetch port issues one request
+per cycle and the L2 returns a record for each. Merging makes up the
+difference.
+
+Since a record joins any waiting update of its own region and key check, it
+finds its queue full only when updates of three other pairs wait behind the
+head. This gives the bound on queue drops stated under Drop counter in the
+interface specification, which holds however long contention makes the service.
+The blocks of one staged region are issued one after another, so the records of
+a region usually return as a burst to one bank. Such a burst at one record per
+cycle fills one update per five records, and the queue holds at most two
+updates. Records of two or three regions of one bank that interleave are merged
+in the same way. Records are dropped only when a bank receives new pairs faster
+than it serves them, long enough to fill the three places behind the head. With
+records at one per cycle spread over the four banks, that takes regions of
+about one block each, or heads held back by contention.
+
+The sustained run of the testbench returns feedback in issue order and reads
+``CONF_DROPS`` and ``FEEDBACK`` at its end. Their ratio is the run's figure for
+updates dropped at the queue, the lookup and the pattern read together. It is
+recorded and not held to a limit, because it depends on the workload. In the
+directed bursts of one, two and three interleaved regions of one bank at one
+record per cycle, no record may be dropped at the queue.
+
+Masking
+~~~~~~~
+
+The bank masks at its pattern response register (edge 12). When the way that
+hits, read from memory or taken from a decided read-modify-write, has a
+confidence below ``cfg_conf_threshold``, the response carries hit 0 and an
+empty footprint. The whole footprint is masked, so the replay stages nothing
+for the entry and issues none of its blocks. A threshold of 0 masks nothing,
+the reset value of 1 masks confidence 0, and 3 passes only confidence 3, so a
+new pattern is then issued only after one agreeing generation.
+
+Useful count and degree
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stream has an 8-bit useful count and a degree. The count is cleared when
+the stream is allocated, with the increment of its epoch, and by a core reset.
+It is kept for the life of the stream, which stays active at its limit, is
+extended by repeat triggers in its window and ends only as described under
+Streams. A long-lived stream therefore gathers the feedback of all its
+prefetches, while the feedback of a stream that has ended does not reach its
+successor.
+
+At edge F+2 a record with stream s and epoch e changes the count of stream s if
+that stream is valid, its epoch is e, and it is not allocated at the same edge.
+A used block raises the count by one, to at most 255. An unused block lowers it
+by one, to at least 0. An allocation at the same edge wins, and the count
+starts at 0.
+
+The degree is full while the count is at least ``cfg_useful_threshold`` and
+reduced otherwise. It is registered at every edge from the count and the
+threshold as held in the replay's input register, so it follows a change of
+the count one edge later (F+3) and a threshold write within the bound given
+under Register access in the interface specification. At an allocation it is
+set at the same edge from a count of 0, so a new stream starts at the reduced
+degree whenever the threshold is above 0. Log reads captured from the edge
+after the degree changes (F+4 for a record) follow the new degree.
+
+The degree decides how far a stream reads. Let L be ``cfg_lookahead``, with 0
+taken as 1. A new stream's limit is p + L, and each repeat trigger in its
+window moves the limit on by one. At full degree the stream reads up to its
+limit, as in the base revision. At reduced degree it reads position R only
+while R + L - 1 is at most its limit, compared modulo 4096 as under Streams. It
+then stays one entry ahead, as a stream with a lookahead of 1 would. Entries
+already read are issued when the degree drops, and a stream at reduced degree
+still issues one entry ahead, so its feedback continues and the degree can
+return. The first read of a new stream (position p+1 at edge 7) is always
+within the reduced range, so the 17-cycle path is the same in both revisions. A
+threshold of 0 keeps every stream at full degree.
+
+Limits of the tag
+~~~~~~~~~~~~~~~~~
+
+The key check has 2 bits. A rewritten index entry whose new key has the same
+key check as the producing key is not told apart, and the update moves the new
+key's pattern if the bank holds it (one case in four). Two regions of one bank
+that differ only in bits 34 and 0 share an index entry, so feedback for either
+moves the pattern stored under the other's key when the key checks agree. The
+epoch has 3 bits, so a record for the occupant of a stream number eight
+allocations earlier counts for the present one.
+
+A core reset clears the epochs to 0 with the streams, as in the base revision,
+and the first allocation of a stream after the reset takes epoch 1 again.
+Records for blocks issued before the reset therefore move the count of a
+stream allocated after it, from its first allocation on, when their stream and
+epoch agree. They also move the confidence of a pattern written after the
+reset when a trigger since the reset has given the region's index entry a key
+with the same key check, because the lookup then matches as for a record of
+the new pattern.
+
+Examples
+~~~~~~~~
+
+Region 0x0_0001_2340 lies in bank 1, at index row 0xD0 with index tag 0x48.
+Its trigger at offset 3 with PC hash 0x1A2B3C has the pattern key 0x3456783,
+at pattern row 0xA2 with key check 2. Block 5 of the region, prefetched by
+stream 3 in epoch 5, returns as ``fb_data`` 0x0000_2468_0576. The banks and
+memories below are otherwise idle.
+
+Lowering and masking. The pattern holds footprint 0x0000_0228 (blocks 3, 5 and
+9) at confidence 2, and ``CONF_THRESHOLD`` is 1. Unused feedback for blocks 5
+and 9 is taken at edges 6000 and 6001, long after the blocks were issued. The
+first update is queued at 6004, looks up at 6005, reads the ways at 6007 and
+writes confidence 1 at 6009. The second arrives at 6005, when the only queued
+update is the head, so it is queued behind it as a new update. It looks up at
+6010, reads at 6012 and writes confidence 0 at 6014. A pattern read whose ways
+capture row 0xA2 after 6012 is masked, and the blocks of the pattern are no
+longer issued.
+
+Key check. A later trigger of the region with PC hash 0x0C0FFD at offset 3
+rewrites index row 0xD0 with key 0x181FFA3, whose key check is 1. Feedback
+for block 5 then mismatches at its lookup, is dropped and counted, and changes
+no pattern. Had the trigger's PC hash been 0x0C0FFE (key 0x181FFC3, key check
+2), the update would have moved that key's pattern.
+
+Merging. Five used records for blocks of the region are taken at edges 7000 to
+7004. The first is queued at 7004 and becomes the head. The second is queued
+behind it at 7005, and the next three merge into the second, whose net step
+reaches +3. The head raises the confidence by one at 7009 and the second raises
+it by up to three more at 7014. Nothing is dropped.
+
+Mixed records. The pattern is at confidence 2. Thirty-two records for blocks of
+the region are taken at edges 8000 to 8031, used and unused in turn, starting
+with a used one. They make eight updates. The first and the last hold one
+record each and the six between hold five each. Their net steps are +1, -1,
++1 and so on, written at 8009 and every fifth edge after it, up to 8044. The
+confidence moves between 3 and 2 and ends at 2, as it would record by record,
+and nothing is dropped.
+
+Recovery. The pattern is at confidence 0. A generation of the key with
+footprint 0x0000_0228 raises it to 1, which passes the reset threshold. A
+generation with footprint 0x0000_0028 instead keeps confidence 0 and stores the
+new footprint, and a following generation with 0x0000_0028 raises it to 1.
+
+Degree. ``LOOKAHEAD`` is 8 and ``USEFUL_THRESHOLD`` is 2. A repeat trigger
+with old position 100 allocates stream 3, whose limit is 108. The stream reads
+position 101 at edge 7 and then waits at reduced degree, since 102 + 7 is above
+108. Used feedback for two of its blocks is taken at edges F and F+1. The count
+reaches 2 at F+3, the degree is full from F+4, and positions 102 to 108 are read
+from edge F+5 on. Once the stream has read to 108, unused records lower the
+count to 1 and the degree is reduced again. With its limit still at 108, the
+next read, of 109, needs a limit of 116, which eight more repeat triggers in
+the window give.
+
+Base revision and selection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision is set by the package ``spf_rev_pkg``, which has two constants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - ``FINAL_REVISION``
+     - ``ID_VALUE``
+   * - rtl/spf_rev_base_pkg.sv
+     - 0
+     - 0x5350_0000
+   * - rtl/spf_rev_final_pkg.sv
+     - 1
+     - 0x5350_0001
+
+Each level's design file lists one of the two files, and every level of a build
+lists the same one. A level is built as the final revision by naming
+rtl/spf_rev_final_pkg.sv in place of rtl/spf_rev_base_pkg.sv, with no other
+change to the file list. ``ID`` reads ``ID_VALUE``. The final revision's logic
+is elaborated only when ``FINAL_REVISION`` is 1. With 0, every level must
+elaborate to the logic of the frozen base revision, so that the base
+revision's databases rebuild from any later checkout. An equivalence check
+with the frozen RTL shows this.
+
+.. list-table:: The final revision's ports and fields in each revision
+   :header-rows: 1
+
+   * - item
+     - base revision
+     - final revision
+   * - ``fb_ready``
+     - as ``acc_ready``, low from the fall of ``rst_n`` until one cycle after
+       the core domain leaves reset
+     - the same
+   * - a feedback record taken
+     - counted in ``FEEDBACK``, no other effect
+     - counted, and used as above
+   * - ``conf_`` at the banks, ``fb_`` at the replay
+     - tied low by the top and unread
+     - driven by the top
+   * - ``evt_conf_drop``
+     - tied low
+     - strobed for each dropped update
+   * - confidence field
+     - 2 for a new entry, kept otherwise, never read
+     - as under Confidence
+   * - ``CONF_THRESHOLD``, ``USEFUL_THRESHOLD``
+     - held and read back, and unread by the partitions
+     - masking threshold and degree threshold
+   * - ``CONF_DROPS``
+     - reads 0
+     - counts dropped updates
+   * - key check in ``pf_data[1:0]``
+     - issued
+     - issued and used
+
+Size and floorplan
+~~~~~~~~~~~~~~~~~~
+
+The outlines are those fixed at RTL freeze, and the final revision's floorplan
+takes them from the RTL freeze table instead of fitting the core to the cell
+area. Its starting utilization is measured on them, with the scan netlist, taps
+and memories over the core area, and must not exceed 53% for the bank and 54%
+for the replay. The room for growth follows from the base floorplans of run
+``place-1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - ``spf_bank``
+     - ``spf_replay``
+   * - core area
+     - 141.804 x 69.930 = 9,916.4 um2
+     - 67.068 x 67.230 = 4,509.0 um2
+   * - memories and taps
+     - 2,150.4 um2
+     - 226.2 um2
+   * - standard cells, base revision
+     - 2,707.8 um2 (48.99%)
+     - 2,027.9 um2 (49.99%)
+   * - standard cells at the final limit
+     - 3,105.3 um2 (53%)
+     - 2,208.7 um2 (54%)
+   * - room for growth
+     - 397.5 um2 (14.7%)
+     - 180.8 um2 (8.9%)
+   * - growth budget
+     - 14%
+     - 8%
+   * - planned addition (estimate)
+     - about 280 flops and 700 other cells, 170 um2 (6.3%)
+     - about 80 flops and 550 other cells, 85 um2 (4.2%)
+
+The replay has the smaller room, so the confidence arithmetic and the masking
+are placed in the banks, and the replay keeps only the counts and the degree.
+In the bank the flops are the ``conf_`` input register (39), the confidence
+queue (160 and its pointers) and the lookup and write state with the footprint
+held for the write (about 70). A queue entry is 40 bits (region, key check and
+a 3-bit net step). Comparing an arriving record with the three updates behind
+the head takes about 150 of the bank's other cells. In the replay they are the
+feedback input register (8), the counts (64) and the degree flags (8). The top
+adds about 130 flops for its feedback registers and 32 for ``CONF_DROPS``.
+Other cells are estimated at 0.1 um2 each and flops at the 0.3645 um2 of a scan
+flop. By this count the whole block grows by about 5.5% in cells, within the 8%
+expected, and mostly in the banks' pattern update. Each level's growth is
+checked against its budget at the final revision's first synthesis.
+
+Pins and layers are those of the base revision at every level, since every
+port the final revision uses is present in the base revision. Only the nets
+behind ``conf_``, ``fb_``, ``cfg_conf_threshold``, ``cfg_useful_threshold``
+and ``evt_conf_drop`` change from ties to logic. Masking adds to the bank's
+response register at edge 12 and adds no stage, so the 17-cycle path and the
+one-per-cycle issue rate are unchanged.
