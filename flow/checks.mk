@@ -82,3 +82,36 @@ check-own-checks: $(CHECKS_TOP) $(CHECKS_VIEWS) $(foreach partition,$(FLOW_PARTI
 	! SCAN_THREADS=$(CHECKS_THREADS) scripts/scan_shift.sh --checkpoint 6_final --definition $(CHECKS_DIR)/bad/handoff/spf_bank_swapped.txt \
 	  --out $(CHECKS_DIR)/bad/handoff/scan_swapped spf_bank > $(CHECKS_DIR)/bad/handoff/scan_swapped.log 2>&1
 	grep "listed at position 500: it sits at position 501" $(CHECKS_DIR)/bad/handoff/scan_swapped.log
+
+.PHONY: compare-views check-compare-views
+CHECKS_VIEW_LIBS = $(foreach partition,$(FLOW_PARTITIONS),$(addprefix $(FLOW_DIR)/$(partition)/views/$(partition),_ss.lib _ff.lib))
+
+# interface timing on the partitions' views against the flat hierarchy, setup at SS and hold at FF. sta can't link
+# a partition's view and its netlist in one session, so each corner takes three: the views, the flat hierarchy,
+# and the views again for the flat paths that they have not timed.
+compare-views: $(CHECKS_TOP) $(CHECKS_VIEWS) $(CHECKS_VIEW_LIBS) \
+  $(call sum,scripts/compare_views.tcl scripts/open_flat.tcl constraints/spf_top.sdc)
+	rm -rf $(CHECKS_DIR)/compare_views
+	mkdir -p $(CHECKS_DIR)/compare_views
+	status=0; \
+	for corner in SS FF; do \
+	  for step in views flat compare; do \
+	    $(CHECKS_ENV) CORNER=$$corner STEP=$$step $(CHECKS_STA) scripts/compare_views.tcl \
+	      > $(CHECKS_DIR)/compare_views/$${step}_$$corner.log 2>&1 || status=1; \
+	    tail -n 1 $(CHECKS_DIR)/compare_views/$${step}_$$corner.log; \
+	  done; \
+	  grep -v "^FAIL" $(CHECKS_DIR)/compare_views/compare_$$corner.log; \
+	done; \
+	exit $$status
+
+# the comparison must fail on a missing view
+check-own-checks: check-compare-views
+
+check-compare-views: $(CHECKS_TOP)
+	rm -rf $(CHECKS_DIR)/bad_views
+	mkdir -p $(CHECKS_DIR)/bad_views/flow/spf_bank/views
+	ln -s $(abspath $(FLOW_DIR))/spf_replay $(CHECKS_DIR)/bad_views/flow/spf_replay
+	ln -s $(abspath $(FLOW_DIR))/spf_bank/views/spf_bank_ff.lib $(CHECKS_DIR)/bad_views/flow/spf_bank/views/
+	! FLOW_DIR=$(CHECKS_DIR)/bad_views/flow CHECKS_DIR=$(CHECKS_DIR) CORNER=SS STEP=views $(CHECKS_STA) \
+	  scripts/compare_views.tcl > $(CHECKS_DIR)/bad_views/compare_views.log 2>&1
+	grep "^FAIL .*/spf_bank_ss.lib is missing" $(CHECKS_DIR)/bad_views/compare_views.log
