@@ -54,6 +54,16 @@ module spf_bank
   logic                      gen_push;
   logic [KEY_BITS-1:0]       gen_key;
   logic [FOOTPRINT_BITS-1:0] gen_footprint;
+  logic                      record_valid;
+  logic                      record_used;
+  logic [REGION_BITS-1:0]    record_region;
+  logic [1:0]                record_check;
+  logic [1:0]                conf_threshold;
+  logic                      update_ready;
+  logic [KEY_BITS-1:0]       update_key;
+  logic [2:0]                update_step;
+  logic                      update_done;
+  logic                      update_missed;
 
   // input registers
   always_ff @(posedge clk) begin
@@ -79,6 +89,30 @@ module spf_bank
     age_limit <= cfg_age_limit;
     close_enable <= age_limit != 8'd0;
     close_threshold <= age_limit - 8'd1;
+  end
+
+  // feedback records and the masking threshold
+  if (spf_rev_pkg::FINAL_REVISION) begin : g_feedback
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        record_valid <= 1'b0;
+      end else begin
+        record_valid <= conf_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      record_used <= conf_used;
+      record_region <= conf_region;
+      record_check <= conf_check;
+      conf_threshold <= cfg_conf_threshold;
+    end
+  end else begin : g_no_feedback
+    assign record_valid = 1'b0;
+    assign record_used = 1'b0;
+    assign record_region = '0;
+    assign record_check = '0;
+    assign conf_threshold = '0;
   end
 
   spf_bank_walk u_walk (
@@ -127,7 +161,17 @@ module spf_bank
     .idx_miss      (idx_miss),
     .idx_pos       (idx_pos),
     .idx_region    (idx_region),
-    .evt_index_drop(evt_index_drop)
+    .record_valid  (record_valid),
+    .record_used   (record_used),
+    .record_region (record_region),
+    .record_check  (record_check),
+    .update_ready  (update_ready),
+    .update_key    (update_key),
+    .update_step   (update_step),
+    .update_done   (update_done),
+    .update_missed (update_missed),
+    .evt_index_drop(evt_index_drop),
+    .evt_conf_drop (evt_conf_drop)
   );
 
   spf_bank_pattern u_pattern_table (
@@ -136,19 +180,24 @@ module spf_bank
     .scan_en          (scan_en),
     .walk             (walk),
     .walk_row         (walk_row),
+    .conf_threshold   (conf_threshold),
     .request_valid    (request_valid),
     .request_key      (request_key),
     .gen_push         (gen_push),
     .gen_key          (gen_key),
     .gen_footprint    (gen_footprint),
+    .update_ready     (update_ready),
+    .update_key       (update_key),
+    .update_step      (update_step),
+    .update_done      (update_done),
+    .update_missed    (update_missed),
     .pat_rsp_valid    (pat_rsp_valid),
     .pat_rsp_hit      (pat_rsp_hit),
     .pat_rsp_footprint(pat_rsp_footprint),
     .evt_gen_drop     (evt_gen_drop)
   );
 
-  // final revision ports and scan stitched by the flow
-  assign evt_conf_drop = 1'b0;
+  // scan stitched by the flow
   assign scan_out = '0;
 
 endmodule

@@ -22,6 +22,12 @@ module spf_replay_streams
   input  logic                        lap_end_valid,
   input  logic [2:0]                  lap_end_stream,
   input  logic [2:0]                  lap_end_epoch,
+  input  logic                        feedback_valid,
+  input  logic                        feedback_used,
+  input  logic [2:0]                  feedback_stream,
+  input  logic [2:0]                  feedback_epoch,
+  input  logic [7:0]                  useful_threshold,
+  input  logic [4:0]                  lookahead_setting,
   output logic [7:0]                  stream_valid,
   output logic [7:0][2:0]             stream_epoch,
   output logic [7:0]                  stream_checked,
@@ -177,6 +183,81 @@ module spf_replay_streams
   assign first_read_epoch = stream_epoch[target_index] + 3'd1;
   assign first_read_lap = start_pos[PTR_BITS-1];
 
+  // useful counts and issue degree
+  logic [STREAMS-1:0] degree_open;
+
+  if (spf_rev_pkg::FINAL_REVISION) begin : throttle
+    logic       record_valid;
+    logic       record_used;
+    logic [2:0] record_stream;
+    logic [2:0] record_epoch;
+    logic [7:0] threshold;
+    logic [4:0] lookahead;
+
+    // feedback and settings input registers
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        record_valid <= 1'b0;
+        threshold <= '0;
+        lookahead <= 5'd1;
+      end else begin
+        record_valid <= feedback_valid;
+        threshold <= useful_threshold;
+        lookahead <= (lookahead_setting == '0) ? 5'd1 : lookahead_setting;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      record_used <= feedback_used;
+      record_stream <= feedback_stream;
+      record_epoch <= feedback_epoch;
+    end
+
+    // one step, shared by the stream that the record names
+    logic [7:0] counts [STREAMS];
+    logic [7:0] record_count;
+    logic       record_counted;
+    logic [7:0] stepped_count;
+
+    assign record_count = counts[record_stream];
+    assign record_counted = record_valid && stream_valid[record_stream] && stream_epoch[record_stream] == record_epoch && (record_used ? record_count != 8'hFF : record_count != 8'h00);
+    assign stepped_count = record_count + {{7{!record_used}}, 1'b1};
+
+    for (genvar i = 0; i < STREAMS; i++) begin : stream_useful
+      logic                counted;
+      logic                count_clk;
+      logic [7:0]          count;
+      logic [PTR_BITS-1:0] room;
+
+      // an allocation at the same edge wins, and the count starts again at 0
+      assign counted = record_counted && record_stream == 3'(i) && !allocated[i];
+
+      spf_clock_gate u_count_gate (
+        .clk      (clk),
+        .enable   (!rst_n || allocated[i] || counted),
+        .scan_en  (scan_en),
+        .gated_clk(count_clk)
+      );
+
+      always_ff @(posedge count_clk) begin
+        if (!rst_n || allocated[i]) begin
+          count <= '0;
+        end else begin
+          count <= stepped_count;
+        end
+      end
+
+      assign counts[i] = count;
+
+      // the degree is decided here from registered values and has no flop of its own. the read request register
+      // already adds an edge before the log captures the read, and a degree flop would add a second one.
+      assign room = stream_end[i] - stream_read[i] - PTR_BITS'(lookahead);
+      assign degree_open[i] = count >= threshold || !room[PTR_BITS-1];
+    end
+  end else begin : full_degree
+    assign degree_open = '1;
+  end
+
   // read eligibility and lapping
   logic [PTR_BITS-1:0] behind [STREAMS];
   logic [STREAMS-1:0]  readable;
@@ -186,7 +267,7 @@ module spf_replay_streams
   always_comb begin
     for (int i = 0; i < STREAMS; i++) begin
       behind[i] = write_pointer - stream_read[i];
-      readable[i] = stream_valid[i] && stream_read[i] != stream_end[i] && stream_read[i] != write_pointer;
+      readable[i] = stream_valid[i] && stream_read[i] != stream_end[i] && stream_read[i] != write_pointer && degree_open[i];
       lapped[i] = stream_valid[i] && behind[i] > 12'd2048;
     end
   end

@@ -60,6 +60,19 @@ module spf_top
   logic [3:0][FOOTPRINT_BITS-1:0]    bank_pat_rsp_footprint;
   logic [3:0]                        bank_index_drop;
   logic [3:0]                        bank_gen_drop;
+  logic [3:0]                        bank_conf_drop;
+  logic                              record_valid;
+  logic                              record_used;
+  logic [2:0]                        record_stream;
+  logic [2:0]                        record_epoch;
+  logic [3:0]                        feedback_valid;
+  logic                              feedback_used;
+  logic [REGION_BITS-1:0]            feedback_region;
+  logic [1:0]                        feedback_check;
+  logic [3:0]                        bank_conf_valid;
+  logic                              bank_conf_used;
+  logic [REGION_BITS-1:0]            bank_conf_region;
+  logic [1:0]                        bank_conf_check;
   logic                              replay_hit_valid;
   logic                              replay_hit_miss;
   logic [POS_BITS-1:0]               replay_hit_pos;
@@ -114,19 +127,29 @@ module spf_top
 
   // ingress
   spf_top_ingress u_ingress (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .acc_valid     (acc_valid),
-    .acc_data      (acc_data),
-    .acc_ready     (ingress_acc_ready),
-    .fb_valid      (fb_valid),
-    .fb_ready      (ingress_fb_ready),
-    .ingress_valid (ingress_valid),
-    .ingress_region(ingress_region),
-    .ingress_key   (ingress_key),
-    .ingress_miss  (ingress_miss),
-    .access_event  (access_event),
-    .feedback_event(feedback_event)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .acc_valid      (acc_valid),
+    .acc_data       (acc_data),
+    .acc_ready      (ingress_acc_ready),
+    .fb_valid       (fb_valid),
+    .fb_ready       (ingress_fb_ready),
+    .fb_used        (fb_used),
+    .fb_data        (fb_data),
+    .ingress_valid  (ingress_valid),
+    .ingress_region (ingress_region),
+    .ingress_key    (ingress_key),
+    .ingress_miss   (ingress_miss),
+    .record_valid   (record_valid),
+    .record_used    (record_used),
+    .record_stream  (record_stream),
+    .record_epoch   (record_epoch),
+    .feedback_valid (feedback_valid),
+    .feedback_used  (feedback_used),
+    .feedback_region(feedback_region),
+    .feedback_check (feedback_check),
+    .access_event   (access_event),
+    .feedback_event (feedback_event)
   );
 
   // crossbar
@@ -145,7 +168,15 @@ module spf_top
     .replay_pat_req_bank (replay_pat_req_bank),
     .replay_pat_req_key  (replay_pat_req_key),
     .bank_pat_req_valid  (bank_pat_req_valid),
-    .bank_pat_req_key    (bank_pat_req_key)
+    .bank_pat_req_key    (bank_pat_req_key),
+    .feedback_valid      (feedback_valid),
+    .feedback_used       (feedback_used),
+    .feedback_region     (feedback_region),
+    .feedback_check      (feedback_check),
+    .bank_conf_valid     (bank_conf_valid),
+    .bank_conf_used      (bank_conf_used),
+    .bank_conf_region    (bank_conf_region),
+    .bank_conf_check     (bank_conf_check)
   );
 
   spf_top_crossbar_return u_crossbar_return (
@@ -187,7 +218,6 @@ module spf_top
   );
 
   // history banks
-  // confidence updates and their drops belong to the final revision and are left open here
   spf_bank u_bank0 (
     .clk               (clk),
     .rst_n             (core_rst_n),
@@ -216,13 +246,13 @@ module spf_top
     .pat_rsp_valid     (bank_pat_rsp_valid[0]),
     .pat_rsp_hit       (bank_pat_rsp_hit[0]),
     .pat_rsp_footprint (bank_pat_rsp_footprint[0]),
-    .conf_valid        (1'b0),
-    .conf_used         (1'b0),
-    .conf_region       ('0),
-    .conf_check        ('0),
+    .conf_valid        (bank_conf_valid[0]),
+    .conf_used         (bank_conf_used),
+    .conf_region       (bank_conf_region),
+    .conf_check        (bank_conf_check),
     .evt_index_drop    (bank_index_drop[0]),
     .evt_gen_drop      (bank_gen_drop[0]),
-    .evt_conf_drop     ()
+    .evt_conf_drop     (bank_conf_drop[0])
   );
 
   spf_bank u_bank1 (
@@ -253,13 +283,13 @@ module spf_top
     .pat_rsp_valid     (bank_pat_rsp_valid[1]),
     .pat_rsp_hit       (bank_pat_rsp_hit[1]),
     .pat_rsp_footprint (bank_pat_rsp_footprint[1]),
-    .conf_valid        (1'b0),
-    .conf_used         (1'b0),
-    .conf_region       ('0),
-    .conf_check        ('0),
+    .conf_valid        (bank_conf_valid[1]),
+    .conf_used         (bank_conf_used),
+    .conf_region       (bank_conf_region),
+    .conf_check        (bank_conf_check),
     .evt_index_drop    (bank_index_drop[1]),
     .evt_gen_drop      (bank_gen_drop[1]),
-    .evt_conf_drop     ()
+    .evt_conf_drop     (bank_conf_drop[1])
   );
 
   spf_bank u_bank2 (
@@ -290,13 +320,13 @@ module spf_top
     .pat_rsp_valid     (bank_pat_rsp_valid[2]),
     .pat_rsp_hit       (bank_pat_rsp_hit[2]),
     .pat_rsp_footprint (bank_pat_rsp_footprint[2]),
-    .conf_valid        (1'b0),
-    .conf_used         (1'b0),
-    .conf_region       ('0),
-    .conf_check        ('0),
+    .conf_valid        (bank_conf_valid[2]),
+    .conf_used         (bank_conf_used),
+    .conf_region       (bank_conf_region),
+    .conf_check        (bank_conf_check),
     .evt_index_drop    (bank_index_drop[2]),
     .evt_gen_drop      (bank_gen_drop[2]),
-    .evt_conf_drop     ()
+    .evt_conf_drop     (bank_conf_drop[2])
   );
 
   spf_bank u_bank3 (
@@ -327,17 +357,17 @@ module spf_top
     .pat_rsp_valid     (bank_pat_rsp_valid[3]),
     .pat_rsp_hit       (bank_pat_rsp_hit[3]),
     .pat_rsp_footprint (bank_pat_rsp_footprint[3]),
-    .conf_valid        (1'b0),
-    .conf_used         (1'b0),
-    .conf_region       ('0),
-    .conf_check        ('0),
+    .conf_valid        (bank_conf_valid[3]),
+    .conf_used         (bank_conf_used),
+    .conf_region       (bank_conf_region),
+    .conf_check        (bank_conf_check),
     .evt_index_drop    (bank_index_drop[3]),
     .evt_gen_drop      (bank_gen_drop[3]),
-    .evt_conf_drop     ()
+    .evt_conf_drop     (bank_conf_drop[3])
   );
 
   // replay
-  // the feedback pins reach nothing in the base revision, so the replay's feedback inputs are tied off
+  // a feedback record reaches the replay with only its stream and epoch, the parts that the replay reads
   spf_replay u_replay (
     .clk                 (clk),
     .rst_n               (core_rst_n),
@@ -363,9 +393,9 @@ module spf_top
     .pat_rsp_valid       (replay_pat_rsp_valid),
     .pat_rsp_hit         (replay_pat_rsp_hit),
     .pat_rsp_footprint   (replay_pat_rsp_footprint),
-    .fb_valid            (1'b0),
-    .fb_used             (1'b0),
-    .fb_data             ('0),
+    .fb_valid            (record_valid),
+    .fb_used             (record_used),
+    .fb_data             ({40'd0, record_stream, record_epoch, 2'd0}),
     .pf_valid            (replay_pf_valid),
     .pf_data             (replay_pf_data),
     .pf_ready            (replay_pf_ready),
@@ -429,6 +459,7 @@ module spf_top
     .log_drop_event      (log_drop_event),
     .index_drop_events   (bank_index_drop),
     .gen_drop_events     (bank_gen_drop),
+    .conf_drop_events    (bank_conf_drop),
     .feedback_event      (feedback_event),
     .cfg_enable          (cfg_enable),
     .cfg_streams         (cfg_streams),

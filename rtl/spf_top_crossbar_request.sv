@@ -15,7 +15,15 @@ module spf_top_crossbar_request
   input  logic [1:0]             replay_pat_req_bank,
   input  logic [KEY_BITS-1:0]    replay_pat_req_key,
   output logic [3:0]             bank_pat_req_valid,
-  output logic [KEY_BITS-1:0]    bank_pat_req_key
+  output logic [KEY_BITS-1:0]    bank_pat_req_key,
+  input  logic [3:0]             feedback_valid,
+  input  logic                   feedback_used,
+  input  logic [REGION_BITS-1:0] feedback_region,
+  input  logic [1:0]             feedback_check,
+  output logic [3:0]             bank_conf_valid,
+  output logic                   bank_conf_used,
+  output logic [REGION_BITS-1:0] bank_conf_region,
+  output logic [1:0]             bank_conf_check
 );
 
   // access requests
@@ -46,6 +54,28 @@ module spf_top_crossbar_request
 
   always_ff @(posedge clk) begin
     bank_pat_req_key <= replay_pat_req_key;
+  end
+
+  // confidence updates, on registers of their own
+  if (spf_rev_pkg::FINAL_REVISION) begin : confidence_updates
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bank_conf_valid <= '0;
+      end else begin
+        bank_conf_valid <= feedback_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      bank_conf_used <= feedback_used;
+      bank_conf_region <= feedback_region;
+      bank_conf_check <= feedback_check;
+    end
+  end else begin : no_confidence_updates
+    assign bank_conf_valid = '0;
+    assign bank_conf_used = 1'b0;
+    assign bank_conf_region = '0;
+    assign bank_conf_check = '0;
   end
 
 endmodule

@@ -16,6 +16,7 @@ module spf_top_registers (
   input  logic        log_drop_event,
   input  logic [3:0]  index_drop_events,
   input  logic [3:0]  gen_drop_events,
+  input  logic [3:0]  conf_drop_events,
   input  logic        feedback_event,
   output logic        cfg_enable,
   output logic [3:0]  cfg_streams,
@@ -40,6 +41,7 @@ module spf_top_registers (
   localparam logic [4:0] LOG_DROPS = 5'h15;
   localparam logic [4:0] INDEX_DROPS = 5'h16;
   localparam logic [4:0] GEN_DROPS = 5'h17;
+  localparam logic [4:0] CONF_DROPS = 5'h18;
   localparam logic [4:0] FEEDBACK = 5'h19;
 
   logic        request_sync;
@@ -65,6 +67,7 @@ module spf_top_registers (
   logic [31:0] log_drops;
   logic [31:0] index_drops;
   logic [31:0] gen_drops;
+  logic [31:0] conf_drops;
   logic [31:0] feedback;
 
   function automatic logic [2:0] popcount(input logic [3:0] strobes);
@@ -131,8 +134,8 @@ module spf_top_registers (
       LOG_DROPS: read_value = log_drops;
       INDEX_DROPS: read_value = index_drops;
       GEN_DROPS: read_value = gen_drops;
+      CONF_DROPS: read_value = conf_drops;
       FEEDBACK: read_value = feedback;
-      // CONF_DROPS reads 0, as no confidence update exists in the base revision
       default: read_value = '0;
     endcase
   end
@@ -250,5 +253,30 @@ module spf_top_registers (
     .step   (feedback_step),
     .count  (feedback)
   );
+
+  // CONF_DROPS reads 0 in the base revision, which has no confidence updates
+  if (spf_rev_pkg::FINAL_REVISION) begin : confidence_drops
+    logic [2:0] conf_drop_step;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        conf_drop_step <= '0;
+      end else begin
+        conf_drop_step <= popcount(conf_drop_events);
+      end
+    end
+
+    spf_top_counter #(
+      .STEP_BITS(3)
+    ) u_conf_drops (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .scan_en(scan_en),
+      .step   (conf_drop_step),
+      .count  (conf_drops)
+    );
+  end else begin : no_confidence_drops
+    assign conf_drops = '0;
+  end
 
 endmodule

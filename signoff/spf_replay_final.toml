@@ -1,0 +1,114 @@
+include = "signoff/spf_replay.limits.toml"
+design = "designs/spf_replay_final.json"
+
+[vars]
+revision = "final"
+
+[files]
+synth = "build/flow_final/spf_replay/1_synth.v"
+odb = "build/flow_final/spf_replay/6_final.odb"
+gds = "build/flow_final/spf_replay/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/spf_replay.sdc"]
+vars = { sdc_mode = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/spf_replay.sdc"]
+vars = { sdc_mode = "shift" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/spf_replay.sdc"]
+vars = { sdc_mode = "capture" }
+
+# port budgets from the floorplan, derived in the specification
+[[timing.port]]
+name = ["hit_*"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = ["log_rd_valid", "log_rd_addr*"]
+modes = ["func"]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["log_rd_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["pat_rsp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["pat_req_*"]
+modes = ["func"]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+# the edge-7 feed-through keeps its functional shares of the period in the test modes
+[[timing.port]]
+name = ["hit_*"]
+modes = ["shift", "capture"]
+input_pct = [0.0, 20.0]
+
+[[timing.port]]
+name = ["log_rd_valid", "log_rd_addr*"]
+modes = ["shift", "capture"]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# final revision ports and unused log bits
+[[allow]]
+what = "unread_input"
+names = ["cfg_useful_threshold", "fb_valid", "fb_used", "fb_data"]
+reason = "the useful count and degree throttling of the final revision read these; the base revision has the ports and leaves them unread"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the replay has no reset synchronizer or test mux, so test mode changes nothing inside it"
+
+[[allow]]
+what = "unread_input"
+names = ["log_rd_data[64]", "log_rd_data[65]", "log_rd_data[66]", "log_rd_data[67]", "log_rd_data[68]", "log_rd_data[69]", "log_rd_data[70]", "log_rd_data[71]", "log_rd_data[72]", "log_rd_data[73]", "log_rd_data[74]", "log_rd_data[75]", "log_rd_data[76]", "log_rd_data[77]"]
+reason = "log entry bits 77 to 64 are written as zero and hold nothing"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin after synthesis and stitches the chains after global placement"
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/macros/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/macros/fakeregfile_32x46.sv"]
