@@ -5,8 +5,10 @@ The plan was reviewed before design work by reading it against the
 requirements, and a second time later for cases that the first reading missed.
 Each row gives the failing case, its severity, the fix in the specification or
 the reason for none, and the test or run that covers it. Rows R1 to R16 come
-from the first review and S1 to S5 from the second. Every bench run named here
-passes on the base revision's RTL (run ``function-1``).
+from the first review, S1 to S5 from the second, and T1 to T10 from a review of
+the final revision's specification, made by reading only the requirements and
+the specification. Every bench run named in rows R1 to S5 passes on the base
+revision's RTL (run ``function-3``). T1 is fixed in the RTL of both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +25,8 @@ passes on the base revision's RTL (run ``function-1``).
        ready, each beat completes a transfer with nothing behind it.
      - ``fb_ready`` is low while the core domain is in reset.
      - Bench run ``core_reset``: no feedback or access transfer completes while
-       the core is in reset.
+       the core is in reset. It passes on RTL in run ``function-3`` and on the
+       netlists of every level in runs ``signoff-2`` and ``top-1``.
    * - R2
      - serious
      - Feedback tagged with a staging slot arrives long after the slot is
@@ -41,8 +44,9 @@ passes on the base revision's RTL (run ``function-1``).
        one read-modify-write per table in flight.
      - Bench runs ``sweep`` (a generation write racing a pattern read of its
        row, both outcomes allowed) and ``memories`` (forwarding into reads at
-       every distance), against the model. The feedback race is a
-       final-revision case.
+       every distance), against the model, passing on RTL in run
+       ``function-3`` and on the netlists of every level in runs ``signoff-2``
+       and ``top-1``. The feedback race is a final-revision case, not run yet.
    * - R4
      - serious
      - Two triggers to one bank a few cycles apart put a position write and an
@@ -50,7 +54,9 @@ passes on the base revision's RTL (run ``function-1``).
        a stale position.
      - Index position writes queue and forward to reads of the same row.
      - Bench runs ``sweep`` (triggers to one bank at every spacing from 1 to 12
-       cycles) and ``directed`` (closing age 1 with a revisited region).
+       cycles) and ``directed`` (closing age 1 with a revisited region),
+       passing on RTL in run ``function-3`` and on the netlists of every level
+       in runs ``signoff-2`` and ``top-1``.
    * - R5
      - serious
      - A replayed sequence whose regions are entered before their prefetches
@@ -60,14 +66,20 @@ passes on the base revision's RTL (run ``function-1``).
      - Bench run ``directed``: a learned sequence revisited at one access every
        2 cycles issues no block twice within the window. At that rate the log
        port is busy with replay reads, so some appends are dropped and counted.
+       It passes on RTL in run ``function-3`` and on the netlists of every
+       level in runs ``signoff-2`` and ``top-1``.
    * - R6
      - serious
      - Gated register groups never see the synchronous reset because their
        enable is low through reset.
      - The reset is in the gate enable of every gated group that holds reset
        state.
-     - Four-state Icarus run (scripts/fourstate.sh), and bench run
-       ``core_reset``: no prefetch from before the reset appears after it.
+     - Four-state Icarus run (scripts/fourstate.sh) in run ``function-2``, and
+       bench run ``core_reset``: no prefetch from before the reset appears
+       after it, and eight streams idle at a reset all start again at epoch 1.
+       The bench run passes on RTL in run ``function-3``, and on the netlists
+       of every level, before the idle-stream case, in runs ``signoff-2`` and
+       ``top-1``.
    * - R7
      - serious
      - The first trigger after power-up reads index and pattern rows that were
@@ -75,26 +87,33 @@ passes on the base revision's RTL (run ``function-1``).
        writes, so a clearing write clears nothing.
      - Each bank walks its 256 rows after every core reset. The memory wrappers
        carry models with plain writes and X contents.
-     - Four-state Icarus run (scripts/fourstate.sh), bench runs ``core_reset``
-       (an access in the first cycle after the reset) and ``memories`` (no
-       history survives a reset). Gate-level runs from random and all-ones
-       starts come with the sign-off gatesim check, not run yet.
+     - Four-state Icarus run (scripts/fourstate.sh) in run ``function-2``, and
+       bench runs ``core_reset`` (an access in the first cycle after the reset)
+       and ``memories`` (no history survives a reset) on RTL in run
+       ``function-3``. The sign-off gatesim check passes every bench run on the
+       synthesized and final netlists of every level, memories included, from
+       three random starts and from all ones, in runs ``signoff-2``
+       (partitions) and ``top-1`` (top).
    * - R8
      - serious
      - In a 290 x 316 um top, bank 3 overlaps the northeast keep-out, and moving
        it west cuts the crossbar spine.
      - Top about 310 x 316 um, bank 3 30 um west, spine at least 40 um wide.
      - scripts/check_floorplan.tcl (keep-out, channels, spine width, pin
-       sides), passing on the placed top in run ``place-1``.
+       sides), passing on the placed top in run ``place-1`` and on the routed
+       databases of every level in run ``checks-1``.
    * - R9
      - serious
      - The 17-cycle table had no counting rule and no room for the own-entry
        check, a second read of the single-port log.
      - Latency is counted in edges, 16 in the table. The check reads at edge 9
        and cancels without adding a stage.
-     - Bench figure ``trigger_latency`` (run ``latency``): 16 on RTL. The
-       netlists of both revisions are measured by the gatesim check, not run
-       yet.
+     - Bench figure ``trigger_latency`` (run ``latency``, which fails above 17
+       cycles): 16 on RTL in run ``function-3``. On the base revision's
+       synthesized and final netlists of every level, the gatesim check gives
+       16 from every start in runs ``signoff-2`` and ``top-1``, and bench runs
+       ``directed`` and ``logwrap``, whose own-entry checks cancel a stream,
+       pass there too. The final revision's netlists are not built yet.
    * - R10
      - serious
      - The replay's outline left 8.6% growth at 54%, while the final revision
@@ -109,7 +128,8 @@ passes on the base revision's RTL (run ``function-1``).
        and replays unrelated regions.
      - An append that reaches a stream's read position ends the stream.
      - Bench run ``stall``: ``pf_ready`` low for over 4,096 cycles while
-       triggers flow.
+       triggers flow. It passes on RTL in run ``function-3`` and on the
+       netlists of every level in runs ``signoff-2`` and ``top-1``.
    * - R12
      - minor
      - A write that has crossed into the core is performed although the
@@ -117,19 +137,27 @@ passes on the base revision's RTL (run ``function-1``).
        reset may or may not be repeated.
      - Both outcomes are listed as allowed in the interface specification.
      - Bench runs ``core_reset`` and ``cfg_reset``: each domain's reset during a
-       register write, accepting exactly the listed outcomes.
+       register write, accepting exactly the listed outcomes. They pass on RTL
+       in run ``function-3`` and on the netlists of every level in runs
+       ``signoff-2`` and ``top-1``.
    * - R13
      - minor
      - Drops inside a partition cannot reach the counters in the top.
      - ``evt_`` strobe ports out of each partition.
-     - Bench run ``drops``: counters read after forced drops of each kind.
+     - Bench run ``drops``: counters read after forced drops of each kind. It
+       passes on RTL in run ``function-3`` and on the netlists of every level
+       in runs ``signoff-2`` and ``top-1``.
    * - R14
      - minor
      - One feed point per bump at a 50 um pitch gives about 2.5% of drop at the
        top over the log, above a 2.0% share.
      - Shares of 2.25% for the top and 0.75% in a partition, with feed points
        as wide as the bump pads.
-     - ``signoff`` ir at every level, not run yet.
+     - ``signoff`` ir, static drop as an estimate on typical-only memory
+       models. The partitions are within their 0.75% in run ``signoff-2``
+       (bank 0.45%, replay 0.72%). The top is open: run ``top-1`` gives 3.95%
+       on VDD and 4.30% on VSS against its 2.25%, at ``u_bank0``. Next top
+       run: not made yet.
    * - R15
      - minor
      - The top's grid of M7 to M9 reaches neither the log memories' M4 stripes
@@ -137,7 +165,10 @@ passes on the base revision's RTL (run ``function-1``).
      - The top carries rails and M5 and M6 straps over its own rows and the log
        memories.
      - The unconnected-supply check of the grid stage, passing at every level
-       in run ``place-1``, and ``signoff`` grid at the top, not run yet.
+       in run ``place-1``, and ``signoff`` grid (every supply pin on its net,
+       nothing cut off, both rails fed), passing at the partitions in run
+       ``signoff-2`` and at the top in run ``top-1``. Whether the straps carry
+       the current is row R14, still open at the top.
    * - R16
      - minor
      - Log appends and replay reads share one port. If appends win, the first
@@ -145,7 +176,8 @@ passes on the base revision's RTL (run ``function-1``).
      - Replay reads win. Appends queue, and reads of a queued position are
        served from the queue.
      - Bench run ``latency``: 16 cycles with appends queued in the cycles of
-       the replay's log reads.
+       the replay's log reads, on RTL in run ``function-3`` and on the
+       netlists of every level in runs ``signoff-2`` and ``top-1``.
    * - S1
      - serious
      - Feedback changes the confidence of the wrong pattern. After a replay,
@@ -157,7 +189,9 @@ passes on the base revision's RTL (run ``function-1``).
        when the check matches the key in the index entry, and is otherwise
        dropped and counted.
      - Final revision, not built yet. The tag format ships in the base
-       revision and is checked by every bench run that compares ``pf_data``.
+       revision and is checked by every bench run that compares ``pf_data``,
+       on RTL in run ``function-3`` and on the netlists of every level in runs
+       ``signoff-2`` and ``top-1``.
    * - S2
      - serious
      - A pattern masked for low confidence issues nothing, so it gets no
@@ -174,9 +208,11 @@ passes on the base revision's RTL (run ``function-1``).
      - A stream stays active at its limit. Each repeat trigger whose old
        position lies in its window extends it by one entry, and a new stream
        replaces the least recently used one when all are busy.
-     - Bench run ``directed``: extension by triggers in the window, the
-       64-entry window bound, and replacement of the least recently used
-       stream.
+     - Bench run ``directed``: extension by triggers in the window on every
+       stream, the 64-entry window bound, and replacement of the least
+       recently used stream. It passes on RTL in run ``function-3``, and on
+       the netlists of every level, before the every-stream case, in runs
+       ``signoff-2`` and ``top-1``.
    * - S4
      - serious
      - After the log wraps, a stream reads past the newest entry into the
@@ -186,7 +222,10 @@ passes on the base revision's RTL (run ``function-1``).
        an entry whose lap bit differs.
      - Bench run ``logwrap``: with the log wrapped, a stream stops at the
        newest entry, and a region logged on an earlier lap is cancelled by its
-       own-entry check.
+       own-entry check. It passes on RTL in run ``function-3`` and on the
+       netlists of every level in runs ``signoff-2`` and ``top-1``. No run
+       reaches the end on an entry of another lap, which needs a dropped
+       append (run ``function-3``, a replay survivor).
    * - S5
      - minor
      - After a register-port reset the core's acknowledge of an earlier read
@@ -195,4 +234,139 @@ passes on the base revision's RTL (run ``function-1``).
        for four ``cfg_clk`` cycles and then until the synchronized core
        acknowledge is low.
      - Bench run ``cfg_reset``: a one-cycle port reset right after a read is
-       acknowledged, then a new read at once returns its own data.
+       acknowledged, then a new read at once returns its own data. It passes
+       on RTL in run ``function-3`` and on the netlists of every level in runs
+       ``signoff-2`` and ``top-1``.
+   * - T1
+     - serious
+     - ``rst_n`` falls in mid-traffic. ``acc_ready``, ``fb_ready`` and
+       ``pf_valid`` are plain registers and stay high for up to four cycles,
+       so records offered at the next edges are taken while the logic behind
+       the ports is in reset, on both revisions.
+     - The second stage of the core reset synchronizer, cleared at once by
+       the pin, gates the three outputs, so they fall before the first edge
+       that clears the logic and no transfer completes at an edge at which
+       ``rst_n`` is low. In the test modes they follow their registers alone.
+       ``cfg_ack`` needs no gate, because it rises only on the core's
+       acknowledge. Specification, Clocks, resets and modes, and interface
+       specification, Resets.
+     - Planned: bench case ``core_reset`` on both revisions, with ``rst_n``
+       falling between edges while ``acc_valid`` and ``fb_valid`` are offered
+       and ``pf_valid`` is high, and no transfer allowed at any edge with
+       ``rst_n`` low.
+   * - T2
+     - serious
+     - A bank serves one confidence update per five cycles, but feedback
+       arrives at one record per cycle. Merging only records with one used
+       flag drops 11 of 32 alternating records of one region, and the
+       survivors drive a half-used pattern from 2 down to 0, so it is masked.
+       Two interleaved regions of one bank lose 24 of 64 records. No figure
+       was given for the sustained run.
+     - A queue entry holds a net step from -3 to +3, and a record merges into
+       any waiting update of its region and key check, whatever its flag, at
+       no extra flop. The service rate and its derivation are stated. Records
+       from at most three such pairs at a bank are never dropped at the
+       queue, and the sustained run records ``CONF_DROPS`` against
+       ``FEEDBACK``. Specification, Confidence updates in the bank and Service
+       rate, and interface specification, Drop counter.
+     - Planned: final-revision bench case ``feedback_burst`` (32 mixed
+       records give eight updates and end at confidence 2, and bursts of one,
+       two and three interleaved regions drop nothing at the queue), and the
+       ``workload`` run on the final revision.
+   * - T3
+     - serious
+     - Row 0xA2 holds two valid keys. A confidence write to way 0 followed by
+       a generation of a third key replaces way 1 or way 0 depending on
+       whether the confidence write sets the way-written bit, and the
+       difference shows at ``pf_``.
+     - Only generation writes set the way-written register. A confidence
+       write leaves it unchanged. Specification, Pattern table and Confidence
+       updates in the bank, and a new row under Collisions in the final
+       revision.
+     - Planned: final-revision bench case ``feedback_ways`` on the row 0xA2
+       case, with both thresholds at 0 against the base revision's
+       prefetches.
+   * - T4
+     - serious
+     - A closing was placed at bank edge 4 in the specification and its
+       generation write at the sixth edge in the interface specification. A
+       closing that races a confidence update at confidence 3 and threshold 3
+       ends at 3 or 2, so the pattern is issued or masked.
+     - The closed entry is read out one cycle later and its write is queued
+       at edge 5, an eviction's at edge 4. The access after a closing cannot
+       evict, so at most one generation write is queued per edge. Both
+       documents use these edges. Specification, Active-region table, and
+       interface specification, Collisions.
+     - Planned: final-revision bench case ``feedback_closing`` (the race ends
+       at 3 and the pattern is issued), and consecutive closings and an
+       eviction in the cycle after a closing in the bench case ``regions``.
+   * - T5
+     - serious
+     - With ``STREAMS`` at 0 a repeat trigger could still replace the least
+       recently used stream. When ``STREAMS`` is lowered from 8 to 2, the fate
+       of streams 5 to 7 is undefined.
+     - Allocation needs ``STREAMS`` of at least 1, and free and replaced
+       streams are taken only below ``STREAMS``. Streams at or above a lowered
+       value run on until they end and are never replaced. Specification,
+       Streams, and interface specification, Register map and Collisions.
+     - Planned: bench case ``streams_config`` on both revisions, with a
+       repeat trigger at ``STREAMS`` 0 and a lowering from 8 to 2 with
+       streams 5 to 7 active.
+   * - T6
+     - minor
+     - A core reset clears the epochs, so a pre-reset record for stream 3 in
+       epoch 1 moves the count of the first stream 3 allocated after the
+       reset, although the tag was said to alias only after eight
+       allocations.
+     - Both documents state that the reset clears the epochs and that
+       pre-reset records can move a new stream's count from its first
+       allocation and the confidence of a pattern rewritten after the reset.
+       Specification, Limits of the tag, and interface specification, Resets
+       in the final revision.
+     - Planned: final-revision bench case ``feedback_reset``, with used
+       records for a pre-reset block of stream 3, epoch 1 after one
+       allocation.
+   * - T7
+     - minor
+     - The walk was not tied to the rise of ``fb_ready``, so a record taken
+       about 253 cycles after the rise is discarded or counted, and
+       ``CONF_DROPS`` after a reset is uncertain by up to four.
+     - The walk is counted from the edge at which the ports open. Records and
+       accesses taken at the first 251 edges at which the ports are ready
+       reach the banks during the walk. Specification, Initialization walk,
+       and interface specification, Resets.
+     - Planned: bench case ``feedback_reset``, with a record offered at every
+       edge after the reset and ``CONF_DROPS`` read against records from the
+       252nd edge on.
+   * - T8
+     - minor
+     - The register access section bounded the effect of a write at three
+       cycles and the final collision table at four, so a confidence-2
+       pattern at the fourth edge after a threshold write from 1 to 3 may be
+       issued or masked.
+     - One bound is given, under Register access. The logic uses the old
+       value up to the edge W at which the write takes effect and the new
+       value from W+3 on, and the final collision row refers to it. Interface
+       specification, Register access.
+     - Planned: final-revision bench case ``threshold_write``, with pattern
+       responses and log reads around writes of both thresholds.
+   * - T9
+     - minor
+     - Pointer comparisons were not stated as modular. At reduced degree with
+       lookahead 8, R = 4089 gives R + 7 = 0 and an unsigned compare reads
+       early, and a wrapped limit stalls a stream for good.
+     - Every log pointer comparison is modulo 4096, X at most Y when Y - X
+       modulo 4096 is 0 to 2047. Specification, Streams and Useful count and
+       degree, and a row under Collisions in the final revision.
+     - Planned: final-revision bench case ``degree_wrap``, a reduced-degree
+       stream whose reads cross position 2047 to 0.
+   * - T10
+     - minor
+     - A generation write can wait four or more cycles behind pattern reads
+       and a confidence update, while the base collision row ordered it
+       against pattern reads only within three cycles, without an anchor.
+     - The order is free from the edge at which the write is queued to the
+       edge at which it is written, with the queueing edges given for an
+       eviction and a closing. Interface specification, Collisions.
+     - Planned: bench case ``memories`` with pattern reads in every cycle
+       that hold a generation write in its queue past three cycles.
