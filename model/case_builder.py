@@ -30,6 +30,10 @@ OP_READ_EITHER = 0x16
 OP_READ_LIVE = 0x17
 OP_WRITE_IN_RESET = 0x18
 OP_TEST_MODE_RESETS = 0x19
+OP_REVISIONS = 0x1A
+OP_FEEDBACK_SEND = 0x1B
+OP_FEEDBACK_RESET = 0x1C
+OP_DROP_SHARE = 0x1D
 OP_END = 0xFF
 
 MODE_EXACT = 0
@@ -143,10 +147,12 @@ class Names:
 
 
 class Builder:
-    def __init__(self, name, seed, variants=VARIANTS, strict=True):
+    def __init__(self, name, seed, variants=VARIANTS, strict=True, revision=0):
         self.name = name
+        self.revision = revision
         self.random = random.Random(seed)
-        self.models = [Model(active_regions=a, read_interval=i, strict=strict) for a, i in variants]
+        self.models = [Model(active_regions=a, read_interval=i, strict=strict, revision=revision)
+                       for a, i in variants]
         self.strict = strict
         self.commands = []
         self.records = []
@@ -176,9 +182,9 @@ class Builder:
             self.run = 0
         self.commands.append((op, arg, count, data))
 
-    def text(self):
+    def text(self, revisions):
         lines = {}
-        commands = list(self.commands)
+        commands = [(OP_REVISIONS, revisions, 0, 0)] + self.commands
         if self.run:
             commands.append((OP_ACC, 0, self.run, 0))
         commands.append((OP_END, 0, 0, 0))
@@ -205,6 +211,14 @@ class Builder:
             if spacing > 1:
                 self.idle(spacing - 1)
 
+    def feedback(self, records):
+        # records are (prefetch word, used), one taken per cycle
+        self.command(OP_FEEDBACK_SEND, count=len(records))
+        for data, used in records:
+            self.records.append((int(bool(used)) << 48) | data)
+            self.each(lambda m: m.feedback_record(self.time, data, used))
+            self.time += 1
+
     def idle(self, cycles):
         if cycles <= 0:
             return
@@ -221,12 +235,34 @@ class Builder:
         self.spare_key = {}
         self.idle(WALK_CYCLES + RESET_SYNC + 60)
 
+    def feedback_reset(self, data, used, transfers, low=20, phase=0):
+        # The record is offered through a core reset. The port opens at the walk's first edge and
+        # takes it at every edge after that, transfers times.
+        self.drop_slack = {address: 0 for address in self.drop_slack}
+        self.phase_triggers = 0
+        self.command(OP_FEEDBACK_RESET, arg=transfers, count=low, data=phase)
+        self.records.append((int(bool(used)) << 48) | data)
+        self.time += low
+        self.each(lambda m: m.reset(self.time))
+        self.names.clear()
+        self.spare_key = {}
+        for model in self.models:
+            start = model.banks[0].walk_start
+            for number in range(1, transfers + 1):
+                model.feedback_record(start + number, data, used, aligned=True)
+        self.time = max(self.time, self.models[0].banks[0].walk_start + transfers + 2)
+        self.idle(max(0, self.models[0].banks[0].walk_end + 60 - self.time))
+
     def write(self, address, value):
         self.command(OP_WRITE, count=address, data=value)
-        self.each(lambda m: m.write(address, value))
+        self.each(lambda m: m.write(address, value, self.time))
         self.time += REG_TIME
 
+    def sync(self):
+        self.each(lambda m: m.sync(self.time))
+
     def read(self, address, mask=0xFFFFFFFF):
+        self.sync()
         values = set(self.each(lambda m: m.read(address)))
         slack = self.drop_slack.get(address & 0xFFFC, 0)
         if slack:
@@ -379,6 +415,7 @@ class Builder:
     def check(self, flags=0, drain=True, allow_drops=(), minimum=0):
         if drain:
             self.idle(self.drain_gap())
+        self.sync()
         results = self.each(lambda m: m.take_blocks())
         first = results[0]
         for other in results[1:]:
@@ -430,4 +467,4 @@ class Builder:
 
     def end(self):
         self.command(OP_SUMMARY)
-        return self.text()
+        return self

@@ -1,19 +1,22 @@
 #!/usr/bin/env python3
 import argparse
 import difflib
+import multiprocessing
 import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from spf_model import (make_record, make_key, key_check, offsets, bank_of, pattern_row, index_row,
+                       index_tag, prefetch_word,
                        REG_CTRL, REG_STREAMS, REG_LOOKAHEAD, REG_AGE_LIMIT, REG_CONF_THRESHOLD,
                        REG_USEFUL_THRESHOLD, REG_ID, CONTROL_RESET, CONTROL_MASK, COUNTERS, LOG_ENTRIES,
                        ACTIVE_REGIONS)
 from case_builder import (Builder, Spec, OP_PF_READY, OP_LATENCY, OP_MODE, OP_ALLOW, OP_FEEDBACK,
                           OP_CORE_RESET_HOLD, OP_CFG_RESET_WRITE, OP_CFG_STALE_READ,
                           OP_CORE_RESET_WRITE, OP_CFG_RESET_PULSE, OP_DUP_WINDOW, OP_READ_EITHER,
-                          OP_READ_LIVE, OP_WRITE_IN_RESET, OP_TEST_MODE_RESETS, MODE_EXACT,
+                          OP_READ_LIVE, OP_WRITE_IN_RESET, OP_TEST_MODE_RESETS, OP_REVISIONS,
+                          OP_FEEDBACK_RESET, OP_DROP_SHARE, MODE_EXACT,
                           MODE_ALLOWED, MODE_PREFIX, CHECK_DRAIN, COUNT_ACCESSES, COUNT_PREFETCHES,
                           COUNT_FEEDBACK, COUNT_EPOCHS, REG_TIME)
 
@@ -22,6 +25,7 @@ CASES = os.path.join(ROOT, "tests", "cases")
 
 LATENCY_FIGURE = 0
 LATENCY_BOUND = 1
+LATENCY_REDUCED = 2
 
 
 def sequence(b, banks, sizes=None, full=()):
@@ -34,8 +38,8 @@ def sequence(b, banks, sizes=None, full=()):
 
 # latency and drain
 
-def case_latency():
-    b = Builder("latency", 101)
+def case_latency(revision):
+    b = Builder("latency", 101, revision=revision)
     b.reset()
     b.write(REG_AGE_LIMIT, 4)
     b.write(REG_LOOKAHEAD, 1)
@@ -63,6 +67,24 @@ def case_latency():
     b.noise(3, banks=[0, 2, 3])
     b.check()
 
+    # the first read of a new stream is within the reduced degree
+    if revision:
+        b.write(REG_USEFUL_THRESHOLD, 255)
+        b.write(REG_LOOKAHEAD, 8)
+        head = b.names.spec(3, 2)
+        full = b.names.spec(1, full=True)
+        b.learn([head, full] + sequence(b, [2, 0, 1], sizes=[3] * 3))
+        b.flush()
+        b.check()
+        b.command(OP_LATENCY, arg=LATENCY_REDUCED)
+        b.trigger(head)
+        result = b.check()
+        assert b.model.prefetch_count(result) == 32
+
+        # at full degree the stream reads on to its limit
+        b.write(REG_USEFUL_THRESHOLD, 0)
+        b.check()
+
     b.counters()
     return b.end()
 
@@ -85,8 +107,279 @@ def allocations(b, mark):
     return [e for e in b.model.events[mark:] if e[1] == "allocate"]
 
 
-def case_directed():
-    b = Builder("directed", 202)
+def lowered_streams(b):
+    # STREAMS goes from 8 to 2 with all eight streams active and stream 5 the least recently used.
+    # A new repeat trigger replaces stream 0, the least recently used of streams 0 and 1, and
+    # stream 5 still reads further when a trigger in its window extends it.
+    b.reset()
+    b.write(REG_AGE_LIMIT, 4)
+    b.write(REG_LOOKAHEAD, 2)
+    runs = [sequence(b, [i % 4, (i + 1) % 4, (i + 2) % 4, (i + 3) % 4], sizes=[2] * 4)
+            for i in range(9)]
+    for run in runs:
+        b.learn(run)
+        b.flush()
+    b.check()
+    mark = b.events_mark()
+    for run in runs[:8]:
+        b.trigger(run[0])
+        b.idle(30)
+    b.check()
+    assert [e[2] for e in allocations(b, mark)] == list(range(8))
+    for number in (0, 1, 2, 3, 4, 6, 7):
+        b.trigger(runs[number][1], miss=0, pc=runs[number][1].pc ^ 0x9)
+        b.idle(30)
+    b.check()
+    b.write(REG_STREAMS, 2)
+    mark = b.events_mark()
+    b.trigger(runs[8][0])
+    b.idle(30)
+    b.trigger(runs[5][1], miss=0, pc=runs[5][1].pc ^ 0x9)
+    result = b.check()
+    assert [e[2:] for e in allocations(b, mark)] == [(0, 2)]
+    assert blocks_for(result, 5) == block_set(runs[5][3])
+    b.read(0x4C)
+    b.write(REG_STREAMS, 8)
+    b.flush()
+    b.check()
+
+
+# feedback of the final revision
+
+def record_for(spec, used, stream=7, epoch=7, key=None):
+    # A record names a region, a key check and a stream. Stream 7 in epoch 7 matches no stream
+    # that these cases allocate.
+    check = key_check(spec.key if key is None else key)
+    return prefetch_word(spec.region, offsets(spec.footprint)[0], stream, epoch, check), used
+
+
+def same_key(b, spec, footprint=None):
+    region = b.names.region(spec.bank)
+    return Spec(region, spec.offset, spec.pc, spec.footprint if footprint is None else footprint)
+
+
+def other_footprint(b, spec):
+    while True:
+        footprint = b.names.footprint(spec.offset, b.random.randint(2, 5))
+        if footprint != spec.footprint:
+            return footprint
+
+
+def replay_of(b, spec, present):
+    # the check after a replay, which issues blocks of the spec's region only if present
+    result = b.check()
+    found = blocks_for(result) & {(spec.region << 5) | o for o in range(32)}
+    assert bool(found) == present, (b.name, spec.region, present)
+    return result
+
+
+def feedback_ages(b):
+    # Records for issued blocks, taken 5,000 cycles after their issue, lower the confidence of the
+    # pattern that produced them until it is masked.
+    b.reset()
+    b.write(REG_AGE_LIMIT, 4)
+    b.write(REG_LOOKAHEAD, 1)
+    target = b.names.spec(1, 3)
+    later = same_key(b, target, other_footprint(b, target))
+    heads = [b.names.spec(0, 2), b.names.spec(2, 2)]
+    b.learn([heads[0], target])
+    b.flush()
+    b.learn([heads[1], later])
+    b.flush()
+    b.check()
+    b.trigger(heads[0])
+    result = b.check()
+    words = result[min(result)][0]
+    assert len(words) >= 2
+    b.idle(5000)
+    b.feedback([(word, 0) for word in words[:2]])
+    b.idle(40)
+    b.read(0x60)
+    b.trigger(heads[1])
+    replay_of(b, later, False)
+
+    # Used records raise a pattern above the threshold. A register-port reset while they arrive
+    # changes nothing.
+    b.write(REG_CONF_THRESHOLD, 3)
+    target = b.names.spec(3, 3)
+    later = same_key(b, target, other_footprint(b, target))
+    heads = [b.names.spec(1, 2), b.names.spec(2, 2)]
+    b.learn([heads[0], target])
+    b.flush()
+    b.learn([heads[1], later])
+    b.flush()
+    b.check()
+    b.trigger(heads[0])
+    replay_of(b, target, False)
+    b.command(OP_CFG_RESET_PULSE, count=3)
+    b.feedback([record_for(target, 1)])
+    b.idle(60)
+    b.trigger(heads[1])
+    replay_of(b, later, True)
+    b.write(REG_CONF_THRESHOLD, 1)
+    b.read(0x60)
+
+
+def feedback_key_check(b):
+    # After a replay, a demand trigger of the region under another key rewrites its index entry.
+    # Records for the replayed blocks then fail the key check, are counted and move no pattern.
+    b.write(REG_LOOKAHEAD, 1)
+    target = b.names.spec(2, 3)
+    twin = same_key(b, target)
+    heads = [b.names.spec(3, 2), b.names.spec(0, 2), b.names.spec(1, 2)]
+    b.learn([heads[0], target])
+    b.flush()
+    b.learn([heads[1], twin])
+    b.flush()
+    b.check()
+    b.trigger(heads[0])
+    result = b.check()
+    words = result[min(result)][0]
+    while True:
+        pc, offset = b.names.key(2)
+        if key_check(make_key(pc, offset)) != key_check(target.key):
+            break
+    demand = Spec(target.region, offset, pc, 1 << offset)
+    b.learn([heads[2]])
+    b.learn([demand], miss=0)
+    b.flush()
+    b.check()
+    b.idle(40)
+    b.feedback([(word, 0) for word in words[:2]])
+    b.idle(40)
+    b.read(0x60)
+    b.write(REG_CONF_THRESHOLD, 3)
+    b.trigger(heads[1])
+    replay_of(b, twin, True)
+    b.write(REG_CONF_THRESHOLD, 2)
+    b.trigger(heads[2])
+    replay_of(b, demand, True)
+    b.write(REG_CONF_THRESHOLD, 1)
+
+    # a region never triggered, one of another tag in a triggered row, and a region whose
+    # generation is still open, so that no way holds its key
+    stranger = b.names.spec(0, 2)
+    b.feedback([record_for(stranger, 1)])
+    b.idle(40)
+    b.read(0x60)
+    rival = Spec(b.names.region(2, index_row(target.region)), 3, 0x1234, 1 << 3)
+    assert index_tag(rival.region) != index_tag(target.region)
+    b.feedback([record_for(rival, 0, key=demand.key)])
+    b.idle(40)
+    b.read(0x60)
+    b.write(REG_AGE_LIMIT, 0)
+    fresh = b.names.spec(1, 2)
+    b.learn([fresh], miss=0)
+    b.idle(40)
+    b.feedback([record_for(fresh, 1)])
+    b.idle(40)
+    b.read(0x60)
+    b.write(REG_AGE_LIMIT, 4)
+    b.flush()
+    b.check()
+
+
+def feedback_recovery(b):
+    # A masked pattern receives no feedback and recovers through generations of its key. One with
+    # the stored footprint raises it by one, one with another footprint keeps it and stores the
+    # new footprint. Four equal generations leave the pattern at 3.
+    b.write(REG_LOOKAHEAD, 1)
+    target = b.names.spec(0, 3)
+    specs = [target] + [same_key(b, target) for _ in range(3)]
+    heads = [b.names.spec(1 + i % 3, 2) for i in range(4)]
+    for head, spec in zip(heads, specs):
+        b.learn([head, spec])
+        b.flush()
+    b.check()
+    for _ in range(3):
+        b.feedback([record_for(target, 0)])
+        b.idle(20)
+    b.idle(20)
+    b.trigger(heads[0])
+    replay_of(b, specs[0], False)
+    b.learn([same_key(b, target)], miss=0)
+    b.flush()
+    b.check()
+    b.trigger(heads[1])
+    replay_of(b, specs[1], True)
+    b.feedback([record_for(target, 0)])
+    b.idle(40)
+    changed = other_footprint(b, target)
+    b.learn([same_key(b, target, changed)], miss=0)
+    b.flush()
+    b.check()
+    b.trigger(heads[2])
+    replay_of(b, specs[2], False)
+    b.learn([same_key(b, target, changed)], miss=0)
+    b.flush()
+    b.check()
+    b.trigger(heads[3])
+    result = replay_of(b, specs[3], True)
+    assert blocks_for(result) == {(specs[3].region << 5) | o for o in offsets(changed)}
+
+
+def feedback_degree(b):
+    # A stream below the useful threshold reads one entry ahead. Two used records take it to full
+    # degree, an unused one brings it back, and it then needs a limit of R + 7 to read entry R.
+    b.write(REG_LOOKAHEAD, 8)
+    b.write(REG_USEFUL_THRESHOLD, 2)
+    head = b.names.spec(3, 2)
+    chain = sequence(b, [i % 4 for i in range(10)], sizes=[2] * 10)
+    b.learn([head] + chain)
+    b.flush()
+    b.check()
+    mark = b.events_mark()
+    b.trigger(head)
+    result = b.check()
+    _, stream, epoch = allocations(b, mark)[0][1:]
+    assert blocks_for(result) == block_set(chain[0])
+    phantom = b.names.spec(1, 2)
+    used = prefetch_word(phantom.region, 0, stream, epoch, 0)
+    b.feedback([(used, 1), (used, 1)])
+    result = b.check()
+    assert blocks_for(result) == set().union(*(block_set(s) for s in chain[1:8]))
+    b.feedback([(used, 0)])
+    b.idle(40)
+    for spec in chain[:7]:
+        b.trigger(spec, miss=0, pc=spec.pc ^ 0x6, spacing=4)
+    result = b.check()
+    assert not result
+    b.trigger(chain[7], miss=0, pc=chain[7].pc ^ 0x6)
+    result = b.check()
+    assert blocks_for(result) == block_set(chain[8])
+    b.write(REG_USEFUL_THRESHOLD, 0)
+    b.read(0x60)
+    b.flush()
+    b.check()
+
+
+def feedback_ways(b):
+    # A confidence write to way 0 of a row whose way 1 was written last must not change the way
+    # that the next generation replaces. Both thresholds are 0, as in the base revision.
+    b.write(REG_CONF_THRESHOLD, 0)
+    b.write(REG_LOOKAHEAD, 1)
+    keys = [b.names.key(3)]
+    keys += [b.names.key(3, row=pattern_row(make_key(*keys[0]))) for _ in range(2)]
+    specs = [b.names.spec_with(3, pc, offset, 3) for pc, offset in keys]
+    heads = [b.names.spec(i, 2) for i in range(3)]
+    for head, spec in zip(heads[:2], specs[:2]):
+        b.learn([head, spec])
+        b.flush()
+    b.check()
+    assert [w[0] for w in b.ways(3, specs[0].key)[0]] == [specs[0].key, specs[1].key]
+    b.feedback([record_for(specs[0], 1)])
+    b.idle(40)
+    b.learn([heads[2], specs[2]])
+    b.flush()
+    b.check()
+    for head, spec, present in zip(heads, specs, (False, True, True)):
+        b.trigger(head)
+        replay_of(b, spec, present)
+    b.write(REG_CONF_THRESHOLD, 1)
+
+
+def case_directed(revision):
+    b = Builder("directed", 202, revision=revision)
     b.reset()
     b.write(REG_AGE_LIMIT, 4)
 
@@ -155,6 +448,29 @@ def case_directed():
     b.trigger(long[3], pc=long[3].pc ^ 0x3)
     b.check()
     assert [e[1] for e in b.model.events[mark:] if e[1] == "allocate"] == ["allocate"] * 2
+    b.flush()
+    b.check()
+
+    # Every stream in turn is extended five times below the 64-entry bound, which must leave its
+    # lower end in place, so that a trigger just above that end extends it once more.
+    b.separate()
+    b.write(REG_LOOKAHEAD, 8)
+    runs = [sequence(b, [(number + i) % 4 for i in range(16)], sizes=[1] * 16) for number in range(8)]
+    for run in runs:
+        b.learn(run)
+    b.flush()
+    b.check()
+    mark = b.events_mark()
+    for run in runs:
+        b.trigger(run[0], pc=run[0].pc ^ 0x3)
+        b.idle(60)
+        for spec in run[4:9]:
+            b.trigger(spec, miss=0, pc=spec.pc ^ 0x3, spacing=3)
+        b.idle(30)
+        b.trigger(run[1], pc=run[1].pc ^ 0x3)
+        b.idle(30)
+    result = b.check()
+    assert len(allocations(b, mark)) == 8 and sorted(result) == list(range(8))
     b.flush()
     b.check()
 
@@ -381,11 +697,20 @@ def case_directed():
         b.trigger(head)
         result = b.check()
         assert b.model.prefetch_count(result) == 256
+    lowered_streams(b)
+
+    if revision:
+        feedback_ages(b)
+        feedback_key_check(b)
+        feedback_recovery(b)
+        feedback_degree(b)
+        feedback_ways(b)
+        b.counters()
     return b.end()
 
 
-def case_sweep():
-    b = Builder("sweep", 303)
+def case_sweep(revision):
+    b = Builder("sweep", 303, revision=revision)
     b.reset()
     b.write(REG_AGE_LIMIT, 4)
     limit = 4
@@ -601,7 +926,89 @@ def case_sweep():
             b.flush()
             b.check()
     b.counters()
+
+    if revision:
+        for delay in (-3, -2, -1, 1, 2, 3, 4, 5):
+            update_and_closing(b, delay % 4, delay, None)
+        for offset in (3, 4, 5, 6, 7, 8, 9, 10, 12, 13):
+            update_and_read(b, offset % 4, offset)
+        for delay, offset in ((1, 6), (1, 8), (1, 10), (2, 6), (2, 7), (2, 9), (2, 12), (3, 8)):
+            update_and_closing(b, (delay + offset) % 4, delay, offset)
+        b.counters()
     return b.end()
+
+
+def at_offsets(b, actions):
+    # each action takes one cycle, at its offset from the first
+    now = None
+    for offset, action in sorted(actions, key=lambda a: a[0]):
+        if now is not None:
+            assert offset > now
+            b.idle(offset - now - 1)
+        action()
+        now = offset
+
+
+def update_and_closing(b, bank, delay, offset):
+    # An unused record at F meets the generation write of a closing at F + delay, which stores the
+    # same footprint. From confidence 3 the generation goes first up to a delay of 1 and the pattern
+    # ends at 2, else the update goes first and it ends at 3. With an offset, a pattern read of the
+    # row captures its ways at F + offset, which sees either the old or the new word of a waiting
+    # or racing generation write, and the update's word from the edge after the update's read.
+    b.write(REG_LOOKAHEAD, 1)
+    b.write(REG_CONF_THRESHOLD, 1)
+    head = b.names.spec((bank + 1) % 4, 2)
+    target = b.names.spec(bank, 3)
+    check_head = b.names.spec((bank + 2) % 4, 2)
+    twin = same_key(b, target)
+    b.learn([head, target])
+    b.flush()
+    b.learn([check_head, twin])
+    b.flush()
+    b.check()
+    racer = same_key(b, target)
+    b.learn([racer], miss=0)
+    keeper = b.names.spare_region(bank)
+    pc, key_offset = b.flush_key(bank)
+    b.age_to(bank, racer.region, 3, keeper, pc, key_offset)
+    b.write(REG_CONF_THRESHOLD, 3)
+    b.idle(20)
+    actions = [(0, lambda: b.feedback([record_for(target, 0)])),
+               (delay, lambda: b.access([make_record(keeper, key_offset, pc, 0)]))]
+    if offset is not None:
+        actions.append((offset - 11, lambda: b.trigger(head)))
+    at_offsets(b, actions)
+    assert b.entry_age(bank, racer.region) is None
+    b.check()
+    b.trigger(check_head)
+    result = b.check()
+    issued = blocks_for(result) & block_set(twin)
+    if offset == 7 and delay == 2:
+        # the read holds off the update, the generation starts first, and either order is allowed
+        assert b.alternatives and result[min(result)][1] is not None
+    else:
+        assert bool(issued) == (delay >= 2), (delay, offset)
+    b.write(REG_CONF_THRESHOLD, 1)
+    b.flush()
+    b.check()
+
+
+def update_and_read(b, bank, offset):
+    # An unused record at F takes a pattern from 2 to 1, masked at threshold 2. A pattern read
+    # whose ways capture the row at F + offset sees the old confidence up to F + 7, where it
+    # holds off the update's read, and the new one after.
+    b.write(REG_LOOKAHEAD, 1)
+    head = b.names.spec((bank + 1) % 4, 2)
+    target = b.names.spec(bank, 3)
+    b.learn([head, target])
+    b.flush()
+    b.check()
+    b.write(REG_CONF_THRESHOLD, 2)
+    b.idle(20)
+    at_offsets(b, [(0, lambda: b.feedback([record_for(target, 0)])),
+                   (offset - 11, lambda: b.trigger(head))])
+    replay_of(b, target, offset <= 7)
+    b.write(REG_CONF_THRESHOLD, 1)
 
 
 # active-region table at its full size
@@ -627,20 +1034,22 @@ def add_head(b, bank, heads):
     heads.append((head, b.model.write_pointer - 1))
 
 
-def replay_heads(b, heads):
+def replay_heads(b, heads, banks=range(4), batch=1):
     # The log first grows past every window, so that no stream waits at the newest entry, and
     # nothing is closed while the streams read.
-    b.noise(max(0, heads[-1][1] + 34 - b.model.write_pointer), gap_every=2)
-    b.flush()
+    b.noise(max(0, heads[-1][1] + 34 - b.model.write_pointer), banks=banks, gap_every=2)
+    b.flush(banks)
     b.check()
     b.write(REG_AGE_LIMIT, 0)
 
     # newest first, so that no head lies in the window of a stream started before it
-    for head, _ in reversed(heads):
-        b.trigger(head)
+    newest_first = [head for head, _ in reversed(heads)]
+    for start in range(0, len(newest_first), batch):
+        for head in newest_first[start:start + batch]:
+            b.trigger(head)
         b.check()
     b.write(REG_AGE_LIMIT, 4)
-    b.flush()
+    b.flush(banks)
     b.check()
 
 
@@ -829,8 +1238,8 @@ def closing_picks(b, bank, rounds):
     replay_heads(b, heads)
 
 
-def case_regions():
-    b = Builder("regions", 1111, variants=FULL_TABLE)
+def case_regions(revision):
+    b = Builder("regions", 1111, variants=FULL_TABLE, revision=revision)
     b.reset()
     b.write(REG_AGE_LIMIT, 4)
     b.write(REG_LOOKAHEAD, 31)
@@ -1060,43 +1469,72 @@ def walk_clears(b):
     b.check()
 
 
-def way_replacement(b, bank, rows):
-    # Each row takes a first key in way 0 and a second in way 1, which is then written last.
-    # Three writes to fresh rows follow each second key, and a third key per row must then
-    # replace the first. Every region is closed by the next, so the writes go one at a time.
-    def empty_row():
-        while True:
-            pc, offset = b.names.key(bank)
-            if b.ways(bank, make_key(pc, offset))[0] == (None, None):
-                return b.names.spec_with(bank, pc, offset, 1)
-
-    b.separate()
+def way_replacement(b, banks):
+    # Every pattern row of the tested banks takes four keys, one pass each. The first goes to way
+    # 0, the second to way 1, which is then written last, the third must replace the first and
+    # the fourth the second. A region is closed by the next one in its bank, and each pass visits
+    # the rows in a new order, so a row's written-last bit is read among rows that hold either
+    # value. Heads in the other banks replay the second pass before the fourth, since a bit that
+    # follows every write of the bank only shows there, and the last two passes at the end.
+    rnd = b.random
+    others = [bank for bank in range(4) if bank not in banks]
+    b.reset()
     b.write(REG_LOOKAHEAD, 31)
     b.write(REG_AGE_LIMIT, 1)
-    firsts = [empty_row() for _ in range(rows)]
-    seconds = [b.names.spec_with(bank, *b.names.key(bank, row=pattern_row(s.key)), 1)
-               for s in firsts]
-    thirds = [b.names.spec_with(bank, *b.names.key(bank, row=pattern_row(s.key)), 1)
-              for s in firsts]
-    heads = []
-    add_head(b, bank, heads)
-    b.learn(firsts, miss=0, spacing=6)
-    add_head(b, bank, heads)
-    for spec in seconds:
-        b.learn([spec] + [empty_row() for _ in range(3)], miss=0, spacing=6)
-    add_head(b, bank, heads)
-    b.learn(thirds, miss=0, spacing=6)
-    b.write(REG_AGE_LIMIT, 4)
-    b.flush()
-    b.check()
-    for first, second, third in zip(firsts, seconds, thirds):
-        ways, _ = b.ways(bank, first.key)
-        assert [w[0] for w in ways] == [third.key, second.key]
-    replay_heads(b, heads)
+    keys = {}
+    for bank in banks:
+        for row in range(256):
+            chosen = []
+            while len(chosen) < 4:
+                pc, offset = b.names.key(bank, row=row)
+                if make_key(pc, offset) not in [make_key(*k) for k in chosen]:
+                    chosen.append((pc, offset))
+            keys[bank, row] = chosen
+
+    # The last region of each bank is closed under a key that its row already holds, since any
+    # other key would overwrite a tested row. Three heads go at once, as a fourth would overflow
+    # the log append queue while the streams' reads hold the log port.
+    def replay(step, heads):
+        for bank in banks:
+            pc, offset = keys[bank, orders[bank][-1]][step]
+            b.access([make_record(b.names.spare_region(bank), offset, pc, 0)], spacing=3)
+        b.flush(banks=others)
+        b.check()
+        for bank in banks:
+            for row in range(256):
+                ways, _ = b.ways(bank, make_key(*keys[bank, row][0]))
+                stored = [make_key(*keys[bank, row][k]) for k in (2, 3 if step == 3 else 1)]
+                assert [w[0] for w in ways] == stored
+        replay_heads(b, heads, banks=others, batch=3)
+        b.write(REG_AGE_LIMIT, 1)
+
+    # the tested banks take turns, each closing a region every third cycle, with a head ahead of
+    # every 30 tested entries, so that a head's window of 31 reaches the next one
+    heads = {step: [] for step in range(4)}
+    for step in range(4):
+        if step == 3:
+            replay(2, heads[1])
+        orders = {bank: rnd.sample(range(256), 256) for bank in banks}
+        for place in range(256):
+            if step and place % (30 // len(banks)) == 0:
+                head = b.names.spec(others[place % len(others)], 1)
+                b.learn([head])
+                heads[step].append((head, b.model.write_pointer - 1))
+            for bank in banks:
+                pc, offset = keys[bank, orders[bank][place]][step]
+                b.access([make_record(b.names.spare_region(bank), offset, pc, 0)])
+            b.idle(3 - len(banks))
+
+            # A pause after the first write of the third pass empties the write queues while a
+            # row of the second pass is still in a free slot, so a written-last bit that changes
+            # outside a write will show.
+            if step == 2 and place == 1:
+                b.idle(8)
+    replay(3, heads[2] + heads[3])
 
 
-def case_memories():
-    b = Builder("memories", 1212, variants=FULL_TABLE)
+def case_memories(revision):
+    b = Builder("memories", 1212, variants=FULL_TABLE, revision=revision)
     b.reset()
     rnd = b.random
     for bank in range(4):
@@ -1127,7 +1565,11 @@ def case_memories():
                     dropped += 1
         for gap, pause in ((0, 0), (1, 0), (2, 0), (3, 0), (0, 6)):
             blocked_lookup(b, bank, keys, gap, pause)
-        way_replacement(b, bank, 6)
+        b.counters()
+
+    # every pattern row of every bank, two banks at a time
+    for banks in ((0, 2), (1, 3)):
+        way_replacement(b, banks)
         b.counters()
     b.reset()
     walk_clears(b)
@@ -1185,8 +1627,8 @@ def replay_at_newest(b, head_bank, follower_bank):
     return learned
 
 
-def case_logwrap():
-    b = Builder("logwrap", 404)
+def case_logwrap(revision):
+    b = Builder("logwrap", 404, revision=revision)
     b.reset()
     b.write(REG_AGE_LIMIT, 2)
     b.write(REG_LOOKAHEAD, 8)
@@ -1213,11 +1655,40 @@ def case_logwrap():
     learned = replay_at_newest(b, 1, 0)
     assert learned < 2 * LOG_ENTRIES <= learned + 8
     b.counters()
+    if revision:
+        degree_wrap(b)
     return b.end()
 
 
-def case_stall():
-    b = Builder("stall", 505)
+def degree_wrap(b):
+    # A stream at the reduced degree with a lookahead of 2 reads entry R while R + 1 is at most
+    # its limit, compared modulo 4096. Its trigger is at pointer 4093, so R + 1 passes the end of
+    # the 12-bit pointer one read before R does, and each extension lets it read one entry across
+    # position 2047 to 0.
+    b.write(REG_AGE_LIMIT, 2)
+    b.write(REG_LOOKAHEAD, 2)
+    b.write(REG_USEFUL_THRESHOLD, 1)
+    noise_to(b, 4 * LOG_ENTRIES - 3)
+    head = b.names.spec(2, 2)
+    chain = sequence(b, [3, 0, 1, 2, 3], sizes=[2] * 5)
+    b.learn([head] + chain)
+    assert position_of(b, head.region) % (2 * LOG_ENTRIES) == 2 * LOG_ENTRIES - 3
+    b.flush()
+    b.check()
+    b.trigger(head)
+    result = b.check()
+    assert blocks_for(result) == block_set(chain[0])
+    for number in range(2):
+        b.trigger(chain[number], miss=0, pc=chain[number].pc ^ 0x6)
+        result = b.check()
+        assert blocks_for(result) == block_set(chain[number + 1])
+    b.write(REG_USEFUL_THRESHOLD, 0)
+    b.flush()
+    b.check()
+
+
+def case_stall(revision):
+    b = Builder("stall", 505, revision=revision)
     b.reset()
     b.write(REG_AGE_LIMIT, 4)
     b.write(REG_LOOKAHEAD, 31)
@@ -1261,12 +1732,42 @@ def case_stall():
     b.trigger(head)
     b.check()
     assert allocations(b, mark)
+
+    # Two streams fill the staging store while the L2 holds off. A new stream takes the last
+    # place with its read at edge 7, so the next one finds no room, does not keep that read, and
+    # reads the entry again once the store drains.
+    b.write(REG_LOOKAHEAD, 31)
+    heads = []
+    for first in (0, 1):
+        seq = sequence(b, [(first + i) % 4 for i in range(31)], sizes=[2] * 31)
+        b.learn(seq)
+        b.flush()
+        b.separate()
+        heads.append(seq[0])
+    late = [sequence(b, [2, 3], sizes=[2, 3]), sequence(b, [1, 0], sizes=[2, 3])]
+    for seq in late:
+        b.noise(40, gap_every=2)
+        b.flush()
+        b.check()
+        b.learn(seq)
+        b.flush()
+    b.check()
+    b.command(OP_PF_READY, arg=0)
+    mark = b.events_mark()
+    for head in heads + [seq[0] for seq in late]:
+        b.trigger(head)
+        b.idle(120)
+    b.command(OP_PF_READY, arg=1)
+    b.idle(200)
+    result = b.check()
+    assert len(allocations(b, mark)) == 4
+    assert all(block_set(seq[1]) <= blocks_for(result) for seq in late)
     b.counters()
     return b.end()
 
 
-def case_drops():
-    b = Builder("drops", 606)
+def case_drops(revision):
+    b = Builder("drops", 606, revision=revision)
     b.reset()
 
     # index writes: eight triggers to one bank in consecutive cycles
@@ -1328,13 +1829,75 @@ def case_drops():
     b.read_count(0x40, COUNT_ACCESSES)
     b.read_count(0x48, COUNT_PREFETCHES)
     b.read(0x60)
+    if revision:
+        feedback_bursts(b)
     return b.end()
+
+
+def feedback_bursts(b):
+    # Thirty-two records of one region at one per cycle, used and unused in turn, make eight
+    # updates that leave the pattern at 2 and drop nothing.
+    b.reset()
+    b.write(REG_AGE_LIMIT, 4)
+    b.write(REG_LOOKAHEAD, 1)
+    target = b.names.spec(1, 4)
+    later = same_key(b, target, other_footprint(b, target))
+    heads = [b.names.spec(0, 2), b.names.spec(2, 2)]
+    b.learn([heads[0], target])
+    b.flush()
+    b.learn([heads[1], later])
+    b.flush()
+    b.check()
+    check = key_check(target.key)
+    b.feedback([(prefetch_word(target.region, i, 7, 7, check), i % 2 == 0) for i in range(32)])
+    b.idle(60)
+    b.read(0x60)
+    b.write(REG_CONF_THRESHOLD, 3)
+    b.trigger(heads[0])
+    replay_of(b, target, False)
+    b.write(REG_CONF_THRESHOLD, 2)
+    b.trigger(heads[1])
+    replay_of(b, later, True)
+
+    # From 0, five used records and an unused one give the head +1 and the second update +2,
+    # since its step is held at 3 as the records join. Records applied one by one would end at 2.
+    target = b.names.spec(3, 4)
+    later = same_key(b, target, other_footprint(b, target))
+    heads = [b.names.spec(0, 2), b.names.spec(1, 2)]
+    b.learn([heads[0], target])
+    b.flush()
+    b.learn([heads[1], later])
+    b.flush()
+    b.check()
+    for _ in range(2):
+        b.feedback([record_for(target, 0)])
+        b.idle(20)
+    b.feedback([record_for(target, i < 5) for i in range(6)])
+    b.idle(60)
+    b.write(REG_CONF_THRESHOLD, 3)
+    b.trigger(heads[1])
+    replay_of(b, later, True)
+    b.write(REG_CONF_THRESHOLD, 1)
+    b.read(0x60)
+
+    # Records of one, two and three interleaved regions of one bank at one per cycle are all
+    # queued or merged. Four regions overflow the queue.
+    regions = [b.names.spec(2, 2) for _ in range(4)]
+    b.learn(regions, miss=0)
+    b.flush()
+    b.check()
+    for count in (1, 2, 3, 4):
+        records = [record_for(regions[i % count], b.random.getrandbits(1)) for i in range(24)]
+        b.feedback(records)
+        b.idle(60)
+        b.read(0x60)
+    assert b.model.read(0x60) > 0
 
 
 # resets
 
-def case_core_reset():
-    b = Builder("core_reset", 707)
+def case_core_reset(revision):
+    b = Builder("core_reset", 707, revision=revision)
     b.reset()
     b.write(REG_AGE_LIMIT, 4)
     first = sequence(b, [0, 1, 2, 3])
@@ -1358,7 +1921,8 @@ def case_core_reset():
     held = b.names.spec(2, 5)
     hold = 24
     b.each(lambda m: m.take_blocks())
-    b.command(OP_CORE_RESET_HOLD, count=hold, data=make_record(held.region, held.offset, held.pc, 1))
+    b.command(OP_CORE_RESET_HOLD, arg=49, count=hold,
+              data=make_record(held.region, held.offset, held.pc, 1))
     b.time += hold
     b.each(lambda m: m.reset(b.time))
     b.names.clear()
@@ -1379,6 +1943,7 @@ def case_core_reset():
         b.read(address)
     b.counters()
     b.read_count(0x64, COUNT_FEEDBACK)
+    b.read(0x60)
 
     # the access taken in the first cycle after the reset was learned
     rest = [o for o in range(32) if o != held.offset][:4]
@@ -1433,11 +1998,94 @@ def case_core_reset():
     b.trigger(head)
     b.check()
     b.counters()
+
+    # All eight streams are lapped, so they are idle, with epoch 1, at the next reset. The reset
+    # must clear them although none is busy, and the streams after it start again at epoch 1.
+    b.reset()
+    for lap_round in range(2):
+        b.write(REG_AGE_LIMIT, 4)
+        b.write(REG_LOOKAHEAD, 1)
+        heads = []
+        for number in range(8):
+            head = b.names.spec(number % 4, 2)
+            b.learn([head, b.names.spec((number + 1) % 4, 2)])
+            heads.append(head)
+        b.flush()
+        b.check()
+        mark = b.events_mark()
+        for head in reversed(heads):
+            b.trigger(head)
+            b.idle(20)
+        result = b.check()
+        assert sorted(result) == list(range(8))
+        assert {e[3] for e in allocations(b, mark)} == {1}
+        if lap_round == 0:
+            b.noise(LOG_ENTRIES + 40, gap_every=3)
+            b.check()
+            assert not any(stream.valid for model in b.models for stream in model.streams)
+            b.reset()
+    b.counters()
+    if revision:
+        feedback_resets(b)
     return b.end()
 
 
-def case_cfg_reset():
-    b = Builder("cfg_reset", 808)
+def feedback_resets(b):
+    # Stream 3 issues blocks in epoch 1 before a core reset.
+    b.reset()
+    b.write(REG_AGE_LIMIT, 4)
+    b.write(REG_LOOKAHEAD, 1)
+    heads = []
+    for number in range(4):
+        head = b.names.spec(number, 2)
+        b.learn([head, b.names.spec((number + 1) % 4, 2)])
+        heads.append(head)
+    b.flush()
+    b.check()
+    for head in heads:
+        b.trigger(head)
+        b.idle(20)
+    result = b.check()
+    old_word = result[3][0][0]
+
+    # A record is offered at every edge through the next reset and after it. The first 251 that
+    # the port takes reach the banks during the walk and are discarded, and the rest fail their
+    # lookup and are counted.
+    b.feedback_reset(old_word, 0, 262, phase=49)
+    b.read(0x60)
+    b.read_count(0x64, COUNT_FEEDBACK)
+
+    # The first allocation of stream 3 after the reset takes epoch 1 again, so a used record for
+    # the block issued before the reset raises its count and takes it to full degree.
+    b.write(REG_AGE_LIMIT, 4)
+    b.write(REG_LOOKAHEAD, 2)
+    b.write(REG_USEFUL_THRESHOLD, 1)
+    runs = []
+    for number in range(4):
+        run = sequence(b, [number, (number + 1) % 4, (number + 2) % 4], sizes=[2] * 3)
+        b.learn(run)
+        runs.append(run)
+    b.flush()
+    b.check()
+    mark = b.events_mark()
+    for run in runs:
+        b.trigger(run[0])
+        b.idle(20)
+    result = b.check()
+    assert [e[2:] for e in allocations(b, mark)] == [(n, 1) for n in range(4)]
+    assert blocks_for(result) == set().union(*(block_set(run[1]) for run in runs))
+    b.feedback([(old_word, 1)])
+    result = b.check()
+    assert sorted(result) == [3] and blocks_for(result) == block_set(runs[3][2])
+    b.read(0x60)
+    b.write(REG_USEFUL_THRESHOLD, 0)
+    result = b.check()
+    assert sorted(result) == [0, 1, 2]
+    b.counters()
+
+
+def case_cfg_reset(revision):
+    b = Builder("cfg_reset", 808, revision=revision)
     b.reset()
     b.write(REG_AGE_LIMIT, 4)
     b.write(REG_STREAMS, 5)
@@ -1485,10 +2133,10 @@ def case_cfg_reset():
     return b.end()
 
 
-def case_regmap():
-    b = Builder("regmap", 909)
+def case_regmap(revision):
+    b = Builder("regmap", 909, revision=revision)
     b.reset()
-    b.read(REG_ID, mask=0xFFFFFFFE)
+    b.read(REG_ID)
     for address in sorted(CONTROL_RESET):
         b.read(address)
     for address in sorted(COUNTERS):
@@ -1499,7 +2147,7 @@ def case_regmap():
             b.read(address)
     for address in [REG_ID] + sorted(COUNTERS):
         b.write(address, 0xFFFFFFFF)
-        b.read(address, mask=0xFFFFFFFE if address == REG_ID else 0xFFFFFFFF)
+        b.read(address)
     for address in (0x001C, 0x0020, 0x003C, 0x0068, 0x0080, 0x0100, 0x8004, 0xFFFC):
         b.write(address, 0xFFFFFFFF)
         b.read(address)
@@ -1557,8 +2205,9 @@ def repeat_distance(model, result):
     return shortest
 
 
-def case_workload():
-    b = Builder("workload", 1001, variants=[(a, 1) for a in range(8, 25)], strict=False)
+def case_workload(revision):
+    b = Builder("workload", 1001, variants=[(a, 1) for a in range(8, 25)], strict=False,
+                revision=revision)
     rnd = b.random
     b.reset()
     allow_at = len(b.commands)
@@ -1603,7 +2252,8 @@ def case_workload():
         if gap is not None:
             shortest = gap if shortest is None else min(shortest, gap)
         triggers.append(model.counters["triggers"])
-    window = max(4, min(256, (shortest or 512) // 2))
+    # masking shortens a stream's run of blocks, so the final revision checks no repeat distance
+    window = max(4, min(256, (shortest or 512) // 2)) if not revision else 0
     b.allowed = [(mask, block) for block, mask in sorted(allowed.items())]
     b.commands.insert(allow_at, (OP_ALLOW, 0, len(b.allowed), 0))
     b.commands.insert(allow_at + 1, (OP_DUP_WINDOW, 0, window, 0))
@@ -1616,7 +2266,11 @@ def case_workload():
     slack = max(triggers) // 50
     for address in (0x54, 0x58, 0x5C):
         b.read_range(address, 0, slack)
-    b.read(0x60)
+    if revision:
+        b.command(OP_DROP_SHARE)
+        b.time += 2 * REG_TIME
+    else:
+        b.read(0x60)
     return b.end()
 
 
@@ -1624,15 +2278,43 @@ CASE_FUNCTIONS = [case_latency, case_directed, case_sweep, case_regions, case_me
                   case_stall, case_drops, case_core_reset, case_cfg_reset, case_regmap, case_workload]
 
 
+BASE_ONLY = 1
+FINAL_ONLY = 2
+BOTH = 3
+
+
+def build(job):
+    index, revision = job
+    return CASE_FUNCTIONS[index](revision).text(BOTH)
+
+
 def generate(names=None):
+    # A case whose files are the same in both revisions is written once for both. Otherwise the
+    # final revision's files go to tests/cases/final.
+    chosen = [i for i, f in enumerate(CASE_FUNCTIONS) if not names or f.__name__[5:] in names]
+    jobs = [(i, r) for i in chosen for r in (0, 1)]
+    with multiprocessing.Pool(3) as pool:
+        texts = dict(zip(jobs, pool.map(build, jobs)))
     files = {}
-    for function in CASE_FUNCTIONS:
-        name = function.__name__[len("case_"):]
-        if names and name not in names:
-            continue
-        for kind, text in function().items():
-            files["%s_%s.hex" % (name, kind)] = text
+    for i in chosen:
+        name = CASE_FUNCTIONS[i].__name__[len("case_"):]
+        base, final = texts[i, 0], texts[i, 1]
+        if base == final:
+            sets = [("", base)]
+        else:
+            sets = [("", relabel(base, BASE_ONLY)), ("final/", relabel(final, FINAL_ONLY))]
+        for folder, text in sets:
+            for kind, body in text.items():
+                files["%s%s_%s.hex" % (folder, name, kind)] = body
     return files
+
+
+def relabel(text, revisions):
+    cmd = text["cmd"].split("\n")
+    first = "%02x%06x" % (OP_REVISIONS, BOTH)
+    assert cmd[1].startswith(first)
+    cmd[1] = "%02x%06x" % (OP_REVISIONS, revisions) + cmd[1][len(first):]
+    return dict(text, cmd="\n".join(cmd))
 
 
 def main():
@@ -1660,18 +2342,31 @@ def main():
                     print("  " + line)
                 failed = True
         if not args.only:
-            for name in sorted(os.listdir(CASES)):
-                if name.endswith(".hex") and name not in files:
+            for name in stored_cases():
+                if name not in files:
                     print("not generated: tests/cases/%s" % name)
                     failed = True
         print("cases %s" % ("differ" if failed else "match"))
         return 1 if failed else 0
-    os.makedirs(CASES, exist_ok=True)
+    os.makedirs(os.path.join(CASES, "final"), exist_ok=True)
+    for name in stored_cases():
+        case = os.path.basename(name).rsplit("_", 1)[0]
+        if name not in files and (not args.only or case in args.only):
+            os.remove(os.path.join(CASES, name))
     for name, text in sorted(files.items()):
         with open(os.path.join(CASES, name), "w") as handle:
             handle.write(text)
     print("wrote %d files to tests/cases" % len(files))
     return 0
+
+
+def stored_cases():
+    names = []
+    for folder in ("", "final/"):
+        path = os.path.join(CASES, folder)
+        if os.path.isdir(path):
+            names += [folder + n for n in sorted(os.listdir(path)) if n.endswith(".hex")]
+    return names
 
 
 if __name__ == "__main__":

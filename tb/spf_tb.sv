@@ -32,6 +32,10 @@ module spf_tb;
   localparam logic [7:0] OP_READ_LIVE = 8'h17;
   localparam logic [7:0] OP_WRITE_IN_RESET = 8'h18;
   localparam logic [7:0] OP_TEST_MODE_RESETS = 8'h19;
+  localparam logic [7:0] OP_REVISIONS = 8'h1A;
+  localparam logic [7:0] OP_FEEDBACK_SEND = 8'h1B;
+  localparam logic [7:0] OP_FEEDBACK_RESET = 8'h1C;
+  localparam logic [7:0] OP_DROP_SHARE = 8'h1D;
   localparam logic [7:0] OP_END = 8'hFF;
 
   localparam int MODE_EXACT = 0;
@@ -45,6 +49,9 @@ module spf_tb;
 
   localparam int MAX_ERRORS = 8;
   localparam int COUNTER_LAG = 3;
+
+  // the revision that the design files name, which picks the case set
+  localparam bit FINAL_REVISION = spf_rev_pkg::FINAL_REVISION;
 
   // clocks and resets
 
@@ -201,14 +208,34 @@ module spf_tb;
   logic last_pf_ready = 1'b0;
   logic [47:0] last_pf_data = '0;
 
+  // The pin acts on the synchronizer at once, but before the first edge after power-up its state
+  // is unknown, so that edge is left out.
+  function automatic bit core_pin_low();
+    return !rst_n && !test_mode && (core_started || core_low_edges >= 1);
+  endfunction
+
+  task automatic check_closed(input string when);
+    if (acc_ready !== 1'b0)
+      fail({"acc_ready not low ", when});
+    if (fb_ready !== 1'b0)
+      fail({"fb_ready not low ", when});
+    if (pf_valid !== 1'b0)
+      fail({"pf_valid not low ", when});
+  endtask
+
+  always @(posedge clk) begin
+    if (core_pin_low())
+      check_closed("at a clk edge with rst_n low");
+  end
+
   always @(negedge clk) begin
-    if (!rst_n && core_low_edges >= 4) begin
+    if (core_pin_low())
+      check_closed("while rst_n is low");
+    if (rst_n && !test_mode && core_started && core_high_edges <= 2) begin
       if (acc_ready !== 1'b0)
-        fail("acc_ready not low four cycles into a core reset");
+        fail($sformatf("acc_ready high %0d edges after rst_n rose", core_high_edges));
       if (fb_ready !== 1'b0)
-        fail("fb_ready not low four cycles into a core reset");
-      if (pf_valid !== 1'b0)
-        fail("pf_valid not low four cycles into a core reset");
+        fail($sformatf("fb_ready high %0d edges after rst_n rose", core_high_edges));
     end
     if (core_running()) begin
       if (acc_ready !== 1'b1)
@@ -277,85 +304,103 @@ module spf_tb;
   logic [47:0] feedback_queue [$];
   int feedback_mode = 0;
 
+  // A transfer offered at a falling edge completes at the next rising edge unless rst_n falls
+  // between them, which closes the ports at once.
+  bit prefetch_offered = 1'b0;
+  logic [47:0] prefetch_offered_data = '0;
+  logic fb_ready_sampled = 1'b0;
+  bit fb_taken = 1'b0;
+
+  always @(posedge clk) begin
+    fb_taken = fb_valid === 1'b1 && fb_ready_sampled === 1'b1 && rst_n;
+    if (fb_taken && core_started)
+      feedback_count++;
+    if (prefetch_offered && rst_n && core_started)
+      take_prefetch(prefetch_offered_data);
+  end
+
   always @(negedge clk) begin
     logic ready;
-    logic [2:0] stream;
-    logic [39:0] block;
-    logic [42:0] seen_key;
     ready = 1'b0;
     if (ready_percent >= 100)
       ready = 1'b1;
     else if (ready_percent > 0)
       ready = ($urandom_range(99) < ready_percent);
     pf_ready = ready;
+    fb_ready_sampled = fb_ready;
     if (core_running() && latency_waiting && pf_valid === 1'b1) begin
       latency_waiting = 1'b0;
-      if (latency_kind == 0)
-        $display("FIGURE trigger_latency %0d", edge_count - latency_start);
-      else
-        $display("latency with queued appends %0d", edge_count - latency_start);
+      case (latency_kind)
+        0: $display("FIGURE trigger_latency %0d", edge_count - latency_start);
+        1: $display("latency with queued appends %0d", edge_count - latency_start);
+        default: $display("latency at the reduced degree %0d", edge_count - latency_start);
+      endcase
       if (edge_count - latency_start > 17)
         fail($sformatf("repeat trigger latency %0d above 17", edge_count - latency_start));
     end
-    if (rst_n && core_started && pf_valid === 1'b1 && ready) begin
-      stream = pf_data[7:5];
-      block = pf_data[47:8];
-      prefetch_count++;
-      prefetch_total++;
-      if (feedback_mode == 1 && feedback_queue.size() < 64)
-        feedback_queue.push_back(pf_data);
-      case (check_mode)
-        MODE_ALLOWED: begin
-          if (!allowed.exists(block))
-            fail($sformatf("prefetch %h of stream %0d is no block the model predicts",
-                           pf_data, stream));
-          else if (!allowed[block][pf_data[1:0]])
-            fail($sformatf("prefetch %h carries a key check the model never gives that block",
-                           pf_data));
-          if (!stream_seen[stream] || stream_epoch[stream] != pf_data[4:2])
-            epoch_changes++;
-          stream_seen[stream] = 1'b1;
-          stream_epoch[stream] = pf_data[4:2];
-          seen_key = {stream, block};
-          if (duplicate_window > 0 && last_seen.exists(seen_key)) begin
-            if (last_seen[seen_key][63:61] == pf_data[4:2]
-                && stream_blocks[stream] - longint'(last_seen[seen_key][47:0]) < duplicate_window)
-              fail($sformatf("stream %0d issued block %h twice within %0d blocks",
-                             stream, block, duplicate_window));
-          end
-          last_seen[seen_key] = {pf_data[4:2], 13'b0, stream_blocks[stream][47:0]};
-          stream_blocks[stream]++;
-        end
-        default: begin
-          received[stream].push_back(pf_data);
-          received_edge[stream].push_back(edge_count + 1);
-          if (check_mode == MODE_EXACT && !has_other[stream] && !stream_reported[stream]
-              && received[stream].size() <= expected_main[stream].size()
-              && pf_data !== expected_main[stream][received[stream].size() - 1]) begin
-            stream_reported[stream] = 1'b1;
-            fail($sformatf("stream %0d block %0d: expected %h, got %h", stream,
-                           received[stream].size() - 1,
-                           expected_main[stream][received[stream].size() - 1], pf_data));
-          end
-          if (check_mode == MODE_EXACT
-              && received[stream].size() > expected_main[stream].size()
-              && (!has_other[stream] || received[stream].size() > expected_other[stream].size()))
-            fail($sformatf("unexpected prefetch %h from stream %0d", pf_data, stream));
-        end
-      endcase
-    end
+    prefetch_offered = rst_n && core_started && pf_valid === 1'b1 && ready;
+    prefetch_offered_data = pf_data;
     last_pf_valid = pf_valid;
     last_pf_ready = ready;
     last_pf_data = pf_data;
   end
 
+  task automatic take_prefetch(input logic [47:0] pf_data);
+    logic [2:0] stream;
+    logic [39:0] block;
+    logic [42:0] seen_key;
+    stream = pf_data[7:5];
+    block = pf_data[47:8];
+    prefetch_count++;
+    prefetch_total++;
+    if (feedback_mode == 1 && feedback_queue.size() < 64)
+      feedback_queue.push_back(pf_data);
+    case (check_mode)
+      MODE_ALLOWED: begin
+        if (!allowed.exists(block))
+          fail($sformatf("prefetch %h of stream %0d is no block the model predicts",
+                         pf_data, stream));
+        else if (!allowed[block][pf_data[1:0]])
+          fail($sformatf("prefetch %h carries a key check the model never gives that block",
+                         pf_data));
+        if (!stream_seen[stream] || stream_epoch[stream] != pf_data[4:2])
+          epoch_changes++;
+        stream_seen[stream] = 1'b1;
+        stream_epoch[stream] = pf_data[4:2];
+        seen_key = {stream, block};
+        if (duplicate_window > 0 && last_seen.exists(seen_key)) begin
+          if (last_seen[seen_key][63:61] == pf_data[4:2]
+              && stream_blocks[stream] - longint'(last_seen[seen_key][47:0]) < duplicate_window)
+            fail($sformatf("stream %0d issued block %h twice within %0d blocks",
+                           stream, block, duplicate_window));
+        end
+        last_seen[seen_key] = {pf_data[4:2], 13'b0, stream_blocks[stream][47:0]};
+        stream_blocks[stream]++;
+      end
+      default: begin
+        received[stream].push_back(pf_data);
+        received_edge[stream].push_back(edge_count + 1);
+        if (check_mode == MODE_EXACT && !has_other[stream] && !stream_reported[stream]
+            && received[stream].size() <= expected_main[stream].size()
+            && pf_data !== expected_main[stream][received[stream].size() - 1]) begin
+          stream_reported[stream] = 1'b1;
+          fail($sformatf("stream %0d block %0d: expected %h, got %h", stream,
+                         received[stream].size() - 1,
+                         expected_main[stream][received[stream].size() - 1], pf_data));
+        end
+        if (check_mode == MODE_EXACT
+            && received[stream].size() > expected_main[stream].size()
+            && (!has_other[stream] || received[stream].size() > expected_other[stream].size()))
+          fail($sformatf("unexpected prefetch %h from stream %0d", pf_data, stream));
+      end
+    endcase
+  endtask
+
   // feedback port
 
-  bit feedback_holding = 1'b0;
-
+  // modes 1 and 2 drive the port from here, mode 0 leaves it to the command list
   always @(negedge clk) begin
-    bit taken;
-    if (!feedback_holding) begin
+    if (feedback_mode != 0 && !(fb_valid && !fb_taken)) begin
       fb_valid = 1'b0;
       if (feedback_mode == 2) begin
         fb_valid = 1'b1;
@@ -367,11 +412,29 @@ module spf_tb;
         fb_used = $urandom_range(1);
       end
     end
-    taken = fb_valid && fb_ready === 1'b1;
-    if (taken && rst_n && core_started)
-      feedback_count++;
-    feedback_holding = fb_valid && !taken;
   end
+
+  task automatic send_feedback(input int count);
+    logic [63:0] record;
+    int waited;
+    for (int i = 0; i < count; i++) begin
+      record = records[record_index++];
+      fb_valid = 1'b1;
+      fb_used = record[48];
+      fb_data = record[47:0];
+      waited = 0;
+      step();
+      while (!fb_taken) begin
+        waited++;
+        if (waited > 4000) begin
+          fail("feedback record not taken in 4000 cycles");
+          break;
+        end
+        step();
+      end
+    end
+    fb_valid = 1'b0;
+  endtask
 
   // access port
 
@@ -483,8 +546,11 @@ module spf_tb;
 
   // resets
 
+  // fraction of a cycle after the falling edge at which a reset pin falls
+  real reset_phase = 0.37;
+
   task automatic assert_resets(input bit core, input bit port);
-    #(period_ns * 0.37);
+    #(period_ns * reset_phase);
     if (core)
       rst_n = 1'b0;
     if (port) begin
@@ -544,7 +610,7 @@ module spf_tb;
     cfg_busy = 1'b0;
   endtask
 
-  task automatic core_reset_hold(input int cycles, input logic [63:0] record);
+  task automatic core_reset_hold(input int cycles, input logic [63:0] record, input int phase);
     bit released;
     int waited;
     acc_valid = 1'b1;
@@ -555,7 +621,10 @@ module spf_tb;
         write_in_reset();
       join_none
     end
+    if (phase > 0)
+      reset_phase = phase / 100.0;
     assert_resets(1'b1, 1'b0);
+    reset_phase = 0.37;
     released = 1'b0;
     waited = 0;
     while (1) begin
@@ -578,6 +647,40 @@ module spf_tb;
       end
     end
     access_count++;
+    step();
+  endtask
+
+  // A feedback record is offered through a core reset and after it, until the port has taken it
+  // the given number of times.
+  task automatic feedback_reset(input int cycles, input int transfers, input int phase);
+    logic [63:0] record;
+    int taken;
+    int waited;
+    record = records[record_index++];
+    quiet();
+    fb_valid = 1'b1;
+    fb_used = record[48];
+    fb_data = record[47:0];
+    if (phase > 0)
+      reset_phase = phase / 100.0;
+    assert_resets(1'b1, 1'b0);
+    reset_phase = 0.37;
+    repeat (cycles)
+      step();
+    release_resets(1'b1, 1'b0);
+    taken = 0;
+    waited = 0;
+    while (taken < transfers) begin
+      step();
+      if (fb_taken)
+        taken++;
+      waited++;
+      if (waited > transfers + 100) begin
+        fail("feedback not taken after the core reset");
+        break;
+      end
+    end
+    fb_valid = 1'b0;
     step();
   endtask
 
@@ -926,6 +1029,24 @@ module spf_tb;
       fail($sformatf("counter %h read %0d, the bench saw %0d", address, value, seen));
   endtask
 
+  // the workload's share of confidence updates dropped, a figure without a limit
+  task automatic drop_share();
+    logic [31:0] drops;
+    logic [31:0] taken;
+    longint hundredths;
+    reg_read(16'h0060, drops);
+    reg_read(16'h0064, taken);
+    if (taken == 0)
+      fail("no feedback taken to measure the share of dropped updates");
+    else if (drops > taken)
+      fail($sformatf("%0d updates dropped of %0d feedback records", drops, taken));
+    else begin
+      hundredths = (longint'(drops) * 10000) / taken;
+      $display("FIGURE conf_drop_pct %0d.%02d", hundredths / 100, hundredths % 100);
+      $display("%0d confidence updates dropped of %0d feedback records", drops, taken);
+    end
+  endtask
+
   task automatic summary();
     longint rate;
     rate = offered_cycles > 0 ? (taken_cycles * 100) / offered_cycles : 0;
@@ -1015,9 +1136,24 @@ module spf_tb;
         end
         OP_MODE: check_mode = arg;
         OP_DUP_WINDOW: duplicate_window = count;
-        OP_FEEDBACK: feedback_mode = arg;
+        OP_FEEDBACK: begin
+          feedback_mode = arg;
+          if (arg == 0)
+            fb_valid = 1'b0;
+        end
+        OP_FEEDBACK_SEND: begin
+          quiet();
+          send_feedback(count);
+        end
+        OP_FEEDBACK_RESET: feedback_reset(count, arg, data[7:0]);
+        OP_DROP_SHARE: begin
+          quiet();
+          drop_share();
+        end
+        OP_REVISIONS: begin
+        end
         OP_RESET: do_reset(arg, count);
-        OP_CORE_RESET_HOLD: core_reset_hold(count, data);
+        OP_CORE_RESET_HOLD: core_reset_hold(count, data, arg);
         OP_CORE_RESET_WRITE: core_reset_write(count[15:0], data[31:0], arg);
         OP_CFG_RESET_WRITE: cfg_reset_write(count[15:0], data[31:0], arg);
         OP_CFG_STALE_READ: cfg_stale_read(count[15:0], data[47:32], data[31:0], arg);
@@ -1060,7 +1196,18 @@ module spf_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+
+    // A case whose outcome differs in the final revision has its own set. Each command list
+    // begins with the revisions that it serves.
     base = {"tests/cases/", test_name};
+    if (FINAL_REVISION) begin
+      int handle;
+      handle = $fopen({"tests/cases/final/", test_name, "_cmd.hex"}, "r");
+      if (handle != 0) begin
+        $fclose(handle);
+        base = {"tests/cases/final/", test_name};
+      end
+    end
     missing = 1'b0;
     foreach (kinds[i]) begin
       int handle;
@@ -1078,6 +1225,11 @@ module spf_tb;
       $readmemh({base, "_allow.hex"}, allowed_words);
       if (commands[0][127:120] == 8'h00) begin
         $display("BENCH FAIL %s: no commands in %s_cmd.hex", test_name, base);
+        missing = 1'b1;
+      end else if (commands[0][127:120] != OP_REVISIONS
+                   || !commands[0][96 + int'(FINAL_REVISION)]) begin
+        $display("BENCH FAIL %s: %s_cmd.hex is not a case of the %s revision", test_name, base,
+                 FINAL_REVISION ? "final" : "base");
         missing = 1'b1;
       end
     end
