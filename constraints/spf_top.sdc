@@ -23,9 +23,6 @@ if {$sdc_mode eq "func"} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# the partitions' timing views carry no transition limit, so their pins are held to the cells' own 320 ps
-set_max_transition 320 [current_design]
-
 # derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

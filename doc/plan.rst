@@ -1013,6 +1013,26 @@ Static IR drop is at most 3% per rail in total, shared as 2.25% for the top and
 Cells are LVT by default. SLVT is allowed where timing needs it, up to 28% of
 the cells at each level.
 
+Clock tree
+----------
+
+Each partition's tree is built in its own run. The mean clock arrival at its
+port registers, the first registers behind its inputs and the last ahead of its
+outputs, is measured there at SS and FF after its clock pin and handed over
+with its views. The port registers lie within 5% of the period of that mean
+(50 ps).
+
+At the top, ``clk`` runs from its pin on a trunk of buffers to the root of the
+top's own register tree. From the trunk's end a chain of buffers, no more than
+70 um apart, feeds each partition's clock pin, and the last buffer of every
+chain is the same driver standing at the pin, so the four banks see one edge
+and match their one view. The trunk is common to every register, which keeps
+the part of the tree that on-chip variation derates short. The top's tree and
+each chain are delayed until the partitions' port registers meet the mean
+arrival at the top's registers, at SS, within 15 ps. Branches of the top's tree
+and the top's port registers that come more than 20 ps or 35 ps after the mean
+take their clock from a level further up.
+
 Final revision
 --------------
 

@@ -108,8 +108,11 @@ set ::clock_tree_built 1
 read_constraints func
 free_test_controls
 estimate_parasitics -placement
+# the tree is balanced as sign-off's functional mode sees it, with the test controls off
 if {[llength $block_clocks]} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   balance_blocks $block_clocks
+  unset_case_analysis [get_ports {scan_en test_mode}]
   estimate_parasitics -placement
 }
 report_worst_slack -max
@@ -127,6 +130,13 @@ repair_design {*}$repair_design_args
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# the repairs and placement move the tree's arrivals, so the top's late port registers are checked once more
+if {[llength $block_clocks]} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  pull_late_port_registers 35.0
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
 write_db $out/4_cts.odb
 
 # timing in functional mode with the tree

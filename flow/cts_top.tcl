@@ -11,10 +11,13 @@ proc block_insertion {master corner} {
   return $time
 }
 
-# rising clock arrival at a pin in ps, midway between early and late, at one corner
+# rising clock arrival at a pin, by name or as the timer's pin, in ps, midway between early and late, at one corner
 proc clock_arrival {pin scene} {
   sta::worst_slack_cmd max
-  set rising [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+  if {![string match _*_p_Pin $pin]} {
+    set pin [get_pins $pin]
+  }
+  set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   if {![dict exists $rising clk $scene]} {
     error "no rising clk arrival at $pin at the $scene corner"
   }
@@ -258,8 +261,8 @@ proc balance_blocks {block_clocks} {
   pull_late_port_registers 35.0
 }
 
-# a port register clocked more than the given time after the mean takes its clock from the level above its leaf
-# buffer, which the sign-off skew limit at ports (50 ps) otherwise leaves without margin
+# a port register clocked more than the given time after the mean takes its clock from up to three levels above its
+# leaf buffer, which the sign-off skew limit at ports (50 ps) otherwise leaves without margin
 proc pull_late_port_registers {limit} {
   global block
   estimate_parasitics -placement
@@ -284,24 +287,29 @@ proc pull_late_port_registers {limit} {
       if {[$end is_top_level_port]} continue
       set clock [[$end instance] find_pin CLK]
       if {$clock ne "NULL"} {
-        dict set registers [get_full_name [$end instance]] 1
+        dict set registers [get_full_name [$end instance]] $clock
       }
     }
   }
+  puts [format "%d port registers, mean of every register %.1f ps" [dict size $registers] $mean]
   set moved 0
-  foreach name [dict keys $registers] {
-    if {[catch {clock_arrival $name/CLK slow} time]} continue
+  dict for {name clock} $registers {
+    if {[catch {clock_arrival $clock slow} time]} continue
     if {$time - $mean <= $limit} continue
-    set iterm [[$block findInst $name] findITerm CLK]
-    set leaf [[$iterm getNet] getFirstOutput]
-    if {$leaf eq "NULL" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} {
-      puts [format "%s at %.1f ps, %.1f ps after the mean, behind no leaf buffer" $name $time [expr {$time - $mean}]]
-      continue
+    set iterm [sta::sta_to_db_pin $clock]
+    for {set level 0} {$level < 3 && $time - $mean > $limit} {incr level} {
+      set leaf [[$iterm getNet] getFirstOutput]
+      if {$leaf eq "NULL" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} {
+        puts [format "%s at %.1f ps, %.1f ps after the mean, behind no buffer" $name $time [expr {$time - $mean}]]
+        break
+      }
+      $iterm connect [[[$leaf getInst] findITerm A] getNet]
+      incr moved
+      puts [format "%s at %.1f ps, %.1f ps after the mean, now fed ahead of %s" $name $time [expr {$time - $mean}] \
+        [[$leaf getInst] getName]]
+      estimate_parasitics -placement
+      set time [clock_arrival $clock slow]
     }
-    $iterm connect [[[$leaf getInst] findITerm A] getNet]
-    incr moved
-    puts [format "%s at %.1f ps, %.1f ps after the mean, now fed ahead of %s" $name $time [expr {$time - $mean}] \
-      [[$leaf getInst] getName]]
   }
   puts "$moved late port registers moved up a level"
 }

@@ -54,6 +54,9 @@ proc read_constraints {mode} {
   if {[regexp {\[(WARNING|ERROR) STA-[0-9]+[^\n]*} $messages found]} {
     error "constraints/$level.sdc in $mode mode: $found"
   }
+
+  # the partitions' timing views carry no transition limit, so the flow holds their pins to the cells' own 320 ps
+  set_max_transition 320 [current_design]
 }
 
 # the flow leaves scan_en and test_mode free, so that the scan and test-mode paths are timed with the functional ones

@@ -3,6 +3,12 @@ source flow/open.tcl
 read_constraints func
 free_test_controls
 
+# a tie cell beside each pin that it holds, so that no constant runs across the die
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 1 $library/$cell/$port
+}
+
 # electrical repair, then setup repair with SLVT allowed
 estimate_parasitics -placement
 repair_design {*}$repair_design_args
