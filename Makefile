@@ -19,10 +19,11 @@ check-cases:
 	python3 model/gen_cases.py --check
 
 fourstate:
-	scripts/fourstate.sh
+	DESIGN=designs/spf_top.json scripts/fourstate.sh
+	DESIGN=designs/spf_top_final.json scripts/fourstate.sh
 
-# bench, coverage and mutants on every level
-function: $(addprefix function-,$(LEVELS))
+# bench, coverage and mutants on every level of both revisions
+function: $(addprefix function-,$(LEVELS) $(addsuffix _final,$(LEVELS)))
 
 function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/$*.function

@@ -2,7 +2,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/fourstate
+design=${DESIGN:-designs/spf_top.json}
+out=build/fourstate/$(basename "$design" .json)
 mkdir -p "$out"
 
 for tool in iverilog vvp python3; do
@@ -12,8 +13,8 @@ for tool in iverilog vvp python3; do
   fi
 done
 
-files=$(python3 -c "import json; print(' '.join(json.load(open('designs/spf_top.json'))['files']))") || {
-  echo "FOURSTATE FAIL: cannot read designs/spf_top.json"
+files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design") || {
+  echo "FOURSTATE FAIL: cannot read $design"
   exit 1
 }
 
