@@ -261,8 +261,14 @@ At power-up both resets are held low until the supplies and both clocks are
 stable, and until at least one rising edge of each clock has passed. They may
 be released in either order.
 
-#. After ``rst_n`` rises, ``acc_ready`` and ``fb_ready`` rise within four
-   ``clk`` cycles. For the next 256 cycles each bank clears its tables. Records
+#. ``acc_ready``, ``fb_ready`` and ``pf_valid`` fall as soon as ``rst_n``
+   falls, before the first ``clk`` edge that clears the logic behind them, so
+   no record is taken and no prefetch offered at any edge at which ``rst_n`` is
+   low. The path from the ``rst_n`` pin to these three pins is bounded to one
+   core period.
+#. After ``rst_n`` rises, ``acc_ready`` and ``fb_ready`` rise one cycle after
+   the core leaves reset, at the third or fourth ``clk`` edge. For the next 256
+   cycles each bank clears its tables. Records
    are taken and learned, but nothing is prefetched from history older than
    the reset. The memories are never read before they are cleared, so their
    power-up contents do not matter.

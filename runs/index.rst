@@ -122,6 +122,16 @@ A dash means that the stage was not reached or the figure was not measured.
      - 0
      - 0
      - 1,077
+   * - ``top-2``
+     - 8323319
+     - ``spf_top``
+     - global route
+     - +2.8
+     - 0
+     - +11.9
+     - 0
+     - --
+     - 1,251
 
 Records
 -------
@@ -139,3 +149,9 @@ Records
    signoff-2
    top-1
    checks-1
+   function-3
+   views-1
+   pdn-1
+   scan-2
+   function-4
+   top-2
