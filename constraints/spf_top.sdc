@@ -93,7 +93,9 @@ if {$sdc_mode eq "func"} {
   # their release is held like a data input, as in the test modes, so that the synchronizers' removal check is met
   # in every mode.
   set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+  set_input_delay {*}$core -max 400 [get_ports rst_n]
   set_input_delay {*}$core -min 0 [get_ports rst_n]
+  set_input_delay {*}$port -max 400 [get_ports cfg_rst_n]
   set_input_delay {*}$port -min 0 [get_ports cfg_rst_n]
 } else {
   # test modes: half of the 10 ns test period on each side, and the resets drive the logic directly

@@ -132,6 +132,16 @@ A dash means that the stage was not reached or the figure was not measured.
      - 0
      - --
      - 1,251
+   * - ``top-2``
+     - bc7ac89
+     - ``spf_top``
+     - sign-off, partial
+     - +86.4
+     - 0
+     - -7.7
+     - 0
+     - 0
+     - 1,251
 
 Records
 -------
@@ -155,3 +165,4 @@ Records
    scan-2
    function-4
    top-2
+   checks-2

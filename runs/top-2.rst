@@ -120,6 +120,20 @@ tie cell of its own. The partitions' view pins are held to 320 ps in the flow.
      - +11.9
      - 0
      - 11 min
+   * - detailed route
+     - 9,782
+     - 54.3%
+     - --
+     - --
+     - --
+     - 63 min
+   * - repair on the extracted wires
+     - 9,782
+     - 54.3%
+     - +86.4
+     - -0.2
+     - --
+     - 1 min
 
 At global route the worst setup path is the core reset into ``u_bank1``
 (+2.8 ps), which carries the hold buffers that the test-mode reset needs; the
@@ -127,3 +141,61 @@ next is +37.1 ps. The only slew misses left are on the partitions' unread
 final-revision inputs, which are tied to constants and never switch. The tree
 and hold repair placed 1,943 hold buffers, most of them on the L2 inputs,
 whose minimum input delay of 0 meets registers clocked at the mean.
+
+Sign-off
+--------
+
+``signoff run signoff/spf_top.toml --only placement,macros,grid,routing,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``
+at commit bc7ac89, in a folder of its own, with the partitions' views of run
+``signoff-2`` as rewritten with their parasitics. The function checks, drc,
+lvs and levels were left out for time; levels would fail, since the
+partitions' own runs were made on the RTL before the final revision's logic
+was added. Results so far::
+
+    PASS  placement, parasitics, corners, power, constrained, exceptions, grid
+    FAIL  clocks       24 of 25 items passed
+            fail pending/port_skew/*: nothing fails under the pending row spf_top:clocks:port_skew/*: remove the row
+    FAIL  slack        60 of 70 items passed
+            fail pending/removal/*: nothing fails under the pending row spf_top:slack:removal/*: remove the row
+            fail hold/func/FF: -0.007654 ns (at least 0), scan_in[1] to u_bank0/scan_in[1]; 6 of 3138 endpoints miss
+            fail hold/func/SS: -0.00108 ns (at least 0), scan_in[22] to u_ingress.port_data[43]$_DFF_P_/SI; 1 of 3138 endpoints miss
+    OPEN  electrical   16 of 19 items passed
+            fail slew/func/SS: 2 pins over; worst place2622/A 0.3252 ns (at most 0.32), place2522/A 0.3229 ns (at most 0.32)
+    FAIL  sdc          32 of 33 items passed
+            fail input_delay/func: cfg_rst_n, rst_n: set_input_delay lacks -max -fall and -max -rise
+
+.. list-table::
+   :header-rows: 1
+
+   * - miss
+     - top-1
+     - top-2
+   * - reset removal, shift and capture, SS
+     - -120.8 ps
+     - met
+   * - hold, worst, FF
+     - -15.5 ps (shift), -7.3 ps (func)
+     - -7.7 ps, every mode, scan_in[1] into ``u_bank0``
+   * - port skew at the top's ports, SS
+     - 59.6 ps against 50
+     - met
+   * - slew over 320 ps
+     - 33 pins, worst 533 ps
+     - 2 pins, worst 325.2 ps
+   * - static drop (estimate)
+     - 3.95% / 4.30%
+     - not judged yet (1.26% / 1.34% on the top-1 layout, run ``pdn-1``)
+
+The functional constraints gave ``rst_n`` and ``cfg_rst_n`` a minimum input
+delay but no maximum; the maximum of 400 ps, the budget of a port without one
+of its own, is set since and not yet judged. The remaining hold misses are on
+scan inputs into the partitions and need hold buffers after routing.
+
+Checks
+------
+
+The project's own checks on this layout are in run ``checks-2``: flat timing
+passes setup in every mode and misses hold by at most 0.9 ps at FF, where
+``checks-1`` missed setup by 122.7 ps and hold by 50 ps, and 114 partition
+pins still pair registers more than 50 ps apart at SS, from the top's own
+tree. Layout: runs/spf_top_route.png.

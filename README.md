@@ -41,11 +41,13 @@ abstract memory models and are estimates.
 | setup at SS / hold at FF, partitions | not negative | bank +22.6 / +5.8 ps, replay +8.1 / +5.5 ps | signoff-2 | bank 30eb43f, replay 96f1056 |
 | static IR drop inside a partition (estimate) | at most 0.75% | bank 0.45%, replay 0.72% | signoff-2 | bank 30eb43f, replay 96f1056 |
 | DRC and LVS, partitions | clean | clean at both | signoff-2 | bank 30eb43f, replay 96f1056 |
-| top sign-off | SIGNOFF PASS | FAIL in top-1: ir, slack, clocks, electrical; top-2 not yet signed off | top-1 | 96f1056 |
+| top sign-off | SIGNOFF PASS | top-1 FAIL (ir, slack, clocks, electrical); top-2 partial run: clocks pass, slack -7.7 ps hold on scan inputs, 2 slews at 325 ps, sdc input delay of the resets, ir not yet judged | top-2 | bc7ac89 |
 | static IR drop at the top (estimate) | at most 2.25% | 3.95% / 4.30% in top-1; 1.26% / 1.34% with the new grid on the top-1 layout | pdn-1 | 34e2906 |
 | partitions' port registers against the top's mean, SS / FF | within 50 ps | within 10 / 19 ps (tree estimate) | top-2 | 8323319 |
-| top's own registers against their mean, SS | within 50 ps at the ports | 481 to 630 ps around 533 ps; 143 registers more than 50 ps late | top-2 | 8323319 |
-| flat timing, whole hierarchy, every mode | not negative | fails in checks-1; top-2 not yet checked | checks-1 | 96f1056 |
+| setup at SS / hold at FF, top with partition views | not negative | +86.4 / -7.7 ps; no removal miss | top-2 | bc7ac89 |
+| top's own registers against their mean, SS | within 50 ps at the ports | ports pass in sign-off; 481 to 630 ps around 533 ps over all registers | top-2 | bc7ac89 |
+| flat timing, whole hierarchy, every mode | not negative | setup passes everywhere (+33.4 ps func SS); hold -0.9 ps at FF | checks-2 | bc7ac89 |
+| port registers across levels | pairs within 50 ps | 114 pins over at SS (widest 78.0 ps), 1 at FF | checks-2 | bc7ac89 |
 | interface paths, views against flat | within 5 ps | fails: views written without wire parasitics, now fixed | views-1 | 974bab7 |
 | cells per level (synthesized, base) | bank 20,000, replay 20,000, top 10,000 planned | 16,874, 12,952, 5,744 | synth-1 | f88f2f0 |
 | final revision growth (synthesized) | bank 14%, replay 8% of logic | bank +8.2% area, replay +6.9% area | RTL of 5a74926 | 5a74926 |
@@ -75,22 +77,25 @@ Closed:
 
 Open:
 
-- Sign-off of the top. Run top-1 failed ir, slack, clocks and electrical.
-  Run top-2 rebuilds it with the new grid, timing views with their parasitics,
-  the partitions' clocks balanced against their port registers, test-mode
-  hold and removal repaired in the flow, and long top nets buffered; its
-  figures so far are in runs/top-2.rst. Every miss stands in signoff/pending.
-- The top's own clock tree leaves its west-strip registers up to 97 ps after
-  its mean at SS (run top-2).
-- Flat timing and port-register clocks across the hierarchy (checks-1) have
-  not been rerun on top-2.
+- Sign-off of the top. Run top-2 rebuilt it with the new grid, timing views
+  with their parasitics, the partitions' clocks balanced against their port
+  registers, test-mode hold and removal repaired in the flow, and long top nets
+  buffered. Its partial sign-off run clears the reset removal and port skew
+  misses and most slew misses; hold misses by 7.7 ps on scan inputs, two pins
+  are at 325 ps against 320, the resets' maximum input delay was missing (set
+  since, not re-run), and ir, routing, drc, lvs and levels were not judged in
+  it. Every miss stands in signoff/pending.
+- Flat timing misses hold by 0.9 ps, and 114 partition pins pair registers
+  more than 50 ps apart at SS, from the spread of the top's own tree (run
+  checks-2).
 - The base layouts must be rebuilt from the current RTL, whose base netlists
   are equivalent to the frozen ones but mapped differently, and from the
   changed flow; `make signoff` from a clean checkout has not been run.
 - The final revision's layouts, their sign-off, the base-against-final pin
   comparison and release 1.0.
 - The routed-database repair stage that adds cells is being developed and is
-  not in the flow yet; the flow's stage swaps thresholds only.
+  not in the flow yet; the flow's stage swaps thresholds only, so the last
+  hold misses stay.
 
 Known weaknesses: the replay's drop of 0.72% leaves little of its 0.75% and
 rests on typical-only memory models; the top's grid puts one strap pair at
