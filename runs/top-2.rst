@@ -152,7 +152,7 @@ lvs and levels were left out for time; levels would fail, since the
 partitions' own runs were made on the RTL before the final revision's logic
 was added. Results so far::
 
-    PASS  placement, parasitics, corners, power, constrained, exceptions, grid
+    PASS  placement, parasitics, corners, power, constrained, exceptions, grid, routing, macros
     FAIL  clocks       24 of 25 items passed
             fail pending/port_skew/*: nothing fails under the pending row spf_top:clocks:port_skew/*: remove the row
     FAIL  slack        60 of 70 items passed
@@ -188,7 +188,8 @@ was added. Results so far::
 
 The functional constraints gave ``rst_n`` and ``cfg_rst_n`` a minimum input
 delay but no maximum; the maximum of 400 ps, the budget of a port without one
-of its own, is set since and not yet judged. The remaining hold misses are on
+of its own, is set since, and the early sign-off run on this layout's
+synthesized netlist passes sdc with it (33 of 33 items). The remaining hold misses are on
 scan inputs into the partitions and need hold buffers after routing.
 
 Checks
