@@ -155,9 +155,9 @@ revision's RTL (run ``function-3``). T1 is fixed in the RTL of both revisions.
        as wide as the bump pads.
      - ``signoff`` ir, static drop as an estimate on typical-only memory
        models. The partitions are within their 0.75% in run ``signoff-2``
-       (bank 0.45%, replay 0.72%). The top is open: run ``top-1`` gives 3.95%
-       on VDD and 4.30% on VSS against its 2.25%, at ``u_bank0``. Next top
-       run: not made yet.
+       (bank 0.45%, replay 0.72%). At the top, run ``top-1`` gave 3.95% on
+       VDD and 4.30% on VSS against its 2.25%, at ``u_bank0``; with the grid of
+       run ``pdn-1``, run ``top-2`` gives 1.34% (9.4 mV).
    * - R15
      - minor
      - The top's grid of M7 to M9 reaches neither the log memories' M4 stripes
@@ -167,8 +167,9 @@ revision's RTL (run ``function-3``). T1 is fixed in the RTL of both revisions.
      - The unconnected-supply check of the grid stage, passing at every level
        in run ``place-1``, and ``signoff`` grid (every supply pin on its net,
        nothing cut off, both rails fed), passing at the partitions in run
-       ``signoff-2`` and at the top in run ``top-1``. Whether the straps carry
-       the current is row R14, still open at the top.
+       ``signoff-2`` and at the top in runs ``top-1`` and ``top-2``. The straps
+       carry the current within the drop limit at the top in run ``top-2``
+       (row R14).
    * - R16
      - minor
      - Log appends and replay reads share one port. If appends win, the first

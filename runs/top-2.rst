@@ -150,9 +150,11 @@ at commit bc7ac89, in a folder of its own, with the partitions' views of run
 ``signoff-2`` as rewritten with their parasitics. The function checks, drc,
 lvs and levels were left out for time; levels would fail, since the
 partitions' own runs were made on the RTL before the final revision's logic
-was added. Results so far::
+was added. The results::
 
     PASS  placement, parasitics, corners, power, constrained, exceptions, grid, routing, macros
+    FAIL  ir           2 of 3 items passed
+            fail pending/drop/*: nothing fails under the pending row spf_top:ir:drop/*: remove the row
     FAIL  clocks       24 of 25 items passed
             fail pending/port_skew/*: nothing fails under the pending row spf_top:clocks:port_skew/*: remove the row
     FAIL  slack        60 of 70 items passed
@@ -184,7 +186,16 @@ was added. Results so far::
      - 2 pins, worst 325.2 ps
    * - static drop (estimate)
      - 3.95% / 4.30%
-     - not judged yet (1.26% / 1.34% on the top-1 layout, run ``pdn-1``)
+     - 1.34% (9.4 mV), worst net
+   * - setup, SS
+     - +54.1 ps
+     - +94.8 ps
+   * - clock latency, skew at the top's registers, SS
+     - 407 ps, 86 ps
+     - 454 ps, 70 ps
+   * - register skew at ports, SS
+     - 61 ps
+     - 36.4 ps
 
 The functional constraints gave ``rst_n`` and ``cfg_rst_n`` a minimum input
 delay but no maximum; the maximum of 400 ps, the budget of a port without one

@@ -41,10 +41,10 @@ abstract memory models and are estimates.
 | setup at SS / hold at FF, partitions | not negative | bank +22.6 / +5.8 ps, replay +8.1 / +5.5 ps | signoff-2 | bank 30eb43f, replay 96f1056 |
 | static IR drop inside a partition (estimate) | at most 0.75% | bank 0.45%, replay 0.72% | signoff-2 | bank 30eb43f, replay 96f1056 |
 | DRC and LVS, partitions | clean | clean at both | signoff-2 | bank 30eb43f, replay 96f1056 |
-| top sign-off | SIGNOFF PASS | top-1 FAIL (ir, slack, clocks, electrical); top-2 partial run: clocks pass, slack -7.7 ps hold on scan inputs, 2 slews at 325 ps, sdc input delay of the resets (fixed since) | top-2 | bc7ac89 |
-| static IR drop at the top (estimate) | at most 2.25% | 3.95% / 4.30% in top-1; 1.26% / 1.34% with the new grid on the top-1 layout | pdn-1 | 34e2906 |
+| top sign-off | SIGNOFF PASS | top-1 FAIL (ir, slack, clocks, electrical); top-2 partial run: ir (1.34%) and clocks pass, slack -7.7 ps hold on scan inputs, 2 slews at 325 ps, sdc input delay of the resets (fixed since) | top-2 | bc7ac89 |
+| static IR drop at the top (estimate) | at most 2.25% | 1.34% (3.95% / 4.30% in top-1) | top-2 | bc7ac89 |
 | partitions' port registers against the top's mean, SS / FF | within 50 ps | within 10 / 19 ps (tree estimate) | top-2 | 8323319 |
-| setup at SS / hold at FF, top with partition views | not negative | +86.4 / -7.7 ps; no removal miss | top-2 | bc7ac89 |
+| setup at SS / hold at FF, top with partition views | not negative | +94.8 / -7.7 ps; no removal miss | top-2 | bc7ac89 |
 | top's own registers against their mean, SS | within 50 ps at the ports | ports pass in sign-off; 481 to 630 ps around 533 ps over all registers | top-2 | bc7ac89 |
 | flat timing, whole hierarchy, every mode | not negative | setup passes everywhere (+33.4 ps func SS); hold -0.9 ps at FF | checks-2 | bc7ac89 |
 | port registers across levels | pairs within 50 ps | 114 pins over at SS (widest 78.0 ps), 1 at FF | checks-2 | bc7ac89 |
@@ -80,8 +80,8 @@ Open:
 - Sign-off of the top. Run top-2 rebuilt it with the new grid, timing views
   with their parasitics, the partitions' clocks balanced against their port
   registers, test-mode hold and removal repaired in the flow, and long top nets
-  buffered. Its partial sign-off run clears the reset removal and port skew
-  misses and most slew misses; hold misses by 7.7 ps on scan inputs, two pins
+  buffered. Its partial sign-off run clears the drop (1.34% against 2.25%, an
+  estimate), the reset removal and port skew misses and most slew misses; hold misses by 7.7 ps on scan inputs, two pins
   are at 325 ps against 320, and the resets' maximum input delay was missing
   (set since; the early run passes sdc with it). Drc, lvs, levels and the
   function checks were not run in it, and levels would fail until the
