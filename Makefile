@@ -37,7 +37,7 @@ EARLY_INPUT_spf_replay = $(FLOW_DIR)/spf_replay/1_synth.v
 EARLY_INPUT_spf_top = $(FLOW_DIR)/spf_top/1_synth.v
 
 early-%: $$(EARLY_INPUT_$$*)
-	signoff run signoff/$*.toml --early $< --out $(SIGNOFF_DIR)/$*.early
+	signoff run signoff/$*$(REVISION_SUFFIX).toml --early $< --out $(SIGNOFF_DIR)/$*$(REVISION_SUFFIX).early
 
 # scan shift through every chain of the placed netlists
 scan: $(addprefix scan-,$(LEVELS))
@@ -45,13 +45,13 @@ scan: $(addprefix scan-,$(LEVELS))
 SCAN_INPUTS_spf_top = $(FLOW_DIR)/spf_bank/3_3_place.odb $(FLOW_DIR)/spf_replay/3_3_place.odb
 
 scan-%: $(FLOW_DIR)/%/3_3_place.odb $$(SCAN_INPUTS_$$*) $(call sum,scripts/scan_shift.sh scripts/scan_netlist.tcl scripts/scan_chains.py scripts/scan_definition.py tests/scan/scan_shift_tb.sv)
-	scripts/scan_shift.sh $*
+	FLOW_DIR=$(FLOW_DIR) scripts/scan_shift.sh $*
 
 # share of SLVT cells, at most 28% at each level
 vt: $(addprefix vt-,$(LEVELS))
 
 vt-%: $(FLOW_DIR)/%/3_3_place.odb $(call sum,scripts/check_vt.tcl)
-	LEVEL=$* CHECKPOINT=3_3_place openroad -no_init -no_splash -exit scripts/check_vt.tcl
+	LEVEL=$* FLOW_OUT=$(FLOW_DIR)/$* CHECKPOINT=3_3_place openroad -no_init -no_splash -exit scripts/check_vt.tcl
 
 vt-ci: $(FLOW_DIR)/spf_bank/3_2_stitch.odb $(call sum,scripts/check_vt.tcl)
 	LEVEL=spf_bank CHECKPOINT=3_2_stitch openroad -no_init -no_splash -exit scripts/check_vt.tcl
@@ -63,7 +63,7 @@ signoff: signoff-spf_top own-checks
 signoff-spf_top: signoff-spf_bank signoff-spf_replay
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: backend-%
-	signoff run signoff/$*.toml
+	signoff run signoff/$*$(REVISION_SUFFIX).toml
 
 ci: check-cases fourstate function flow-ci vt-ci early
 

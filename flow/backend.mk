@@ -23,9 +23,13 @@ $(FLOW_DIR)/%/5_1_global_route.odb: $(FLOW_DIR)/%/4_cts.odb $(call sum,flow/glob
 $(FLOW_DIR)/%/5_2_detail_route.odb: $(FLOW_DIR)/%/5_1_global_route.odb $(call sum,flow/detail_route.tcl) $(FLOW_COMMON)
 	$(FLOW_ENV) $(OPENROAD_RUN) flow/detail_route.tcl -log $(@D)/5_2_detail_route.log
 
-# repair on the extracted routed wires by sizing and hold buffers, and route the touched nets again
-$(FLOW_DIR)/%/5_3_eco.odb: $(FLOW_DIR)/%/5_2_detail_route.odb $(call sum,flow/eco.tcl flow/open_corners.tcl) $(FLOW_COMMON)
-	$(FLOW_ENV) $(OPENROAD_RUN) flow/eco.tcl -log $(@D)/5_3_eco.log
+# repair on the extracted routed wires. the partitions close by threshold swaps, which keep every wire; the top's
+# repair adds and resizes cells in every mode, places them legally and routes only the changed nets again
+FLOW_ECO_spf_bank = flow/eco.tcl
+FLOW_ECO_spf_replay = flow/eco.tcl
+FLOW_ECO_spf_top = flow/eco_cells.tcl
+$(FLOW_DIR)/%/5_3_eco.odb: $(FLOW_DIR)/%/5_2_detail_route.odb $$(call sum,$$(FLOW_ECO_$$*)) $(call sum,flow/open_corners.tcl) $(FLOW_COMMON)
+	$(FLOW_ENV) $(OPENROAD_RUN) $(FLOW_ECO_$*) -log $(@D)/5_3_eco.log
 
 # filler, final database and DEF, then the GDS streamed by KLayout
 $(FLOW_DIR)/%/6_final.odb $(FLOW_DIR)/%/6_final.def &: $(FLOW_DIR)/%/5_3_eco.odb $(call sum,flow/finish.tcl) $(FLOW_COMMON)
@@ -37,20 +41,20 @@ $(FLOW_DIR)/%/6_final.gds: $(FLOW_DIR)/%/6_final.def $(call sum,flow/gds.py flow
 # hand-off views, one corner a session; the slow session also writes the abstract, netlist, parasitics and constraints
 define flow_views
 $(FLOW_DIR)/$(1)/views/$(1)_ss.lib $(FLOW_DIR)/$(1)/views/$(1).lef $(FLOW_DIR)/$(1)/views/$(1).v $(FLOW_DIR)/$(1)/views/$(1).spef $(FLOW_DIR)/$(1)/views/$(1).sdc &: $(FLOW_DIR)/$(1)/6_final.odb $(call sum,flow/views.tcl flow/open_corners.tcl constraints/$(1).sdc)
-	LEVEL=$(1) FLOW_OUT=$(FLOW_DIR)/$(1) THREADS=$(FLOW_THREADS) CORNER=SS $(OPENROAD_RUN) flow/views.tcl -log $(FLOW_DIR)/$(1)/views_ss.log
+	LEVEL=$(1) FLOW_DIR=$(FLOW_DIR) FLOW_OUT=$(FLOW_DIR)/$(1) THREADS=$(FLOW_THREADS) CORNER=SS $(OPENROAD_RUN) flow/views.tcl -log $(FLOW_DIR)/$(1)/views_ss.log
 
 $(FLOW_DIR)/$(1)/views/$(1)_tt.lib: $(FLOW_DIR)/$(1)/6_final.odb $(call sum,flow/views.tcl flow/open_corners.tcl)
-	LEVEL=$(1) FLOW_OUT=$(FLOW_DIR)/$(1) THREADS=$(FLOW_THREADS) CORNER=TT $(OPENROAD_RUN) flow/views.tcl -log $(FLOW_DIR)/$(1)/views_tt.log
+	LEVEL=$(1) FLOW_DIR=$(FLOW_DIR) FLOW_OUT=$(FLOW_DIR)/$(1) THREADS=$(FLOW_THREADS) CORNER=TT $(OPENROAD_RUN) flow/views.tcl -log $(FLOW_DIR)/$(1)/views_tt.log
 
 $(FLOW_DIR)/$(1)/views/$(1)_ff.lib: $(FLOW_DIR)/$(1)/6_final.odb $(call sum,flow/views.tcl flow/open_corners.tcl)
-	LEVEL=$(1) FLOW_OUT=$(FLOW_DIR)/$(1) THREADS=$(FLOW_THREADS) CORNER=FF $(OPENROAD_RUN) flow/views.tcl -log $(FLOW_DIR)/$(1)/views_ff.log
+	LEVEL=$(1) FLOW_DIR=$(FLOW_DIR) FLOW_OUT=$(FLOW_DIR)/$(1) THREADS=$(FLOW_THREADS) CORNER=FF $(OPENROAD_RUN) flow/views.tcl -log $(FLOW_DIR)/$(1)/views_ff.log
 
 # clock arrival at the port registers after the clock pin, one corner a session, carried with the views
 $(FLOW_DIR)/$(1)/views/$(1)_port_clock_ss.txt: $(FLOW_DIR)/$(1)/views/$(1).spef $(call sum,flow/port_clock.tcl flow/open_corners.tcl)
-	LEVEL=$(1) FLOW_OUT=$(FLOW_DIR)/$(1) THREADS=$(FLOW_THREADS) CORNER=SS $(OPENROAD_RUN) flow/port_clock.tcl -log $(FLOW_DIR)/$(1)/port_clock_ss.log
+	LEVEL=$(1) FLOW_DIR=$(FLOW_DIR) FLOW_OUT=$(FLOW_DIR)/$(1) THREADS=$(FLOW_THREADS) CORNER=SS $(OPENROAD_RUN) flow/port_clock.tcl -log $(FLOW_DIR)/$(1)/port_clock_ss.log
 
 $(FLOW_DIR)/$(1)/views/$(1)_port_clock_ff.txt: $(FLOW_DIR)/$(1)/views/$(1).spef $(call sum,flow/port_clock.tcl flow/open_corners.tcl)
-	LEVEL=$(1) FLOW_OUT=$(FLOW_DIR)/$(1) THREADS=$(FLOW_THREADS) CORNER=FF $(OPENROAD_RUN) flow/port_clock.tcl -log $(FLOW_DIR)/$(1)/port_clock_ff.log
+	LEVEL=$(1) FLOW_DIR=$(FLOW_DIR) FLOW_OUT=$(FLOW_DIR)/$(1) THREADS=$(FLOW_THREADS) CORNER=FF $(OPENROAD_RUN) flow/port_clock.tcl -log $(FLOW_DIR)/$(1)/port_clock_ff.log
 endef
 $(foreach partition,$(FLOW_PARTITIONS),$(eval $(call flow_views,$(partition))))
 

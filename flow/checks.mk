@@ -1,7 +1,7 @@
-CHECKS_DIR := build/checks
+CHECKS_DIR := build/checks$(REVISION_SUFFIX)
 # pinned: the checks share the machine with the flow
 CHECKS_THREADS := 2
-CHECKS_ENV = FLOW_DIR=$(FLOW_DIR) CHECKS_DIR=$(CHECKS_DIR)
+CHECKS_ENV = FLOW_DIR=$(FLOW_DIR) CHECKS_DIR=$(CHECKS_DIR) REVISION_SUFFIX=$(REVISION_SUFFIX)
 CHECKS_OPENROAD = openroad -no_init -no_splash -exit -threads $(CHECKS_THREADS)
 CHECKS_STA = sta -no_init -no_splash -exit -threads $(CHECKS_THREADS)
 CHECKS_VIEWS = $(foreach partition,$(FLOW_PARTITIONS),$(addprefix $(FLOW_DIR)/$(partition)/views/$(partition),.v .spef))
@@ -31,7 +31,7 @@ flat-timing: $(CHECKS_TOP) $(CHECKS_VIEWS) $(call sum,scripts/flat_timing.tcl co
 
 # starting and routed utilization of the partitions
 utilization: $(foreach partition,$(FLOW_PARTITIONS),$(FLOW_DIR)/$(partition)/2_3_pdn.odb $(FLOW_DIR)/$(partition)/6_final.odb) \
-  $(call sum,scripts/check_utilization.tcl $(foreach partition,$(FLOW_PARTITIONS),designs/$(partition).json))
+  $(call sum,scripts/check_utilization.tcl $(foreach partition,$(FLOW_PARTITIONS),designs/$(partition)$(REVISION_SUFFIX).json))
 	$(CHECKS_ENV) $(CHECKS_OPENROAD) scripts/check_utilization.tcl
 
 # clock arrival at the registers on both sides of every partition pin, in the flat hierarchy

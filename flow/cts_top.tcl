@@ -1,7 +1,8 @@
 # clock arrival at a block's port registers after its clock pin at one corner, measured in the block's own routed
 # run and carried with its views (flow/port_clock.tcl)
 proc block_insertion {master corner} {
-  set name build/flow/$master/views/${master}_port_clock_$corner.txt
+  global flow_dir
+  set name $flow_dir/$master/views/${master}_port_clock_$corner.txt
   set summary [open $name]
   set text [read $summary]
   close $summary

@@ -34,8 +34,8 @@ proc place_memories {} {
   }
 }
 
-# outline: 1:2 at the starting utilization
-fit_core [expr {$utilization / 100.0}] 2.0 place_memories
+# outline: frozen at RTL freeze
+frozen_core $outline place_memories
 
 # pins on the west edge, lower half, facing the spine, placed at a first placement of the logic
 global_placement -skip_io -density $place_density

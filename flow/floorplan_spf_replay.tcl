@@ -37,8 +37,8 @@ proc place_memories {} {
   }
 }
 
-# outline: square at the starting utilization
-fit_core [expr {$utilization / 100.0}] 1.0 place_memories
+# outline: frozen at RTL freeze
+frozen_core $outline place_memories
 
 # pins: log reads on the north edge facing the log, crossbar ports on the north edge facing the spine,
 # the rest on the west edge toward the prefetch output stage and the register block

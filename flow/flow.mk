@@ -1,4 +1,14 @@
-FLOW_DIR := build/flow
+# the revision that the flow builds: the base, or the final one with accuracy throttling in the same outlines.
+# each revision has its own design description, sign-off configurations and flow folder.
+REVISION ?= base
+ifeq ($(REVISION),base)
+REVISION_SUFFIX :=
+else ifeq ($(REVISION),final)
+REVISION_SUFFIX := _final
+else
+$(error REVISION is base or final, not $(REVISION))
+endif
+FLOW_DIR := build/flow$(REVISION_SUFFIX)
 # pinned: a run repeats exactly only at the same thread count
 FLOW_THREADS ?= 6
 FLOW_LEVELS := spf_bank spf_replay spf_top
@@ -6,7 +16,7 @@ FLOW_PARTITIONS := spf_bank spf_replay
 SUM_DIR := build/sums
 sum = $(patsubst %,$(SUM_DIR)/%.sum,$(1))
 FLOW_COMMON := $(call sum,flow/platform.tcl flow/open.tcl flow/levels/%.tcl constraints/%.sdc)
-FLOW_ENV = LEVEL=$* FLOW_OUT=$(@D) THREADS=$(FLOW_THREADS) TMPDIR=/tmp QT_QPA_PLATFORM=offscreen
+FLOW_ENV = LEVEL=$* FLOW_DIR=$(FLOW_DIR) FLOW_OUT=$(@D) THREADS=$(FLOW_THREADS) TMPDIR=/tmp QT_QPA_PLATFORM=offscreen
 OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
 .PHONY: flow flow-ci flow-check $(addprefix flow-,$(FLOW_LEVELS))
@@ -38,10 +48,10 @@ flow-check: $(addprefix $(FLOW_DIR)/,$(addsuffix /3_3_place.odb,$(FLOW_LEVELS)))
 	done
 
 # synthesis
-FLOW_RTL = $(shell sed -n 's/^ *"\(rtl\/[^"]*\)".*/\1/p' designs/$*.json)
-$(FLOW_DIR)/%/1_synth.v: $(SUM_DIR)/designs/%.json.sum $$(call sum,$$(FLOW_RTL)) $(call sum,flow/synth.tcl flow/platform.tcl)
+FLOW_RTL = $(shell sed -n 's/^ *"\(rtl\/[^"]*\)".*/\1/p' designs/$*$(REVISION_SUFFIX).json)
+$(FLOW_DIR)/%/1_synth.v: $(SUM_DIR)/designs/%$(REVISION_SUFFIX).json.sum $$(call sum,$$(FLOW_RTL)) $(call sum,flow/synth.tcl flow/platform.tcl)
 	mkdir -p $(@D)
-	$(FLOW_ENV) DESIGN_JSON=designs/$*.json yosys -q -l $(@D)/1_synth.log -c flow/synth.tcl
+	$(FLOW_ENV) DESIGN_JSON=designs/$*$(REVISION_SUFFIX).json yosys -q -l $(@D)/1_synth.log -c flow/synth.tcl
 
 # the top reads the partitions' routed views
 FLOW_BLOCKS_spf_top = $(foreach partition,$(FLOW_PARTITIONS),$(addprefix $(FLOW_DIR)/$(partition)/views/$(partition),.lef _ss.lib _tt.lib _ff.lib))
@@ -70,6 +80,6 @@ $(FLOW_DIR)/%/3_3_place.odb: $(FLOW_DIR)/%/3_2_stitch.odb $(call sum,flow/place.
 
 # abstracts of a placed partition, one corner per session
 $(FLOW_DIR)/%.lef $(FLOW_DIR)/%.lib: $(FLOW_DIR)/$$(*D)/3_3_place.odb $(call sum,flow/abstract.tcl)
-	LEVEL=$(*D) FLOW_OUT=$(@D) THREADS=$(FLOW_THREADS) $(OPENROAD_RUN) flow/abstract.tcl -log $(@D)/abstract.log
+	LEVEL=$(*D) FLOW_DIR=$(FLOW_DIR) FLOW_OUT=$(@D) THREADS=$(FLOW_THREADS) $(OPENROAD_RUN) flow/abstract.tcl -log $(@D)/abstract.log
 
 .PRECIOUS: $(FLOW_DIR)/%/1_synth.v $(addprefix $(FLOW_DIR)/%/,2_1_scan.odb 2_2_floorplan.odb 2_3_pdn.odb 3_1_global.odb 3_2_stitch.odb)

@@ -8,6 +8,8 @@ import pya
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 level = os.environ["LEVEL"]
 out = os.environ["FLOW_OUT"]
+# the flow's folder of one revision, where the partitions' layouts lie
+flow_dir = os.environ.get("FLOW_DIR", os.path.join("build", "flow"))
 with open(f"flow/levels/{level}.tcl") as settings:
     text = settings.read()
 top_layer = int(re.search(r"^set routing_layers M\d+-M(\d+)", text, re.M).group(1))
@@ -83,7 +85,7 @@ def merge(source, name):
 
 for name in partitions:
     source = pya.Layout()
-    source.read(os.path.join("build", "flow", name, "6_final.gds"))
+    source.read(os.path.join(flow_dir, name, "6_final.gds"))
     if source.dbu != final.dbu:
         errors.append(f"{name} is drawn in units of {source.dbu} um, the top in {final.dbu}")
         continue

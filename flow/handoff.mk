@@ -1,4 +1,3 @@
-REVISION ?= base
 HANDOFF_FLOW_DIR ?= $(FLOW_DIR)
 HANDOFF_DIR := build/handoff/$(REVISION)
 HANDOFF_THREADS ?= $(FLOW_THREADS)
@@ -54,7 +53,7 @@ $(HANDOFF_DIR)/spf_top/work/6_final.odb: $(HANDOFF_FLOW_DIR)/spf_top/6_final.odb
 	mkdir -p $(@D)
 	ln -sf $(realpath $<) $@
 
-HANDOFF_TOP_VIEWS = LEVEL=spf_top FLOW_OUT=$(HANDOFF_DIR)/spf_top/work THREADS=$(HANDOFF_THREADS)
+HANDOFF_TOP_VIEWS = LEVEL=spf_top FLOW_DIR=$(HANDOFF_FLOW_DIR) FLOW_OUT=$(HANDOFF_DIR)/spf_top/work THREADS=$(HANDOFF_THREADS)
 HANDOFF_TOP_INPUTS = $(HANDOFF_DIR)/spf_top/work/6_final.odb $(FLOW_BLOCKS_spf_top) $(call sum,flow/views.tcl flow/open_corners.tcl)
 
 $(addprefix $(HANDOFF_VIEWS_spf_top)/spf_top,_ss.lib .lef .v .spef) &: $(HANDOFF_TOP_INPUTS)
@@ -81,7 +80,7 @@ endef
 export HANDOFF_SDC
 
 $(HANDOFF_DIR)/%.sdc: $(HANDOFF_FLOW_DIR)/$$(*D)/6_final.odb $(HANDOFF_DIR)/$$(*D)/$$(*D).spef $$(call sum,constraints/$$(*D).sdc flow/open_corners.tcl)
-	printf '%s\n' "$$HANDOFF_SDC" | LEVEL=$(*D) FLOW_OUT=$(HANDOFF_FLOW_DIR)/$(*D) THREADS=$(HANDOFF_THREADS) \
+	printf '%s\n' "$$HANDOFF_SDC" | LEVEL=$(*D) FLOW_DIR=$(HANDOFF_FLOW_DIR) FLOW_OUT=$(HANDOFF_FLOW_DIR)/$(*D) THREADS=$(HANDOFF_THREADS) \
 	  MODE=$(lastword $(subst _, ,$(*F))) SPEF=$(word 2,$^) SDC=$@ $(HANDOFF_OPENROAD) -log $(basename $@).log /dev/stdin
 
 # scan chains traced in the routed database, the top's through the partitions' definitions

@@ -1,6 +1,8 @@
 source flow/platform.tcl
 set level $::env(LEVEL)
 set out $::env(FLOW_OUT)
+# the flow's folder of one revision, where the partitions' views lie
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 source flow/levels/$level.tcl
 
 # margins a level may widen
@@ -24,7 +26,7 @@ foreach name $memory_names {
 }
 if {$level eq "spf_top"} {
   foreach partition {spf_bank spf_replay} {
-    read_liberty build/flow/$partition/views/${partition}_ss.lib
+    read_liberty $flow_dir/$partition/views/${partition}_ss.lib
   }
 }
 
@@ -41,7 +43,7 @@ if {[info exists checkpoint]} {
   }
   if {$level eq "spf_top"} {
     foreach partition {spf_bank spf_replay} {
-      read_lef build/flow/$partition/views/$partition.lef
+      read_lef $flow_dir/$partition/views/$partition.lef
     }
   }
   read_verilog $out/1_synth.v

@@ -1,6 +1,8 @@
 source flow/platform.tcl
 set level $::env(LEVEL)
 set out $::env(FLOW_OUT)
+# the flow's folder of one revision, where the partitions' views lie
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 source flow/levels/$level.tcl
 
 # margins a level may widen
@@ -28,7 +30,7 @@ dict for {scene corner} $corners {
   }
   if {$level eq "spf_top"} {
     foreach partition {spf_bank spf_replay} {
-      read_liberty -corner $scene build/flow/$partition/views/${partition}_[string tolower $corner].lib
+      read_liberty -corner $scene $flow_dir/$partition/views/${partition}_[string tolower $corner].lib
     }
   }
 }

@@ -39,25 +39,12 @@ proc build_core {width height place_memories} {
     -halo_width_x 2 -halo_width_y 2
 }
 
-# a core whose die has the given width to height ratio, in whole rows, and whose width in whole sites brings
-# cells, taps and macros to the utilization; the taps are measured on a first core without them
-proc fit_core {utilization ratio place_memories} {
+# the outline frozen at RTL freeze, the same for both revisions: a die of the given size in um, whose core lies
+# the margin inside it in whole rows and sites
+proc frozen_core {outline place_memories} {
   global margin
-  set content [expr {[netlist_area cells] + [netlist_area macros]}]
-  set tap_density 0.0
-  foreach pass {first final} {
-    set area [expr {$content / ($utilization - $tap_density)}]
-    set a $ratio
-    set b [expr {2 * $margin * ($ratio - 1)}]
-    set height [expr {(-$b + sqrt($b * $b + 4 * $a * $area)) / (2 * $a)}]
-    set height [expr {round($height / 0.27) * 0.27}]
-    set width [expr {round($area / $height / 0.054) * 0.054}]
-    if {$pass eq "final"} {
-      tapcell_ripup
-    }
-    build_core $width $height $place_memories
-    set tap_density [expr {[netlist_area taps] / [core_area]}]
-  }
+  lassign $outline die_width die_height
+  build_core [expr {$die_width - 2 * $margin}] [expr {$die_height - 2 * $margin}] $place_memories
 }
 
 # standard cells go back to unplaced once the pins are set

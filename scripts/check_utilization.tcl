@@ -42,7 +42,7 @@ if {[info exists ::env(UTILIZATION_CEILING)]} {
 
 puts [format "%-11s %-8s %9s %9s %9s %9s %11s" level revision target ceiling start routed "core um2"]
 foreach level [dict keys $targets] {
-  set design designs/$level.json
+  set design designs/$level[expr {[info exists ::env(REVISION_SUFFIX)] ? $::env(REVISION_SUFFIX) : ""}].json
   set floorplan $flow_dir/$level/2_3_pdn.odb
   set routed $flow_dir/$level/6_final.odb
   set present 1

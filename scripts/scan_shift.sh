@@ -38,6 +38,8 @@ for tool in openroad yosys verilator make python3 timeout; do
 done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 export TMPDIR=/tmp
+# the flow's folder of one revision
+flow_dir=${FLOW_DIR:-build/flow}
 threads=${SCAN_THREADS:-4}
 
 if [ -z "$out" ]; then
@@ -52,13 +54,13 @@ start=$SECONDS
 
 # netlists from the databases, the partitions' own at the top
 for design in $designs; do
-  database=build/flow/$design/$checkpoint.odb
+  database=$flow_dir/$design/$checkpoint.odb
   [ -f "$database" ] || fail "$database not found"
   breaking=""
   if [ "$design" = "$level" ]; then
     breaking=$break_chain
   fi
-  SCAN_DB=$database SCAN_CHAINS=build/flow/$design/scan_chains.txt SCAN_BREAK=$breaking \
+  SCAN_DB=$database SCAN_CHAINS=$flow_dir/$design/scan_chains.txt SCAN_BREAK=$breaking \
     SCAN_NETLIST=$out/$design.v \
     timeout 600 openroad -no_init -no_splash -exit -threads "$threads" scripts/scan_netlist.tcl \
     > "$out/netlist_$design.log" 2>&1
@@ -75,7 +77,7 @@ if [ -z "$definition" ]; then
   given=""
   for design in $designs; do
     timeout 600 openroad -python -no_init -no_splash -exit scripts/scan_definition.py "$design" \
-      "build/flow/$design/$checkpoint.odb" "$out/${design}_scan.txt" $given > "$out/definition_$design.log" 2>&1
+      "$flow_dir/$design/$checkpoint.odb" "$out/${design}_scan.txt" $given > "$out/definition_$design.log" 2>&1
     status=$?
     if [ $status -ne 0 ] || [ ! -s "$out/${design}_scan.txt" ]; then
       tail -n 3 "$out/definition_$design.log"
