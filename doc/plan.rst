@@ -983,8 +983,10 @@ face east, with a channel between them for the western one's pins. The replay's
 ``log_rd_`` pins face the log. Ingress sits at the west edge and the register
 block at the south edge. The replay is 69.2 x 69.4 um.
 
-The partition outlines are computed from the synthesized cell area so that the
-starting utilization is exactly the target (run ``place-1``). Partition pins are
+The partition outlines were computed from the synthesized cell area so that the
+starting utilization was exactly the target (run ``place-1``), and were then
+fixed at RTL freeze: the floorplans of both revisions take the die sizes of the
+RTL freeze table (``set outline`` in the level's flow settings). Partition pins are
 on M4 on the east and west edges and on M5 on the north and south edges, one
 layer for each direction, because a mirrored bank cannot place pins of both M4
 and M6 on their tracks.
@@ -1420,9 +1422,9 @@ with the frozen RTL shows this.
 Size and floorplan
 ~~~~~~~~~~~~~~~~~~
 
-The outlines are those fixed at RTL freeze, and the final revision's floorplan
-takes them from the RTL freeze table instead of fitting the core to the cell
-area. Its starting utilization is measured on them, with the scan netlist, taps
+The outlines are those fixed at RTL freeze, and the floorplans of both
+revisions take them from the RTL freeze table instead of fitting the core to
+the cell area. Its starting utilization is measured on them, with the scan netlist, taps
 and memories over the core area, and must not exceed 53% for the bank and 54%
 for the replay. The room for growth follows from the base floorplans of run
 ``place-1``.

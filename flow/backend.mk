@@ -23,13 +23,10 @@ $(FLOW_DIR)/%/5_1_global_route.odb: $(FLOW_DIR)/%/4_cts.odb $(call sum,flow/glob
 $(FLOW_DIR)/%/5_2_detail_route.odb: $(FLOW_DIR)/%/5_1_global_route.odb $(call sum,flow/detail_route.tcl) $(FLOW_COMMON)
 	$(FLOW_ENV) $(OPENROAD_RUN) flow/detail_route.tcl -log $(@D)/5_2_detail_route.log
 
-# repair on the extracted routed wires. the partitions close by threshold swaps, which keep every wire; the top's
-# repair adds and resizes cells in every mode, places them legally and routes only the changed nets again
-FLOW_ECO_spf_bank = flow/eco.tcl
-FLOW_ECO_spf_replay = flow/eco.tcl
-FLOW_ECO_spf_top = flow/eco_cells.tcl
-$(FLOW_DIR)/%/5_3_eco.odb: $(FLOW_DIR)/%/5_2_detail_route.odb $$(call sum,$$(FLOW_ECO_$$*)) $(call sum,flow/open_corners.tcl) $(FLOW_COMMON)
-	$(FLOW_ENV) $(OPENROAD_RUN) $(FLOW_ECO_$*) -log $(@D)/5_3_eco.log
+# repair on the extracted routed wires in every mode: threshold swaps, sizing and hold buffers, placed legally, with
+# only the changed nets routed again
+$(FLOW_DIR)/%/5_3_eco.odb: $(FLOW_DIR)/%/5_2_detail_route.odb $(call sum,flow/eco_cells.tcl flow/open_corners.tcl) $(FLOW_COMMON)
+	$(FLOW_ENV) $(OPENROAD_RUN) flow/eco_cells.tcl -log $(@D)/5_3_eco.log
 
 # filler, final database and DEF, then the GDS streamed by KLayout
 $(FLOW_DIR)/%/6_final.odb $(FLOW_DIR)/%/6_final.def &: $(FLOW_DIR)/%/5_3_eco.odb $(call sum,flow/finish.tcl) $(FLOW_COMMON)

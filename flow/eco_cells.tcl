@@ -38,7 +38,7 @@ set checkpoint 5_2_detail_route
 source flow/open_corners.tcl
 set ::clock_tree_built 1
 if {![info exists eco_hold_margin]} {
-  set eco_hold_margin 5
+  set eco_hold_margin 10
 }
 
 # constraints of each mode, exactly as sign-off reads them
@@ -132,14 +132,13 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $wires] of [llength $signal_nets] signal nets routed"
 
-# setup by threshold swaps, before the global router watches, so that it does not take the swapped cells' nets as
-# changed and drop their wires
-repair_timing -setup -setup_margin 20 -sequence vt_swap -max_utilization 70
-
-# slews by sizing and buffers, with margin for sign-off's extraction, then hold by delay cells and sizing; the
-# global router routes the changed nets
+# setup by threshold swaps, sizing and pin swaps, then hold by delay cells and sizing. the global router watches every change (a swap
+# outside its watch crashed it), routes the changed nets, and drops the detailed wires of the nets that it reroutes,
+# which the detailed router then routes again. slews are not repaired here: repair_design walks every net and stops
+# (RSZ-0074) on nets whose stored global routes do not reach all their pins, so the flow's earlier repairs keep 20 ps
+# of slew in hand instead.
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 20 -sequence vt_swap,sizeup,swap -max_utilization 70
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 70
 insert_port_buffers
 scene_slacks repaired
