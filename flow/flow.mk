@@ -25,14 +25,11 @@ OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 flow: $(addprefix flow-,$(FLOW_LEVELS))
 
 # sources stand in the rules by their checksums, so a stage is redone when a source's content
-# changes and not when only its date does
-$(SUM_DIR)/%.sum: FORCE
-	@mkdir -p $(@D)
-	@sha1sum $* | cmp -s - $@ || sha1sum $* > $@
-
-FORCE:
-
-.PRECIOUS: $(SUM_DIR)/%.sum
+# changes and not when only its date does. the checksums are brought up to date as the makefiles are read.
+SUM_STATUS := $(shell scripts/update_sums.sh $(SUM_DIR) 2>&1)
+ifneq ($(SUM_STATUS),ok)
+$(error checksums of the sources could not be written: $(SUM_STATUS))
+endif
 
 $(addprefix flow-,$(FLOW_LEVELS)): flow-%: $(FLOW_DIR)/%/3_3_place.odb
 

@@ -166,3 +166,4 @@ Records
    function-4
    top-2
    checks-2
+   cts-1
