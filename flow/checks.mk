@@ -50,7 +50,7 @@ final-vt: $(addprefix final-vt-,$(FLOW_LEVELS))
 
 final-floorplan-%: $(FLOW_DIR)/%/6_final.odb $(call sum,scripts/check_floorplan.tcl)
 	mkdir -p $(CHECKS_DIR)
-	LEVEL=$* FLOW_OUT=$(FLOW_DIR)/$* CHECKPOINT=6_final $(CHECKS_OPENROAD) scripts/check_floorplan.tcl -log $(CHECKS_DIR)/floorplan_$*.log
+	LEVEL=$* FLOW_OUT=$(FLOW_DIR)/$* REVISION_SUFFIX=$(REVISION_SUFFIX) CHECKPOINT=6_final $(CHECKS_OPENROAD) scripts/check_floorplan.tcl -log $(CHECKS_DIR)/floorplan_$*.log
 
 final-vt-%: $(FLOW_DIR)/%/6_final.odb $(call sum,scripts/check_vt.tcl)
 	LEVEL=$* FLOW_OUT=$(FLOW_DIR)/$* CHECKPOINT=6_final $(CHECKS_OPENROAD) scripts/check_vt.tcl

@@ -35,12 +35,12 @@ $(addprefix flow-,$(FLOW_LEVELS)): flow-%: $(FLOW_DIR)/%/3_3_place.odb
 
 # continuous integration: the bank through global placement and stitching, then the floorplan check
 flow-ci: $(FLOW_DIR)/spf_bank/3_2_stitch.odb
-	LEVEL=spf_bank CHECKPOINT=3_2_stitch $(OPENROAD_RUN) scripts/check_floorplan.tcl \
+	LEVEL=spf_bank FLOW_OUT=$(FLOW_DIR)/spf_bank REVISION_SUFFIX=$(REVISION_SUFFIX) CHECKPOINT=3_2_stitch $(OPENROAD_RUN) scripts/check_floorplan.tcl \
 	  -log $(FLOW_DIR)/spf_bank/check_floorplan.log
 
 flow-check: $(addprefix $(FLOW_DIR)/,$(addsuffix /3_3_place.odb,$(FLOW_LEVELS)))
 	for level in $(FLOW_LEVELS); do \
-	  LEVEL=$$level CHECKPOINT=3_3_place $(OPENROAD_RUN) scripts/check_floorplan.tcl \
+	  LEVEL=$$level FLOW_OUT=$(FLOW_DIR)/$$level REVISION_SUFFIX=$(REVISION_SUFFIX) CHECKPOINT=3_3_place $(OPENROAD_RUN) scripts/check_floorplan.tcl \
 	    -log $(FLOW_DIR)/$$level/check_floorplan.log || exit 1; \
 	done
 

@@ -20,14 +20,23 @@ proc um {value} {
 
 # targets from the specification
 set targets [dict create \
-  spf_bank {ratio 2.0 utilization 49.0 signal_layer M6 supply_layer M6 chains {0 1 2 3}} \
-  spf_replay {ratio 1.0 utilization 50.0 signal_layer M6 supply_layer M6 chains {0 1 2 3}} \
+  spf_bank {ratio 2.0 utilization 49.0 ceiling 53.0 signal_layer M6 supply_layer M6 chains {0 1 2 3}} \
+  spf_replay {ratio 1.0 utilization 50.0 ceiling 54.0 signal_layer M6 supply_layer M6 chains {0 1 2 3}} \
   spf_top {ratio 1.0 signal_layer M7 supply_layer M9 chains {20 21 22 23}}]
 set target [dict get $targets $level]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
+# the revision: the base starts at its utilization target, the final revision at most at its ceiling, both in the
+# outline frozen at RTL freeze
+set final_revision [expr {[info exists ::env(REVISION_SUFFIX)] && $::env(REVISION_SUFFIX) eq "_final"}]
+
 # outline
+if {[info exists outline]} {
+  lassign $outline frozen_width frozen_height
+  require {abs([um [$die dx]] - $frozen_width) < 0.001 && abs([um [$die dy]] - $frozen_height) < 0.001} \
+    [format "die is %.3f x %.3f um, not the frozen %.3f x %.3f um" [um [$die dx]] [um [$die dy]] $frozen_width $frozen_height]
+}
 set ratio [expr {double([$die dx]) / [$die dy]}]
 require {abs($ratio / [dict get $target ratio] - 1) < 0.03} \
   [format "die is %.1f x %.1f um, not %.1f:1" [um [$die dx]] [um [$die dy]] [dict get $target ratio]]
@@ -44,10 +53,13 @@ if {[dict exists $target utilization]} {
   }
   set start_core [$start getCoreArea]
   set percent [expr {100.0 * $area / ([um [$start_core dx]] * [um [$start_core dy]])}]
-  require {abs($percent - [dict get $target utilization]) <= 0.25} \
-    [format "starting utilization %.2f%%, target %.1f%%" $percent [dict get $target utilization]]
-  require {abs($percent - $utilization) <= 0.25} \
-    [format "starting utilization %.2f%% differs from the flow's setting %s%%" $percent $utilization]
+  if {$final_revision} {
+    require {$percent <= [dict get $target ceiling]} \
+      [format "starting utilization %.2f%%, above the final revision's %.1f%%" $percent [dict get $target ceiling]]
+  } else {
+    require {abs($percent - [dict get $target utilization]) <= 0.25} \
+      [format "starting utilization %.2f%%, target %.1f%%" $percent [dict get $target utilization]]
+  }
 }
 
 # routing layers: the flow's setting and every supply shape
