@@ -40,6 +40,11 @@ set ::clock_tree_built 1
 if {![info exists eco_hold_margin]} {
   set eco_hold_margin 10
 }
+# setup moves that keep every other net's routing: rebuffering, cloning and splitting stop on the stored global
+# routes (RSZ-0074) and unbuffering crashes (in its slew estimate), as tried on the replay
+if {![info exists eco_setup_moves]} {
+  set eco_setup_moves vt_swap,sizeup,swap
+}
 
 # constraints of each mode, exactly as sign-off reads them
 foreach mode $modes {
@@ -138,7 +143,7 @@ puts "eco: [dict size $wires] of [llength $signal_nets] signal nets routed"
 # (RSZ-0074) on nets whose stored global routes do not reach all their pins, so the flow's earlier repairs keep 20 ps
 # of slew in hand instead.
 global_route -start_incremental
-repair_timing -setup -setup_margin 20 -sequence vt_swap,sizeup,swap -max_utilization 70
+repair_timing -setup -setup_margin 20 -sequence $eco_setup_moves -max_utilization 70
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 70
 insert_port_buffers
 scene_slacks repaired
@@ -266,10 +271,46 @@ set_routing_layers -signal $routing_layers -clock M4-$top_layer
 foreach report [glob -nocomplain $out/5_3_eco_drc.rpt*] {
   file delete $report
 }
-tee -variable router_log [list detailed_route \
-  -output_drc $out/5_3_eco_drc.rpt \
-  -drc_report_iter_step 1 \
-  -verbose 1]
+# the router can stop with DRT-1231 on a pin without an access point, on a net that the repair did not touch. the
+# nets of the pins that it names lose their wires too, and it routes again, at most three times.
+proc log_size {} {
+  global out
+  return [expr {[file exists $out/5_3_eco.log] ? [file size $out/5_3_eco.log] : 0}]
+}
+set attempt 0
+while 1 {
+  set log_start [log_size]
+  if {![catch {tee -variable router_log [list detailed_route \
+    -output_drc $out/5_3_eco_drc.rpt \
+    -drc_report_iter_step 1 \
+    -verbose 1]} message]} break
+  if {![file readable $out/5_3_eco.log]} {
+    error "the router stopped ($message) and its log $out/5_3_eco.log cannot be read"
+  }
+  set file [open $out/5_3_eco.log]
+  seek $file $log_start
+  set text [read $file]
+  close $file
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {![llength $pins] || [incr attempt] > 3} {
+    error "the router stopped: $message"
+  }
+  foreach {match pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "the router named $pin, which is on no net"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set changed [$net getName] 1
+    puts "eco: $pin has no access point; [$net getName] is routed again"
+  }
+}
 set iterations [regexp -all -inline -line {DRT-0199\]\s+Number of violations = ([0-9]+)} $router_log]
 if {![llength $iterations]} {
   error "the router reported no iteration"
