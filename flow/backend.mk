@@ -24,9 +24,13 @@ $(FLOW_DIR)/%/5_2_detail_route.odb: $(FLOW_DIR)/%/5_1_global_route.odb $(call su
 	$(FLOW_ENV) $(OPENROAD_RUN) flow/detail_route.tcl -log $(@D)/5_2_detail_route.log
 
 # repair on the extracted routed wires in every mode: threshold swaps, sizing and hold buffers, placed legally, with
-# only the changed nets routed again
-$(FLOW_DIR)/%/5_3_eco.odb: $(FLOW_DIR)/%/5_2_detail_route.odb $(call sum,flow/eco_cells.tcl flow/open_corners.tcl) $(FLOW_COMMON)
-	$(FLOW_ENV) $(OPENROAD_RUN) flow/eco_cells.tcl -log $(@D)/5_3_eco.log
+# only the changed nets routed again. the bank keeps the repair by threshold swaps alone, which leaves every wire as
+# routed: with its 125 hold buffers the router stopped on a pin without an access point (DRT-1231) and did not take
+# the stage's second attempt.
+FLOW_ECO = flow/eco_cells.tcl
+FLOW_ECO_spf_bank = flow/eco.tcl
+$(FLOW_DIR)/%/5_3_eco.odb: $(FLOW_DIR)/%/5_2_detail_route.odb $$(call sum,$$(or $$(FLOW_ECO_$$*),$(FLOW_ECO))) $(call sum,flow/open_corners.tcl) $(FLOW_COMMON)
+	$(FLOW_ENV) $(OPENROAD_RUN) $(or $(FLOW_ECO_$*),$(FLOW_ECO)) -log $(@D)/5_3_eco.log
 
 # filler, final database and DEF, then the GDS streamed by KLayout
 $(FLOW_DIR)/%/6_final.odb $(FLOW_DIR)/%/6_final.def &: $(FLOW_DIR)/%/5_3_eco.odb $(call sum,flow/finish.tcl) $(FLOW_COMMON)
