@@ -167,3 +167,6 @@ Records
    top-2
    checks-2
    cts-1
+   final-1
+   eco-1
+   signoff-3

@@ -35,12 +35,14 @@ abstract memory models and are estimates.
 | line and branch coverage, every level | 90% | 100%, both revisions | function-4 | 8c7d4b6 |
 | mutants caught, all / control, base | 26 of 30 / 14 of 20 | bank 28 / 20, replay 28 / 19, top 29 / 19 | function-3 | 4d8e923 |
 | scan shift through every chain, flop order checked | 24 chains | 24 pass on the routed netlists | scan-2 | b7ed4ec |
-| starting utilization, base | bank 49%, replay 50% | 48.99%, 49.99% | place-1 | 891b8ce |
+| starting utilization, base, frozen outlines | bank 49%, replay 50% | 48.77%, 50.04% | final-1 | d72b83f |
+| starting utilization, final revision, same outlines | at most 53%, 54% | 51.18%, 53.14% | final-1 | d72b83f |
 | SLVT share per level | at most 28% | 1.68%, 1.14%, 0.62% (routed) | checks-1 | 96f1056 |
-| partition sign-off, base | SIGNOFF PASS | PASS at both | signoff-2 | bank 30eb43f, replay 96f1056 |
-| setup at SS / hold at FF, partitions | not negative | bank +22.6 / +5.8 ps, replay +8.1 / +5.5 ps | signoff-2 | bank 30eb43f, replay 96f1056 |
-| static IR drop inside a partition (estimate) | at most 0.75% | bank 0.45%, replay 0.72% | signoff-2 | bank 30eb43f, replay 96f1056 |
-| DRC and LVS, partitions | clean | clean at both | signoff-2 | bank 30eb43f, replay 96f1056 |
+| partition sign-off, base, current RTL | SIGNOFF PASS | bank PASS; replay not signed off (setup -2.84 ps at SS in the flow, repair still routing) | signoff-3 | b2c4220 |
+| partition sign-off, base, RTL before the final revision's logic | SIGNOFF PASS | PASS at both | signoff-2 | bank 30eb43f, replay 96f1056 |
+| setup at SS / hold at FF, partitions | not negative | bank +28.5 / +4.0 ps (signoff-3); replay +8.1 / +5.5 ps (signoff-2, older netlist) | signoff-3, signoff-2 | b2c4220, 96f1056 |
+| static IR drop inside a partition (estimate) | at most 0.75% | bank 0.49% (signoff-3), replay 0.72% (signoff-2) | signoff-3, signoff-2 | b2c4220, 96f1056 |
+| DRC and LVS, partitions | clean | bank clean (signoff-3), replay clean (signoff-2) | signoff-3, signoff-2 | b2c4220, 96f1056 |
 | top sign-off | SIGNOFF PASS | top-1 FAIL (ir, slack, clocks, electrical); top-2 partial run: ir (1.34%) and clocks pass, slack -7.7 ps hold on scan inputs, 2 slews at 325 ps, sdc input delay of the resets (fixed since) | top-2 | bc7ac89 |
 | static IR drop at the top (estimate) | at most 2.25% | 1.34% (3.95% / 4.30% in top-1) | top-2 | bc7ac89 |
 | partitions' port registers against the top's mean, SS / FF | within 50 ps | within 10 / 19 ps (tree estimate) | top-2 | 8323319 |
@@ -50,9 +52,12 @@ abstract memory models and are estimates.
 | port registers across levels | pairs within 50 ps | 114 pins over at SS (widest 78.0 ps), 1 at FF | checks-2 | bc7ac89 |
 | interface paths, views against flat | within 5 ps | fails: views written without wire parasitics, now fixed | views-1 | 974bab7 |
 | cells per level (synthesized, base) | bank 20,000, replay 20,000, top 10,000 planned | 16,874, 12,952, 5,744 | synth-1 | f88f2f0 |
-| final revision growth (synthesized) | bank 14%, replay 8% of logic | bank +8.2% area, replay +6.9% area | RTL of 5a74926 | 5a74926 |
+| final revision growth (scan netlist at the floorplan) | bank 14%, replay 8% of logic | bank +8.9% area, replay +6.9% area | final-1 | d72b83f |
 
 ## Status
+
+Figures below come from runs at the commits named in the table above; this
+README was last brought up to date at the commit that carries it.
 
 Closed:
 
@@ -72,37 +77,47 @@ Closed:
 - Hand-off: `make handoff` collects every level's database, GDS, LEF,
   Liberty at SS, TT and FF, netlist, SPEF, SDC per mode and scan chain
   definition; pin order tables are generated from the routed databases.
-- Sign-off of both partitions of the base revision: `spf_bank` and
-  `spf_replay` both SIGNOFF PASS (run signoff-2).
+- One flow for both revisions: `make REVISION=final` builds the final
+  revision into build/flow_final with its own design descriptions and sign-off
+  configurations, and both revisions' partitions are floorplanned in the
+  outlines frozen at RTL freeze. The final revision starts at 51.18% (bank)
+  and 53.14% (replay), within 53% and 54% (run final-1).
+- `spf_bank` of the base revision, rebuilt from the current RTL in its frozen
+  outline, is SIGNOFF PASS (run signoff-3: setup +28.5 ps, hold +4.0 ps, drop
+  0.49%).
 
 Open:
 
-- Sign-off of the top. Run top-2 rebuilt it with the new grid, timing views
-  with their parasitics, the partitions' clocks balanced against their port
-  registers, test-mode hold and removal repaired in the flow, and long top nets
-  buffered. Its partial sign-off run clears the drop (1.34% against 2.25%, an
-  estimate), the reset removal and port skew misses and most slew misses; hold misses by 7.7 ps on scan inputs, two pins
-  are at 325 ps against 320, and the resets' maximum input delay was missing
-  (set since; the early run passes sdc with it). Drc, lvs, levels and the
-  function checks were not run in it, and levels would fail until the
-  partitions are signed off on the current RTL. Every miss stands in signoff/pending.
+- `spf_replay` rebuilt from the current RTL is not signed off: setup misses by
+  2.84 ps at SS on the extracted wires, a clock-gating check from `pf_ready`
+  into an issue-queue slot's clock gate, which is clocked 113 ps ahead of the
+  registers that the input budget refers to. Threshold swaps and sizing do not
+  close it, and the cell-adding repair was still routing at this commit. Its
+  sign-off of run signoff-2 was on the RTL before the final revision's logic.
+- The top was not rebuilt on the partitions of this session: its latest run is
+  top-2 (hold -7.7 ps at FF on scan inputs, two slews at 325 ps, both in
+  signoff/pending), and `make signoff` from a clean checkout has not been run
+  through.
+- The routed-database repair that adds cells (run eco-1) works through
+  repair and legal placement, but its detailed route stopped on the bank
+  (DRT-1231, a pin without an access point) and its retry read the router's
+  log file before OpenROAD wrote it out; it has not run on the top, whose hold
+  misses it was built for. The bank keeps the threshold-swap repair.
 - Flat timing misses hold by 0.9 ps, and 114 partition pins pair registers
   more than 50 ps apart at SS, from the spread of the top's own tree (run
-  checks-2).
-- The base layouts must be rebuilt from the current RTL, whose base netlists
-  are equivalent to the frozen ones but mapped differently, and from the
-  changed flow; `make signoff` from a clean checkout has not been run.
+  checks-2). Run cts-1 found the tree stage itself within -28 to +33 ps on a
+  scratch top; where top-2's 150 ps spread arises is not yet found.
 - The final revision's layouts, their sign-off, the base-against-final pin
   comparison and release 1.0.
-- The routed-database repair stage that adds cells is being developed and is
-  not in the flow yet; the flow's stage swaps thresholds only, so the last
-  hold misses stay.
 
-Known weaknesses: the replay's drop of 0.72% leaves little of its 0.75% and
-rests on typical-only memory models; the top's grid puts one strap pair at
-each partition's middle, where the drop analysis draws a block's current; the
-base equivalence proof is not a committed check; a swapped pair of flops is
-missed by the scan check with a chance of 1 in 2^32 per pair.
+Known weaknesses: the bank's hold of +4.0 ps at FF leaves less than the 4 to
+6 ps by which flat timing can read a block's hold worse; the replay's drop of
+0.72% in run signoff-2 left little of its 0.75% and rests on typical-only
+memory models; the top's grid puts one strap pair at each partition's middle,
+where the drop analysis draws a block's current; the base equivalence proof
+is not a committed check; a swapped pair of flops is missed by the scan check
+with a chance of 1 in 2^32 per pair; a rebuild of both partitions from the scan
+stage in this session had no cause that was found.
 
 ## Use
 
@@ -114,6 +129,8 @@ The ASAP7 platform is used where it lies, under `$FLOW_HOME/platforms/asap7`.
 | command | what it does |
 |---|---|
 | `make` | every level through detailed placement, under build/flow |
+| `make REVISION=final ...` | any target for the final revision, under build/flow_final, with signoff/*_final.toml |
+| `make -n TARGET` | which stages a source change redoes (the checksums are written as make starts) |
 | `make backend` and `make backend-spf_top` | clock trees, routing, repair, GDS and hand-off views of the partitions, then of the top |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each (partitions first), then the project's own checks |
 | `make own-checks` | flat timing, port-register clocks across levels, utilization, and the floorplan and SLVT checks on the routed databases; `make check-own-checks` shows each failing on a bad input |
