@@ -272,26 +272,16 @@ foreach report [glob -nocomplain $out/5_3_eco_drc.rpt*] {
   file delete $report
 }
 # the router can stop with DRT-1231 on a pin without an access point, on a net that the repair did not touch. the
-# nets of the pins that it names lose their wires too, and it routes again, at most three times.
-proc log_size {} {
-  global out
-  return [expr {[file exists $out/5_3_eco.log] ? [file size $out/5_3_eco.log] : 0}]
-}
+# nets of the pins that it names lose their wires too, and it routes again, at most three times. tee keeps the
+# router's messages even when it stops; the log file is not yet written out at that point.
 set attempt 0
 while 1 {
-  set log_start [log_size]
+  set router_log ""
   if {![catch {tee -variable router_log [list detailed_route \
     -output_drc $out/5_3_eco_drc.rpt \
     -drc_report_iter_step 1 \
     -verbose 1]} message]} break
-  if {![file readable $out/5_3_eco.log]} {
-    error "the router stopped ($message) and its log $out/5_3_eco.log cannot be read"
-  }
-  set file [open $out/5_3_eco.log]
-  seek $file $log_start
-  set text [read $file]
-  close $file
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $router_log]
   if {![llength $pins] || [incr attempt] > 3} {
     error "the router stopped: $message"
   }

@@ -64,11 +64,11 @@ What happened
      - 125 hold buffers, 250 nets changed, 2 unchanged nets dropped by the
        global router; the detailed route stopped with DRT-1231 (a scan-enable
        pin without an access point, on a net the repair did not touch), twice
-     - the stage's retry reads the router's log file, which OpenROAD had not
-       yet written out, so it found no pin to free; ``tee`` keeps the
-       router's messages even when it stops, and the retry should read those.
-       The bank keeps the threshold-swap stage (0 swaps, every wire as
-       routed).
+     - the stage's retry read the router's log file, which OpenROAD had not
+       yet written out, so it found no pin to free. ``tee`` keeps the
+       router's messages even when the router stops (tried on a small case),
+       and the retry now reads those; it has not yet met a real stop. The
+       bank keeps the threshold-swap stage (0 swaps, every wire as routed).
    * - replay, 10 ps in hand
      - 59 cells added, 2 resized, 3 threshold swaps, 127 nets changed, 17
        unchanged nets dropped by the global router; setup -2.84 to -3.13 ps

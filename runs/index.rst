@@ -142,6 +142,46 @@ A dash means that the stage was not reached or the figure was not measured.
      - 0
      - 0
      - 1,251
+   * - ``final-1``
+     - d72b83f
+     - ``spf_bank`` (final revision)
+     - floorplan
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2,925
+   * - ``final-1``
+     - d72b83f
+     - ``spf_replay`` (final revision)
+     - floorplan
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2,170
+   * - ``signoff-3``
+     - b2c4220
+     - ``spf_bank``
+     - sign-off
+     - +28.5
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 3,082
+   * - ``signoff-3``
+     - b2c4220
+     - ``spf_replay``
+     - detailed route
+     - -2.8
+     - --
+     - +7.3
+     - 0
+     - 0
+     - --
 
 Records
 -------

@@ -101,8 +101,9 @@ Open:
 - The routed-database repair that adds cells (run eco-1) works through
   repair and legal placement, but its detailed route stopped on the bank
   (DRT-1231, a pin without an access point) and its retry read the router's
-  log file before OpenROAD wrote it out; it has not run on the top, whose hold
-  misses it was built for. The bank keeps the threshold-swap repair.
+  log file before OpenROAD wrote it out (it now reads the router's messages
+  as captured, not yet tried on a real stop); it has not run on the top, whose
+  hold misses it was built for. The bank keeps the threshold-swap repair.
 - Flat timing misses hold by 0.9 ps, and 114 partition pins pair registers
   more than 50 ps apart at SS, from the spread of the top's own tree (run
   checks-2). Run cts-1 found the tree stage itself within -28 to +33 ps on a
