@@ -65,6 +65,11 @@ then ``signoff run signoff/spf_bank.toml`` at commit b2c4220::
      - pass
      - pass
 
+The same configuration was run once more with ``--record`` on the same
+databases (SIGNOFF PASS, 28 passed), which wrote the bank's figures above into
+runs/signoff.csv; the replay's rows there are still those of run
+``signoff-2``.
+
 Flow figures on the way (slow corner setup, fast corner hold, functional mode
 with the test controls free): clock tree -3.0 / +4.8 ps at 52.7%, global
 route +8.4 / +5.6 ps, routed repair +26.7 / +4.0 ps at 52.8%.

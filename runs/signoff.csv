@@ -2,18 +2,18 @@ name,figure,value
 spf_bank,bench_accept_rate_pct,100
 spf_bank,bench_drain_cycles,32
 spf_bank,bench_trigger_latency,16
-spf_bank,cell_area_um2,3102.64
+spf_bank,cell_area_um2,3081.86
 spf_bank,core_area_um2,9916.35
 spf_bank,die_area_um2,10378.4
 spf_bank,excepted_endpoints,0
 spf_bank,exceptions,4
-spf_bank,hold_slack_ns,0.005811
+spf_bank,hold_slack_ns,0.00404
 spf_bank,period_ns,1
-spf_bank,power_mw,20.3632
-spf_bank,setup_slack_ns,0.022566
-spf_bank,synth_cells,16871
+spf_bank,power_mw,20.3854
+spf_bank,setup_slack_ns,0.028513
+spf_bank,synth_cells,16666
 spf_bank,timed_endpoints,25236
-spf_bank,wire_length_um,115595
+spf_bank,wire_length_um,117501
 spf_replay,bench_accept_rate_pct,100
 spf_replay,bench_drain_cycles,32
 spf_replay,bench_trigger_latency,16
