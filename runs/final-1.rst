@@ -65,6 +65,15 @@ netlist, so the final revision's bank came out at 147.042 x 73.710 um, larger
 than the locked outline of 10,379 um2, and the base bank at 143.856 x 71.820
 um, off the outline frozen at RTL freeze.
 
+The pins are not yet the same. The project's pin comparison
+(``scripts/compare_pins.py``) run on the two revisions' floorplans finds 316
+differences in the bank and 296 in the replay: each floorplan places its pins
+after a first placement of its own netlist, so the two netlists give two pin
+orders. The final revision's floorplan has to take the base revision's pins,
+from a pin table generated from the base floorplan and committed with its
+generator; that is not done yet, and the final revision's layouts below are
+not usable for the hand-off until it is.
+
 The final revision's partitions were then taken through placement, clock
 tree, global and detailed routing at a low scheduling priority beside the base
 revision's runs; their routing had not finished when this record was written,

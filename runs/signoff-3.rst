@@ -88,4 +88,12 @@ which is clocked 113 ps ahead of the registers that the input budget refers
 to. The threshold-swap repair failed on it, and the cell-adding repair (59
 cells, 127 nets) was still routing when this record was written.
 
+The bank's pins moved against the routed database of run ``signoff-2``: the
+floorplan places them after a first placement of the netlist, which the
+current RTL maps differently. doc/pins/spf_bank.rst was generated again from
+this run's routed database (``scripts/pin_table.py``); the replay's and the
+top's tables are still those of the earlier databases, and the top has to be
+rebuilt on the new bank pins. The pins are to be frozen in a committed table
+that both revisions' floorplans take (run ``final-1``).
+
 Layout: runs/spf_bank_route.png.
