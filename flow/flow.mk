@@ -56,8 +56,17 @@ FLOW_BLOCKS_spf_top = $(foreach partition,$(FLOW_PARTITIONS),$(addprefix $(FLOW_
 $(FLOW_DIR)/%/2_1_scan.odb: $(FLOW_DIR)/%/1_synth.v $(call sum,flow/scan.tcl) $(FLOW_COMMON) $$(FLOW_BLOCKS_$$*)
 	$(FLOW_ENV) $(OPENROAD_RUN) flow/scan.tcl -log $(@D)/2_1_scan.log
 
-$(FLOW_DIR)/%/2_2_floorplan.odb: $(FLOW_DIR)/%/2_1_scan.odb $(call sum,flow/floorplan_%.tcl flow/outline.tcl) $(FLOW_COMMON)
+# the final revision's partitions take the base revision's pins from a table frozen from the base floorplans
+# (flow/pins, written by scripts/compare_pins.py export), so that both revisions have the same pins and layers
+ifeq ($(REVISION),final)
+FLOW_PIN_TABLE_spf_bank = flow/pins/spf_bank.txt
+FLOW_PIN_TABLE_spf_replay = flow/pins/spf_replay.txt
+endif
+FLOW_PIN_INPUTS = $(if $(FLOW_PIN_TABLE_$*),$(call sum,$(FLOW_PIN_TABLE_$*) scripts/compare_pins.py))
+
+$(FLOW_DIR)/%/2_2_floorplan.odb: $(FLOW_DIR)/%/2_1_scan.odb $(call sum,flow/floorplan_%.tcl flow/outline.tcl) $(FLOW_COMMON) $$(FLOW_PIN_INPUTS)
 	$(FLOW_ENV) $(OPENROAD_RUN) flow/floorplan_$*.tcl -log $(@D)/2_2_floorplan.log
+	$(if $(FLOW_PIN_TABLE_$*),openroad -python -no_init -no_splash -exit scripts/compare_pins.py apply $@ $(FLOW_PIN_TABLE_$*) $@)
 
 FLOW_PDN_spf_bank = flow/pdn_partition.tcl
 FLOW_PDN_spf_replay = flow/pdn_partition.tcl
