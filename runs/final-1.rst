@@ -69,13 +69,16 @@ The pins are not yet the same. The project's pin comparison
 (``scripts/compare_pins.py``) run on the two revisions' floorplans finds 316
 differences in the bank and 296 in the replay: each floorplan places its pins
 after a first placement of its own netlist, so the two netlists give two pin
-orders. The final revision's floorplan has to take the base revision's pins,
-from a pin table generated from the base floorplan and committed with its
-generator; that is not done yet, and the final revision's layouts below are
-not usable for the hand-off until it is.
+orders. Since commit 09edfd1 the final revision's partition floorplans take the base
+revision's pins from tables frozen from the base floorplans of this session
+(flow/pins, written by ``scripts/compare_pins.py export``): with the bank's
+table applied, the final bank's floorplan matches the base floorplan in the
+pin comparison (317 pins and the outline). The top's pins are not frozen yet,
+and the base revision's own floorplans still place their pins from the
+netlist; the tables are to drive both revisions once the base is rebuilt.
 
-The final revision's partitions were then taken through placement, clock
-tree, global and detailed routing at a low scheduling priority beside the base
-revision's runs; their routing had not finished when this record was written,
-and nothing of their layout is judged here. The base's runs of the same
+The final revision's partitions were taken through placement, clock tree,
+global and into detailed routing at a low scheduling priority beside the base
+revision's runs, on the unfrozen pins; that build was stopped, and a new one on
+the frozen pins was started. Nothing of their layout is judged here. The base's runs of the same
 session are in run ``signoff-3``.

@@ -109,7 +109,10 @@ Open:
   checks-2). Run cts-1 found the tree stage itself within -28 to +33 ps on a
   scratch top; where top-2's 150 ps spread arises is not yet found.
 - The final revision's layouts, their sign-off, the base-against-final pin
-  comparison and release 1.0.
+  comparison on routed databases and release 1.0. The partitions' pins are
+  frozen in tables from the base floorplans and the final revision takes them
+  (its bank floorplan matches the base's, run final-1); the top's pins are not
+  frozen yet.
 
 Known weaknesses: the bank's hold of +4.0 ps at FF leaves less than the 4 to
 6 ps by which flat timing can read a block's hold worse; the replay's drop of
