@@ -121,7 +121,10 @@ revision's RTL (run ``function-3``). T1 is fixed in the RTL of both revisions.
      - Confidence arithmetic and masking are in the banks. Growth budgets are
        14% of a bank's logic area and 8% of the replay's.
      - Final revision's first synthesis and floorplan utilization against the
-       budgets.
+       budgets: in the frozen outlines the final revision's standard cells take
+       8.9% (bank) and 6.9% (replay) more area than the base, and it starts at
+       51.18% and 53.14% (run ``final-1``). Its routed utilization is not
+       measured yet.
    * - R11
      - minor
      - A stream stalled while the log laps it twice passes a one-bit lap check
