@@ -72,8 +72,12 @@ What happened
    * - replay, 10 ps in hand
      - 59 cells added, 2 resized, 3 threshold swaps, 127 nets changed, 17
        unchanged nets dropped by the global router; setup -2.84 to -3.13 ps
-       at SS, hold 10.0 ps at FF in every mode
-     - see below
+       at SS, hold 10.0 ps at FF in every mode. The detailed route ran
+       iterations 0 and 1 (656 and 523 violations) and stopped in iteration 2
+       with DRT-1231 on a scan input of an issue-queue register, after about
+       70 minutes
+     - the same stop as the bank's, met by the same old retry; the replay's
+       stage was started again with the fixed retry at landing
 
 The replay's setup miss is a clock-gating check: ``pf_ready`` reaches the
 enable of an issue-queue slot's clock gate through eight cells, and the gate

@@ -86,7 +86,8 @@ setup -2.84 ps at SS in functional mode on the extracted wires, a
 clock-gating check from ``pf_ready`` into an issue-queue slot's clock gate,
 which is clocked 113 ps ahead of the registers that the input budget refers
 to. The threshold-swap repair failed on it, and the cell-adding repair (59
-cells, 127 nets) was still routing when this record was written.
+cells, 127 nets) stopped in its third routing iteration on a pin without an
+access point (run ``eco-1``).
 
 The bank's pins moved against the routed database of run ``signoff-2``: the
 floorplan places them after a first placement of the netlist, which the

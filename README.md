@@ -38,7 +38,7 @@ abstract memory models and are estimates.
 | starting utilization, base, frozen outlines | bank 49%, replay 50% | 48.77%, 50.04% | final-1 | d72b83f |
 | starting utilization, final revision, same outlines | at most 53%, 54% | 51.18%, 53.14% | final-1 | d72b83f |
 | SLVT share per level | at most 28% | 1.68%, 1.14%, 0.62% (routed) | checks-1 | 96f1056 |
-| partition sign-off, base, current RTL | SIGNOFF PASS | bank PASS; replay not signed off (setup -2.84 ps at SS in the flow, repair still routing) | signoff-3 | b2c4220 |
+| partition sign-off, base, current RTL | SIGNOFF PASS | bank PASS; replay not signed off (setup -2.84 ps at SS in the flow; its routed repair stopped) | signoff-3 | b2c4220 |
 | partition sign-off, base, RTL before the final revision's logic | SIGNOFF PASS | PASS at both | signoff-2 | bank 30eb43f, replay 96f1056 |
 | setup at SS / hold at FF, partitions | not negative | bank +28.5 / +4.0 ps (signoff-3); replay +8.1 / +5.5 ps (signoff-2, older netlist) | signoff-3, signoff-2 | b2c4220, 96f1056 |
 | static IR drop inside a partition (estimate) | at most 0.75% | bank 0.49% (signoff-3), replay 0.72% (signoff-2) | signoff-3, signoff-2 | b2c4220, 96f1056 |
@@ -92,15 +92,16 @@ Open:
   2.84 ps at SS on the extracted wires, a clock-gating check from `pf_ready`
   into an issue-queue slot's clock gate, which is clocked 113 ps ahead of the
   registers that the input budget refers to. Threshold swaps and sizing do not
-  close it, and the cell-adding repair was still routing at this commit. Its
+  close it, and the cell-adding repair stopped in routing on a pin without an
+  access point (run eco-1). Its
   sign-off of run signoff-2 was on the RTL before the final revision's logic.
 - The top was not rebuilt on the partitions of this session: its latest run is
   top-2 (hold -7.7 ps at FF on scan inputs, two slews at 325 ps, both in
   signoff/pending), and `make signoff` from a clean checkout has not been run
   through.
 - The routed-database repair that adds cells (run eco-1) works through
-  repair and legal placement, but its detailed route stopped on the bank
-  (DRT-1231, a pin without an access point) and its retry read the router's
+  repair and legal placement, but its detailed route stopped on the bank and
+  on the replay (DRT-1231, a pin without an access point) and its retry read the router's
   log file before OpenROAD wrote it out (it now reads the router's messages
   as captured, not yet tried on a real stop); it has not run on the top, whose
   hold misses it was built for. The bank keeps the threshold-swap repair.
