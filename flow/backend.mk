@@ -8,7 +8,9 @@ $(addprefix backend-,$(FLOW_PARTITIONS)): backend-%: $(FLOW_DIR)/%/6_final.gds $
 
 # the top is done with its layout, into which the partitions' layouts are merged
 backend-spf_top: $(FLOW_DIR)/spf_top/6_final.gds
-FLOW_GDS_spf_top = $(foreach partition,$(FLOW_PARTITIONS),$(FLOW_DIR)/$(partition)/6_final.gds)
+# named in a rule of its own: make uses no pattern rule twice in one chain, so the partitions' layouts, made by the
+# same pattern as the top's, would otherwise count as impossible while they do not exist yet
+$(FLOW_DIR)/spf_top/6_final.gds: $(foreach partition,$(FLOW_PARTITIONS),$(FLOW_DIR)/$(partition)/6_final.gds)
 
 # clock tree and routing, repaired at the slow and fast corners
 FLOW_CTS_spf_top = flow/cts_top.tcl
@@ -36,7 +38,7 @@ $(FLOW_DIR)/%/5_3_eco.odb: $(FLOW_DIR)/%/5_2_detail_route.odb $$(call sum,$$(or 
 $(FLOW_DIR)/%/6_final.odb $(FLOW_DIR)/%/6_final.def &: $(FLOW_DIR)/%/5_3_eco.odb $(call sum,flow/finish.tcl) $(FLOW_COMMON)
 	$(FLOW_ENV) $(OPENROAD_RUN) flow/finish.tcl -log $(@D)/6_final.log
 
-$(FLOW_DIR)/%/6_final.gds: $(FLOW_DIR)/%/6_final.def $(call sum,flow/gds.py flow/levels/%.tcl) $$(FLOW_GDS_$$*)
+$(FLOW_DIR)/%/6_final.gds: $(FLOW_DIR)/%/6_final.def $(call sum,flow/gds.py flow/levels/%.tcl)
 	$(FLOW_ENV) klayout -b -r flow/gds.py > $(@D)/6_final_gds.log 2>&1
 
 # hand-off views, one corner a session; the slow session also writes the abstract, netlist, parasitics and constraints

@@ -37,6 +37,13 @@ proc add_scenes {} {
 set checkpoint 5_2_detail_route
 source flow/open_corners.tcl
 set ::clock_tree_built 1
+# the replay's routed hold is 7.3 ps at FF, and its 59 hold buffers for a margin of 10 ps stopped the router on a
+# pin without an access point (DRT-1231, run eco-1). it keeps the hold that it has, and repairs setup by threshold
+# swaps alone, so that every wire stays as routed.
+if {$level eq "spf_replay"} {
+  set eco_hold_margin 5
+  set eco_setup_moves vt_swap
+}
 if {![info exists eco_hold_margin]} {
   set eco_hold_margin 10
 }
@@ -137,6 +144,30 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $wires] of [llength $signal_nets] signal nets routed"
 
+# clock gates come from synthesis in the low-threshold flavour, which the repair does not change. a gate whose enable
+# is within the setup margin takes the super-low-threshold flavour of its size: the same footprint and pins, and a
+# setup time 13 ps shorter at SS (ICGx2, 53.6 against 40.5 ps on the replay's pf_ready path into an issue-queue slot's
+# gate, run signoff-4). its output then switches a few ps earlier, which the hold repair below sees.
+set gate_swaps 0
+foreach inst [$block getInsts] {
+  set was [[$inst getMaster] getName]
+  if {![regexp {^(ICG\w+)_ASAP7_75t_L$} $was match size]} continue
+  set enable [get_pins -quiet [$inst getName]/ENA]
+  if {![llength $enable]} {
+    error "clock gate [$inst getName] has no ENA pin"
+  }
+  set slack [get_property $enable slack_max]
+  if {$slack eq "" || $slack >= 20} continue
+  set now [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+  if {$now eq "NULL" || ![$inst swapMaster $now]} {
+    error "clock gate [$inst getName] could not take ${size}_ASAP7_75t_SL"
+  }
+  puts [format "eco: clock gate %s enable slack %.2f ps, %s to %s" [$inst getName] $slack $was [$now getName]]
+  incr gate_swaps
+}
+puts "eco: $gate_swaps clock gates take the super-low threshold"
+scene_slacks gates
+
 # setup by threshold swaps, sizing and pin swaps, then hold by delay cells and sizing. the global router watches every change (a swap
 # outside its watch crashed it), routes the changed nets, and drops the detailed wires of the nets that it reroutes,
 # which the detailed router then routes again. slews are not repaired here: repair_design walks every net and stops
@@ -202,231 +233,270 @@ if {[llength [$block getInsts]] != [dict size $cells] + $added} {
 }
 puts "eco: $added cells added, $resized resized, $swapped threshold swaps, [llength $locked] cells locked"
 
-# only the new and resized cells move
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+# swaps alone keep every footprint and pin, so the swaps go onto an untouched copy of the routed database and no net
+# is routed again
+set rerouted [expr {$added > 0 || $resized > 0}]
+if {!$rerouted} {
+  set routed [odb::dbDatabase_create]
+  odb::read_db $routed $out/$checkpoint.odb
+  set routed_block [[$routed getChip] getBlock]
+  foreach inst [$block getInsts] {
+    set now [$inst getMaster]
+    set copy [$routed_block findInst [$inst getName]]
+    if {$copy eq "NULL"} {
+      error "[$inst getName] is not in the routed database"
+    }
+    if {[[$copy getMaster] getName] ne [$now getName] && ![$copy swapMaster [$routed findMaster [$now getName]]]} {
+      error "[$inst getName] could not take [$now getName] in the routed database"
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set copy [$routed_block findNet [$net getName]]
+    if {$copy eq "NULL" || [net_pins $copy] ne [dict get $pins [$net getName]]} {
+      error "net [$net getName] differs from the routed database"
+    }
+  }
+  odb::write_db $routed $out/5_3_eco.odb
+  odb::dbDatabase_destroy $routed
+  set changed {}
+  set dropped {}
+  set kept [dict size $wires]
+  set repaired {}
+  set beside {}
+  set counts {}
+  puts "eco: swaps only, every net keeps its routed wire"
 }
-check_placement -verbose
 
-# nets whose pins changed or moved lose their wires; every other net keeps its own
-set changed {}
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells $name]} {
-    lassign [dict get $cells $name] was location orient
-    if {$location eq [$inst getLocation] && $orient eq [$inst getOrient] && [same_footprint $was [[$inst getMaster] getName]]} continue
-    if {$location ne [$inst getLocation]} {
-      incr moved
-    }
+# cells added or resized: only they move, and the changed nets are routed again
+if {$rerouted} {
+  # only the new and resized cells move
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set changed [$net getName] 1
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-  set name [$net getName]
-  if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
-    dict set changed $name 1
-  }
-}
-set destroyed 0
-foreach name [dict keys $changed] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-set removed 0
-foreach name $signal_nets {
-  if {[$block findNet $name] eq "NULL"} {
-    incr removed
-  }
-}
-puts "eco: [dict size $changed] nets changed ($destroyed had wires, $removed removed), $moved resized cells moved"
-global_route -end_incremental
+  check_placement -verbose
 
-# the global router drops the wires of the nets that it reroutes; those outside the changed set are listed
-set dropped {}
-dict for {name data} $wires {
-  if {[dict exists $changed $name]} continue
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] eq "NULL"} {
-    lappend dropped $name
-  }
-}
-puts "eco: [llength $dropped] unchanged nets lost their wires in global routing: [lrange $dropped 0 9]"
-
-# the router keeps every net that still has its wires through its first three iterations and routes the others.
-# from the fourth on it repairs what it finds, which can move nearby wires, so every iteration's violations are
-# written to tell those nets.
-set top_layer [lindex [split $routing_layers -] end]
-set_routing_layers -signal $routing_layers -clock M4-$top_layer
-foreach report [glob -nocomplain $out/5_3_eco_drc.rpt*] {
-  file delete $report
-}
-# the router can stop with DRT-1231 on a pin without an access point, on a net that the repair did not touch. the
-# nets of the pins that it names lose their wires too, and it routes again, at most three times. tee keeps the
-# router's messages even when it stops; the log file is not yet written out at that point.
-set attempt 0
-while 1 {
-  set router_log ""
-  if {![catch {tee -variable router_log [list detailed_route \
-    -output_drc $out/5_3_eco_drc.rpt \
-    -drc_report_iter_step 1 \
-    -verbose 1]} message]} break
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $router_log]
-  if {![llength $pins] || [incr attempt] > 3} {
-    error "the router stopped: $message"
-  }
-  foreach {match pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {\\ {}} $pin]]
+  # nets whose pins changed or moved lose their wires; every other net keeps its own
+  set changed {}
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name]} {
+      lassign [dict get $cells $name] was location orient
+      if {$location eq [$inst getLocation] && $orient eq [$inst getOrient] && [same_footprint $was [[$inst getMaster] getName]]} continue
+      if {$location ne [$inst getLocation]} {
+        incr moved
+      }
     }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "the router named $pin, which is on no net"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set changed [$net getName] 1
+      }
     }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set name [$net getName]
+    if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
+      dict set changed $name 1
+    }
+  }
+  set destroyed 0
+  foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-    }
-    dict set changed [$net getName] 1
-    puts "eco: $pin has no access point; [$net getName] is routed again"
-  }
-}
-set iterations [regexp -all -inline -line {DRT-0199\]\s+Number of violations = ([0-9]+)} $router_log]
-if {![llength $iterations]} {
-  error "the router reported no iteration"
-}
-set counts [lmap {line count} $iterations {set count}]
-puts "eco: router violations by iteration: $counts"
-if {[lindex $counts end] != 0} {
-  error "the router left [lindex $counts end] violations at its last iteration"
-}
-
-# nets named by the router's violations, and where the violations lay
-set named [dict create]
-set markers {}
-foreach report [glob -nocomplain $out/5_3_eco_drc.rpt*] {
-  set file [open $report]
-  set text [read $file]
-  close $file
-  foreach {match kind name} [regexp -all -inline {(net|iterm):(\S+)} $text] {
-    if {$kind eq "iterm"} {
-      set iterm [$block findITerm $name]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-      set name [[$iterm getNet] getName]
-    }
-    dict set named $name 1
-  }
-  foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-    lappend markers [lmap value [list $x1 $y1 $x2 $y2] {ord::microns_to_dbu $value}]
-  }
-}
-
-# distance from a net's wire to the nearest violation, in um
-proc marker_distance {wire} {
-  global markers
-  set xs {}
-  set ys {}
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
-      lassign [$decoder getPoint] x y
-      lappend xs $x
-      lappend ys $y
+      incr destroyed
     }
   }
-  if {![llength $xs]} {
-    return 1e9
+  set removed 0
+  foreach name $signal_nets {
+    if {[$block findNet $name] eq "NULL"} {
+      incr removed
+    }
   }
-  set left [tcl::mathfunc::min {*}$xs]
-  set right [tcl::mathfunc::max {*}$xs]
-  set bottom [tcl::mathfunc::min {*}$ys]
-  set top [tcl::mathfunc::max {*}$ys]
-  set nearest 1e9
-  foreach marker $markers {
-    lassign $marker x1 y1 x2 y2
-    set dx [expr {max(0, max($x1 - $right, $left - $x2))}]
-    set dy [expr {max(0, max($y1 - $top, $bottom - $y2))}]
-    set nearest [expr {min($nearest, hypot($dx, $dy))}]
-  }
-  return [ord::dbu_to_microns [expr {round($nearest)}]]
-}
+  puts "eco: [dict size $changed] nets changed ($destroyed had wires, $removed removed), $moved resized cells moved"
+  global_route -end_incremental
 
-# every other net must keep exactly the wire it had. in repairing a violation the router reroutes what lies in its
-# window of a few gcells, so a net that it changed without naming it must pass within such a window of a violation.
-set window 10.0
-set kept 0
-set repaired {}
-set beside {}
-set unexplained {}
-dict for {name data} $wires {
-  if {[dict exists $changed $name] || $name in $dropped} continue
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-    lappend unexplained $name
-  } elseif {[wire_data [$net getWire]] eq $data} {
-    incr kept
-  } elseif {[dict exists $named $name]} {
-    lappend repaired $name
-  } elseif {[marker_distance [$net getWire]] <= $window} {
-    lappend beside $name
-  } else {
-    lappend unexplained $name
+  # the global router drops the wires of the nets that it reroutes; those outside the changed set are listed
+  set dropped {}
+  dict for {name data} $wires {
+    if {[dict exists $changed $name]} continue
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+      lappend dropped $name
+    }
   }
-}
-foreach name [concat $beside $unexplained] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    puts "eco: $name changed, [marker_distance [$net getWire]] um from the nearest violation"
-  }
-}
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [llength [net_pins $net]] > 1 && [$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
-  }
-}
-puts "eco: $kept nets kept their wires, [llength $repaired] named by the router's violations,\
-  [llength $beside] within $window um of one, [llength $unexplained] changed otherwise"
-if {[llength $unexplained] || [llength $unrouted]} {
-  write_db $out/5_3_eco_rejected.odb
-}
-if {[llength $unexplained]} {
-  error "[llength $unexplained] nets that the repair left alone changed away from any violation: [lrange $unexplained 0 9]"
-}
-if {[llength $unrouted]} {
-  error "[llength $unrouted] nets have no wire: [lrange $unrouted 0 9]"
-}
-puts "eco: repair, placement and routing took [expr {[clock seconds] - $started}] s"
+  puts "eco: [llength $dropped] unchanged nets lost their wires in global routing: [lrange $dropped 0 9]"
 
-# the database is written ahead of the extraction, which reorders the wires again
-write_db $out/5_3_eco.odb
+  # the router keeps every net that still has its wires through its first three iterations and routes the others.
+  # from the fourth on it repairs what it finds, which can move nearby wires, so every iteration's violations are
+  # written to tell those nets.
+  set top_layer [lindex [split $routing_layers -] end]
+  set_routing_layers -signal $routing_layers -clock M4-$top_layer
+  foreach report [glob -nocomplain $out/5_3_eco_drc.rpt*] {
+    file delete $report
+  }
+  # the router can stop with DRT-1231 on a pin without an access point, on a net that the repair did not touch. the
+  # nets of the pins that it names lose their wires too, and it routes again, at most three times. tee keeps the
+  # router's messages even when it stops; the log file is not yet written out at that point.
+  set attempt 0
+  while 1 {
+    set router_log ""
+    if {![catch {tee -variable router_log [list detailed_route \
+      -output_drc $out/5_3_eco_drc.rpt \
+      -drc_report_iter_step 1 \
+      -verbose 1]} message]} break
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $router_log]
+    if {![llength $pins] || [incr attempt] > 3} {
+      error "the router stopped: $message"
+    }
+    foreach {match pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ {}} $pin]]
+      }
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "the router named $pin, which is on no net"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set changed [$net getName] 1
+      puts "eco: $pin has no access point; [$net getName] is routed again"
+    }
+  }
+  set iterations [regexp -all -inline -line {DRT-0199\]\s+Number of violations = ([0-9]+)} $router_log]
+  if {![llength $iterations]} {
+    error "the router reported no iteration"
+  }
+  set counts [lmap {line count} $iterations {set count}]
+  puts "eco: router violations by iteration: $counts"
+  if {[lindex $counts end] != 0} {
+    error "the router left [lindex $counts end] violations at its last iteration"
+  }
+
+  # nets named by the router's violations, and where the violations lay
+  set named [dict create]
+  set markers {}
+  foreach report [glob -nocomplain $out/5_3_eco_drc.rpt*] {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    foreach {match kind name} [regexp -all -inline {(net|iterm):(\S+)} $text] {
+      if {$kind eq "iterm"} {
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set name [[$iterm getNet] getName]
+      }
+      dict set named $name 1
+    }
+    foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+      lappend markers [lmap value [list $x1 $y1 $x2 $y2] {ord::microns_to_dbu $value}]
+    }
+  }
+
+  # distance from a net's wire to the nearest violation, in um
+  proc marker_distance {wire} {
+    global markers
+    set xs {}
+    set ys {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {![llength $xs]} {
+      return 1e9
+    }
+    set left [tcl::mathfunc::min {*}$xs]
+    set right [tcl::mathfunc::max {*}$xs]
+    set bottom [tcl::mathfunc::min {*}$ys]
+    set top [tcl::mathfunc::max {*}$ys]
+    set nearest 1e9
+    foreach marker $markers {
+      lassign $marker x1 y1 x2 y2
+      set dx [expr {max(0, max($x1 - $right, $left - $x2))}]
+      set dy [expr {max(0, max($y1 - $top, $bottom - $y2))}]
+      set nearest [expr {min($nearest, hypot($dx, $dy))}]
+    }
+    return [ord::dbu_to_microns [expr {round($nearest)}]]
+  }
+
+  # every other net must keep exactly the wire it had. in repairing a violation the router reroutes what lies in its
+  # window of a few gcells, so a net that it changed without naming it must pass within such a window of a violation.
+  set window 10.0
+  set kept 0
+  set repaired {}
+  set beside {}
+  set unexplained {}
+  dict for {name data} $wires {
+    if {[dict exists $changed $name] || $name in $dropped} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      lappend unexplained $name
+    } elseif {[wire_data [$net getWire]] eq $data} {
+      incr kept
+    } elseif {[dict exists $named $name]} {
+      lappend repaired $name
+    } elseif {[marker_distance [$net getWire]] <= $window} {
+      lappend beside $name
+    } else {
+      lappend unexplained $name
+    }
+  }
+  foreach name [concat $beside $unexplained] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      puts "eco: $name changed, [marker_distance [$net getWire]] um from the nearest violation"
+    }
+  }
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [llength [net_pins $net]] > 1 && [$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  puts "eco: $kept nets kept their wires, [llength $repaired] named by the router's violations,\
+    [llength $beside] within $window um of one, [llength $unexplained] changed otherwise"
+  if {[llength $unexplained] || [llength $unrouted]} {
+    write_db $out/5_3_eco_rejected.odb
+  }
+  if {[llength $unexplained]} {
+    error "[llength $unexplained] nets that the repair left alone changed away from any violation: [lrange $unexplained 0 9]"
+  }
+  if {[llength $unrouted]} {
+    error "[llength $unrouted] nets have no wire: [lrange $unrouted 0 9]"
+  }
+  puts "eco: repair, placement and routing took [expr {[clock seconds] - $started}] s"
+
+  # the database is written ahead of the extraction, which reorders the wires again
+  write_db $out/5_3_eco.odb
+}
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/5_3_eco.spef
 foreach scene [dict keys $scenes] {
   read_spef -corner $scene $out/5_3_eco.spef
 }
-scene_slacks rerouted
+scene_slacks final
 
 # stage summary with every mode's scenes, and what the repair did
 set corners $scenes
 write_summary 5_3_eco
 set summary [open $out/5_3_eco.rpt a]
 foreach {label value} [list \
-  cells_added $added cells_resized $resized threshold_swaps $swapped nets_rerouted [dict size $changed] \
+  cells_added $added cells_resized $resized threshold_swaps $swapped clock_gate_swaps $gate_swaps nets_rerouted [dict size $changed] \
   nets_lost_in_groute [llength $dropped] nets_kept $kept nets_named_by_router [llength $repaired] \
   nets_near_violations [llength $beside] router_iterations [llength $counts] \
-  violations_first_iter [lindex $counts 0] violations_last_iter [lindex $counts end]] {
+  violations_first_iter [expr {[llength $counts] ? [lindex $counts 0] : 0}] \
+  violations_last_iter [expr {[llength $counts] ? [lindex $counts end] : 0}]] {
   puts $summary [format "%-22s %9d" $label $value]
 }
 close $summary
