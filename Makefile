@@ -8,6 +8,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/checks.mk
 include flow/handoff.mk
+include flow/equivalence.mk
 
 all: flow
 
@@ -65,7 +66,7 @@ signoff-spf_top: signoff-spf_bank signoff-spf_replay
 $(addprefix signoff-,$(LEVELS)): signoff-%: backend-%
 	signoff run signoff/$*$(REVISION_SUFFIX).toml
 
-ci: check-cases fourstate function flow-ci vt-ci early
+ci: check-cases fourstate function flow-ci vt-ci early base-equivalence check-base-equivalence
 
 clean:
 	rm -rf build/*
