@@ -68,6 +68,33 @@ proc tree_leaves {root} {
   }
   return $leaves
 }
+# centres of the core's M5 ground straps that cross a height, in rising order, leaving out straps over macros
+proc strap_columns {y} {
+  global block
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set columns {}
+  foreach swire [[$block findNet VSS] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box yMin] > $y || [$box yMax] < $y} continue
+      set over 0
+      foreach macro $macros {
+        if {[$box xMax] > [$macro xMin] && [$box xMin] < [$macro xMax] && [$box yMax] > [$macro yMin] && [$box yMin] < [$macro yMax]} {
+          set over 1
+        }
+      }
+      if {!$over} {
+        lappend columns [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  return [lsort -integer -unique $columns]
+}
+
 foreach memory_clock $memory_clocks {
   lassign $memory_clock iterm root
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -88,13 +115,24 @@ foreach memory_clock $memory_clocks {
     set feed [[[$above getInst] findITerm A] getNet]
   }
   set index [lsearch $memory_clocks $memory_clock]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] memory_clock_buffer_$index]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master memory_clock_buffer_$index]
   set net [odb::dbNet_create $block memory_clock_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  $buffer setLocation [expr {$pin_x - [ord::microns_to_dbu 2.0]}] $pin_y
+
+  # the buffer stands on the nearest core strap within 8 um west of the pin. 2 um from the pin, two of them at the
+  # end of a rail 4.5 um past the last strap dropped VSS by 0.82% in the replay (run signoff-4).
+  set x [expr {$pin_x - [ord::microns_to_dbu 2.0]}]
+  set reach [ord::microns_to_dbu 8.0]
+  foreach column [strap_columns $pin_y] {
+    if {$column < $pin_x && $pin_x - $column <= $reach} {
+      set x [expr {$column - [$master getWidth] / 2}]
+    }
+  }
+  $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
   puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] through [$buffer getName] from [$feed getName], beside [$nearest getName]"
 }
