@@ -65,8 +65,10 @@ Closed:
   the third reviewed the final revision's specification (T1 to T10).
 - RTL of every level at full size for both revisions, the final revision's
   accuracy throttling selected by the revision package in the same modules.
-  With the base package every level was proved equivalent to the frozen logic
-  by a check outside the repository.
+  With the base package every level is proved equivalent to the frozen logic
+  of commit 7cf6129 by `make base-equivalence`, which runs in CI and is seen
+  to fail on two changed copies of the replay's RTL
+  (`make check-base-equivalence`).
 - Reference model of both revisions, generated cases and the self-checking
   bench, passing at every level on both revisions with 100% line and branch
   coverage, measured in CI with the mutants (runs function-3, function-4).
@@ -120,7 +122,8 @@ Known weaknesses: the bank's hold of +4.0 ps at FF leaves less than the 4 to
 0.72% in run signoff-2 left little of its 0.75% and rests on typical-only
 memory models; the top's grid puts one strap pair at each partition's middle,
 where the drop analysis draws a block's current; the base equivalence proof
-is not a committed check; a swapped pair of flops is missed by the scan check
+takes the clock gates and memories as black boxes and compares only their
+pins; a swapped pair of flops is missed by the scan check
 with a chance of 1 in 2^32 per pair; a rebuild of both partitions from the scan
 stage in this session had no cause that was found.
 
