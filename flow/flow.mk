@@ -9,15 +9,18 @@ else
 $(error REVISION is base or final, not $(REVISION))
 endif
 FLOW_DIR := build/flow$(REVISION_SUFFIX)
-# pinned: a run repeats exactly only at the same thread count
+# pinned: a run repeats exactly only at the same thread count. the top runs alone once the partitions are built,
+# and its detailed route took an hour at 6 threads (run top-2)
 FLOW_THREADS ?= 6
+FLOW_THREADS_spf_top ?= 12
+FLOW_LEVEL_THREADS = $(or $(FLOW_THREADS_$*),$(FLOW_THREADS))
 FLOW_LEVELS := spf_bank spf_replay spf_top
 FLOW_PARTITIONS := spf_bank spf_replay
 SUM_DIR := build/sums
 sum = $(patsubst %,$(SUM_DIR)/%.sum,$(1))
 FLOW_COMMON := $(call sum,flow/platform.tcl flow/open.tcl flow/levels/%.tcl constraints/%.sdc)
-FLOW_ENV = LEVEL=$* FLOW_DIR=$(FLOW_DIR) FLOW_OUT=$(@D) THREADS=$(FLOW_THREADS) TMPDIR=/tmp QT_QPA_PLATFORM=offscreen
-OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+FLOW_ENV = LEVEL=$* FLOW_DIR=$(FLOW_DIR) FLOW_OUT=$(@D) THREADS=$(FLOW_LEVEL_THREADS) TMPDIR=/tmp QT_QPA_PLATFORM=offscreen
+OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(FLOW_LEVEL_THREADS)
 
 .PHONY: flow flow-ci flow-check $(addprefix flow-,$(FLOW_LEVELS))
 .SECONDEXPANSION:
