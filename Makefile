@@ -1,7 +1,7 @@
 LEVELS := spf_bank spf_replay spf_top
 SIGNOFF_DIR := build/signoff
 
-.PHONY: all ci cases check-cases fourstate function early scan vt vt-ci signoff $(addprefix signoff-,$(LEVELS)) clean
+.PHONY: all ci cases check-cases fourstate function early scan vt vt-ci signoff gatesim-figures check-gatesim-figures $(addprefix signoff-,$(LEVELS)) clean
 .DEFAULT_GOAL := all
 
 include flow/flow.mk
@@ -57,6 +57,18 @@ vt-%: $(FLOW_DIR)/%/3_3_place.odb $(call sum,scripts/check_vt.tcl)
 vt-ci: $(FLOW_DIR)/spf_bank/3_2_stitch.odb $(call sum,scripts/check_vt.tcl)
 	LEVEL=spf_bank CHECKPOINT=3_2_stitch openroad -no_init -no_splash -exit scripts/check_vt.tcl
 
+# FIGURE lines of the sign-off gate-level runs on every level's final netlist, per revision, and the collector
+# failing on a failed run
+gatesim-figures:
+	python3 scripts/gatesim_figures.py runs/gatesim_$(REVISION).csv \
+	  $(foreach level,$(LEVELS),$(level):$(REVISION):$(SIGNOFF_DIR)/$(level)$(REVISION_SUFFIX))
+
+check-gatesim-figures:
+	mkdir -p $(SIGNOFF_DIR)
+	! python3 scripts/gatesim_figures.py $(SIGNOFF_DIR)/failing_figures.csv spf_top:base:tests/cases/gatesim/failing \
+	  > $(SIGNOFF_DIR)/failing_figures.log
+	grep "^FAIL .* holds a failing run" $(SIGNOFF_DIR)/failing_figures.log
+
 # full sign-off from a clean checkout: every level to GDS and views, the partitions' runs first, since the top's
 # levels check reads them, then the project's own checks
 signoff: signoff-spf_top own-checks
@@ -66,7 +78,7 @@ signoff-spf_top: signoff-spf_bank signoff-spf_replay
 $(addprefix signoff-,$(LEVELS)): signoff-%: backend-%
 	signoff run signoff/$*$(REVISION_SUFFIX).toml
 
-ci: check-cases fourstate function flow-ci vt-ci early base-equivalence check-base-equivalence
+ci: check-cases fourstate function flow-ci vt-ci early base-equivalence check-base-equivalence check-gatesim-figures
 
 clean:
 	rm -rf build/*
