@@ -157,8 +157,10 @@ revision's RTL (run ``function-3``). T1 is fixed in the RTL of both revisions.
      - Shares of 2.25% for the top and 0.75% in a partition, with feed points
        as wide as the bump pads.
      - ``signoff`` ir, static drop as an estimate on typical-only memory
-       models. The partitions are within their 0.75% in run ``signoff-2``
-       (bank 0.45%, replay 0.72%). At the top, run ``top-1`` gave 3.95% on
+       models. The partitions are within their 0.75% in run ``signoff-4``
+       (bank 0.49%, replay 0.49%). The replay read 0.82% there with two
+       memory clock buffers at the end of a rail past the last strap, and
+       passed once the tree stage stood them on the strap. At the top, run ``top-1`` gave 3.95% on
        VDD and 4.30% on VSS against its 2.25%, at ``u_bank0``; with the grid of
        run ``pdn-1``, run ``top-2`` gives 1.34% (9.4 mV).
    * - R15
