@@ -89,10 +89,10 @@ if {$sdc_mode eq "func"} {
   set_output_delay {*}$port -max 400 $port_test_outputs
   set_output_delay {*}$port -min 0 $port_test_outputs
 
-  # the resets are asynchronous and reach only their synchronizers and the port enables, bounded to one core period.
-  # their release is held like a data input, as in the test modes, so that the synchronizers' removal check is met
-  # in every mode.
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+  # the resets reach only their synchronizers and the port enables. they are timed like data inputs against the mean
+  # clock arrival, as in the partitions and the test modes, so that the synchronizers' recovery and removal checks
+  # are met in every mode. a maximum delay that ignores clock latency would still count the reference register's
+  # latency in the input delay, and left the far bank's reset 16 ps for 445 ps of wire.
   set_input_delay {*}$core -max 400 [get_ports rst_n]
   set_input_delay {*}$core -min 0 [get_ports rst_n]
   set_input_delay {*}$port -max 400 [get_ports cfg_rst_n]
