@@ -7,10 +7,10 @@ set clock_balanced_blocks $partitions
 
 # the top's test and reset nets cross the die, so long wires are buffered like data nets
 set repair_design_args {-max_wire_length 100 -slew_margin 20 -cap_margin 10}
-# hold keeps more in hand at the top: in run top-2 the routed wires read its scan inputs into the banks 12 ps worse
-# than the global routes, and sign-off's extraction 7.5 ps worse again, so that the routed repair, which reroutes
-# whatever it adds, has nothing left to do
-set hold_margin 35
+# hold keeps more in hand at the top, where the flat hierarchy reads the partitions' ports a few ps worse. 35 ps ran
+# the tree stage out of buffers (RSZ-0060 at 2,780), most of them on the log memories' inputs, whose clock comes
+# 170 ps after the registers at FF (run top-3)
+set hold_margin 15
 # the registers' tree spans the die around the log memories, and its unbuffered stretches came to 75 to 100 ps a
 # level at the slow corner, so its long wires are buffered every 50 um
 set cts_args {-distance_between_buffers 50}
