@@ -78,11 +78,11 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# final revision ports and unused log bits
+# feedback record and unused log bits
 [[allow]]
 what = "unread_input"
-names = ["cfg_useful_threshold", "fb_valid", "fb_used", "fb_data"]
-reason = "the useful count and degree throttling of the final revision read these; the base revision has the ports and leaves them unread"
+names = ["fb_data"]
+reason = "the replay reads only the stream and epoch fields of a feedback record; the rest of the record serves the banks' confidence update"
 
 [[allow]]
 what = "unread_input"
