@@ -43,21 +43,10 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# final revision ports
-[[allow]]
-what = "unread_input"
-names = ["cfg_conf_threshold", "conf_valid", "conf_used", "conf_region", "conf_check"]
-reason = "the confidence update and masking of the final revision read these; the base revision has the ports and leaves them unread"
-
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
 reason = "the bank has no reset synchronizer or test mux, so test mode changes nothing inside it"
-
-[[allow]]
-what = "constant_output"
-names = ["evt_conf_drop"]
-reason = "confidence updates exist only in the final revision, so the base revision ties their drop strobe low"
 
 # scan
 [[inserted]]
