@@ -29,6 +29,22 @@ spf_replay,setup_slack_ns,0.008111
 spf_replay,synth_cells,12950
 spf_replay,timed_endpoints,18027
 spf_replay,wire_length_um,82374.7
+spf_replay_final,bench_accept_rate_pct,100
+spf_replay_final,bench_conf_drop_pct,3.04
+spf_replay_final,bench_drain_cycles,32
+spf_replay_final,bench_trigger_latency,16
+spf_replay_final,cell_area_um2,2526.52
+spf_replay_final,core_area_um2,4508.98
+spf_replay_final,die_area_um2,4803.73
+spf_replay_final,excepted_endpoints,0
+spf_replay_final,exceptions,4
+spf_replay_final,hold_slack_ns,0.005055
+spf_replay_final,period_ns,1
+spf_replay_final,power_mw,16.6414
+spf_replay_final,setup_slack_ns,0.009901
+spf_replay_final,synth_cells,14169
+spf_replay_final,timed_endpoints,18561
+spf_replay_final,wire_length_um,92090.8
 spf_top,bench_accept_rate_pct,100
 spf_top,bench_drain_cycles,32
 spf_top,bench_trigger_latency,16
