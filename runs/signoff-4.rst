@@ -5,7 +5,7 @@ The base revision's partitions on the current RTL, in the frozen outlines, at
 6 threads, after two changes found on the replay: its setup miss into the
 issue queue's slot clock gates, and a drop miss at its memory clock buffers.
 Both partitions were built again from the clock-tree stage on the flow of
-commit 20e5412, and signed off at commit 51b407b.
+commit 20e5412, and signed off at commit 416f175.
 
 Setup into the slot clock gates
 -------------------------------

@@ -38,12 +38,14 @@ abstract memory models and are estimates.
 | starting utilization, base, frozen outlines | bank 49%, replay 50% | 48.77%, 50.04% | final-1 | d72b83f |
 | starting utilization, final revision, same outlines | at most 53%, 54% | 51.18%, 53.14% | final-1 | d72b83f |
 | SLVT share per level | at most 28% | 1.68%, 1.14%, 0.62% (routed) | checks-1 | 96f1056 |
-| partition sign-off, base, current RTL | SIGNOFF PASS | bank PASS; replay not signed off (setup -2.84 ps at SS in the flow; its routed repair stopped) | signoff-3 | b2c4220 |
-| partition sign-off, base, RTL before the final revision's logic | SIGNOFF PASS | PASS at both | signoff-2 | bank 30eb43f, replay 96f1056 |
-| setup at SS / hold at FF, partitions | not negative | bank +28.5 / +4.0 ps (signoff-3); replay +8.1 / +5.5 ps (signoff-2, older netlist) | signoff-3, signoff-2 | b2c4220, 96f1056 |
-| static IR drop inside a partition (estimate) | at most 0.75% | bank 0.49% (signoff-3), replay 0.72% (signoff-2) | signoff-3, signoff-2 | b2c4220, 96f1056 |
-| DRC and LVS, partitions | clean | bank clean (signoff-3), replay clean (signoff-2) | signoff-3, signoff-2 | b2c4220, 96f1056 |
-| top sign-off | SIGNOFF PASS | top-1 FAIL (ir, slack, clocks, electrical); top-2 partial run: ir (1.34%) and clocks pass, slack -7.7 ps hold on scan inputs, 2 slews at 325 ps, sdc input delay of the resets (fixed since) | top-2 | bc7ac89 |
+| partition sign-off, base, current RTL | SIGNOFF PASS | PASS at both | signoff-4 | 416f175 |
+| partition sign-off, final revision | SIGNOFF PASS | replay PASS; bank routed, not yet signed off | final-2 | 4951031 |
+| setup at SS / hold at FF, partitions, base | not negative | bank +25.9 / +5.6 ps, replay +16.7 / +7.4 ps | signoff-4 | 416f175 |
+| setup at SS / hold at FF, final replay | not negative | +9.9 / +5.1 ps | final-2 | 4951031 |
+| static IR drop inside a partition (estimate) | at most 0.75% | bank 0.49%, replay 0.49% (0.82% before its memory clock buffers moved onto straps); final replay 0.49% | signoff-4, final-2 | 416f175, 4951031 |
+| DRC and LVS, partitions | clean | clean at both, and at the final replay | signoff-4, final-2 | 416f175, 4951031 |
+| pins, base against final, routed databases | identical | replay: 349 pins and the outline identical | final-2 | 4951031 |
+| top sign-off | SIGNOFF PASS | not signed off. top-2 (on the partitions of run signoff-2), partial run: ir (1.34%) and clocks pass, slack -7.7 ps hold on scan inputs, 2 slews at 325 ps. top-3 on the current partitions stopped at the tree stage and was started again; not judged | top-2, top-3 | bc7ac89, 48288e2 |
 | static IR drop at the top (estimate) | at most 2.25% | 1.34% (3.95% / 4.30% in top-1) | top-2 | bc7ac89 |
 | partitions' port registers against the top's mean, SS / FF | within 50 ps | within 10 / 19 ps (tree estimate) | top-2 | 8323319 |
 | setup at SS / hold at FF, top with partition views | not negative | +94.8 / -7.7 ps; no removal miss | top-2 | bc7ac89 |
@@ -81,51 +83,56 @@ Closed:
   definition; pin order tables are generated from the routed databases.
 - One flow for both revisions: `make REVISION=final` builds the final
   revision into build/flow_final with its own design descriptions and sign-off
-  configurations, and both revisions' partitions are floorplanned in the
-  outlines frozen at RTL freeze. The final revision starts at 51.18% (bank)
-  and 53.14% (replay), within 53% and 54% (run final-1).
-- `spf_bank` of the base revision, rebuilt from the current RTL in its frozen
-  outline, is SIGNOFF PASS (run signoff-3: setup +28.5 ps, hold +4.0 ps, drop
-  0.49%).
+  configurations, in the outlines frozen at RTL freeze, and every level of
+  the final revision takes the base revision's pins from tables frozen from
+  the base floorplans (flow/pins).
+- Both partitions of the base revision, on the current RTL in their frozen
+  outlines, are SIGNOFF PASS (run signoff-4): the bank with setup +25.9 ps and
+  hold +5.6 ps, the replay with +16.7 ps and +7.4 ps, both with 0.49% of
+  drop. The replay's setup miss into its slot clock gates was closed by giving
+  the late-enabled gates the SLVT flavour in the routed repair, and its drop
+  miss (0.82%) by standing the memory clock buffers on the core straps.
+- The final revision's replay is SIGNOFF PASS in the same outline (run
+  final-2: setup +9.9 ps, hold +5.1 ps, drop 0.49%), and its routed pins and
+  outline are identical to the base replay's.
+- The gate-level FIGURE lines of the sign-off runs on the final netlists are
+  collected per revision by `make gatesim-figures` (runs/gatesim_base.csv,
+  runs/gatesim_final.csv): a first prefetch 16 cycles after its trigger and a
+  32-block footprint in 32 cycles on every partition netlist signed off so
+  far.
 
 Open:
 
-- `spf_replay` rebuilt from the current RTL is not signed off: setup misses by
-  2.84 ps at SS on the extracted wires, a clock-gating check from `pf_ready`
-  into an issue-queue slot's clock gate, which is clocked 113 ps ahead of the
-  registers that the input budget refers to. Threshold swaps and sizing do not
-  close it, and the cell-adding repair stopped in routing on a pin without an
-  access point (run eco-1). Its
-  sign-off of run signoff-2 was on the RTL before the final revision's logic.
-- The top was not rebuilt on the partitions of this session: its latest run is
-  top-2 (hold -7.7 ps at FF on scan inputs, two slews at 325 ps, both in
-  signoff/pending), and `make signoff` from a clean checkout has not been run
-  through.
-- The routed-database repair that adds cells (run eco-1) works through
-  repair and legal placement, but its detailed route stopped on the bank and
-  on the replay (DRT-1231, a pin without an access point) and its retry read the router's
-  log file before OpenROAD wrote it out (it now reads the router's messages
-  as captured, not yet tried on a real stop); it has not run on the top, whose
-  hold misses it was built for. The bank keeps the threshold-swap repair.
-- Flat timing misses hold by 0.9 ps, and 114 partition pins pair registers
-  more than 50 ps apart at SS, from the spread of the top's own tree (run
-  checks-2). Run cts-1 found the tree stage itself within -28 to +33 ps on a
-  scratch top; where top-2's 150 ps spread arises is not yet found.
-- The final revision's layouts, their sign-off, the base-against-final pin
-  comparison on routed databases and release 1.0. The partitions' pins are
-  frozen in tables from the base floorplans and the final revision takes them
-  (its bank floorplan matches the base's, run final-1); the top's pins are not
-  frozen yet.
+- The top is not signed off. Its rebuild on the current partitions (run
+  top-3) stopped at the tree stage on a reset constraint that counted the
+  reference register's latency twice and on the hold repair of the log
+  memories' inputs, whose clock comes 170 ps after the registers; both were
+  corrected and the top was started again, but it was not routed within the
+  session. Run top-2's figures (hold -7.7 ps at FF on scan inputs, two slews
+  at 325 ps) stand in signoff/pending, and flat timing and the port-register
+  clocks across the hierarchy (run checks-2) stay open with it.
+- The final revision's bank is routed but not signed off, and the final
+  revision's top is not built; release 1.0 and the closing `make signoff`
+  from a clean checkout wait for both revisions' tops.
+- The routed repair adds cells only where the detailed router can reroute
+  them; its detailed route stopped on a pin without an access point on the
+  bank and the replay (run eco-1), so both partitions repair by swaps alone,
+  which keep every wire.
+- The log memories at the top are clocked late by their buffer's long feed
+  from two levels above the nearest leaf; the hold repair pads their inputs
+  instead.
 
-Known weaknesses: the bank's hold of +4.0 ps at FF leaves less than the 4 to
-6 ps by which flat timing can read a block's hold worse; the replay's drop of
-0.72% in run signoff-2 left little of its 0.75% and rests on typical-only
-memory models; the top's grid puts one strap pair at each partition's middle,
-where the drop analysis draws a block's current; the base equivalence proof
-takes the clock gates and memories as black boxes and compares only their
-pins; a swapped pair of flops is missed by the scan check
-with a chance of 1 in 2^32 per pair; a rebuild of both partitions from the scan
-stage in this session had no cause that was found.
+Known weaknesses: the bank's hold of +5.6 ps and the final replay's +5.1 ps at
+FF leave little against the 4 to 6 ps by which flat timing can read a block's
+hold worse; the drop figures rest on typical-only memory models; the top's
+grid puts one strap pair at each partition's middle, where the drop analysis
+draws a block's current; the base equivalence proof takes the clock gates and
+memories as black boxes and compares only their pins; a swapped pair of flops
+is missed by the scan check with a chance of 1 in 2^32 per pair; the flow
+times the test-mode reset bypass at the functional period, since it leaves
+`test_mode` free, and its setup repair leaves that path with a warning; the
+final top's sign-off configuration still lists feedback inputs as unread that
+the final revision reads, and is to be corrected at its first run.
 
 ## Use
 
@@ -142,7 +149,9 @@ The ASAP7 platform is used where it lies, under `$FLOW_HOME/platforms/asap7`.
 | `make backend` and `make backend-spf_top` | clock trees, routing, repair, GDS and hand-off views of the partitions, then of the top |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each (partitions first), then the project's own checks |
 | `make own-checks` | flat timing, port-register clocks across levels, utilization, and the floorplan and SLVT checks on the routed databases; `make check-own-checks` shows each failing on a bad input |
-| `make ci` | the continuous-integration test: model cases, four-state runs, bench, coverage and mutants of every level of both revisions, the bank through global placement with the floorplan check, and the early sign-off run of every level |
+| `make ci` | the continuous-integration test: model cases, four-state runs, bench, coverage and mutants of every level of both revisions, the bank through global placement with the floorplan check, the early sign-off run of every level, the base equivalence proof and the bad-input cases of it and of the figure collector |
+| `make base-equivalence` | every level, built as the base revision, proved equivalent to the frozen base RTL read from the history |
+| `make gatesim-figures` | the FIGURE lines of the sign-off gate-level runs on every level's final netlist, into runs/gatesim_REVISION.csv |
 | `make handoff` | the hand-off views of every level into build/handoff/REVISION |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make fourstate` | the four-state power-up run |
