@@ -183,6 +183,47 @@ A dash means that the stage was not reached or the figure was not measured.
      - 0
      - --
 
+   * - ``signoff-4``
+     - 416f175
+     - ``spf_bank``
+     - sign-off
+     - +25.9
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 3,082
+   * - ``signoff-4``
+     - 416f175
+     - ``spf_replay``
+     - sign-off
+     - +16.7
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 2,320
+   * - ``final-2``
+     - 4951031
+     - ``spf_replay`` (final)
+     - sign-off
+     - +9.9
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 2,527
+   * - ``top-3``
+     - 416f175
+     - ``spf_top``
+     - clock tree (stopped)
+     - -462.9
+     - --
+     - -170.3
+     - --
+     - --
+     - --
+
 Records
 -------
 
@@ -210,3 +251,6 @@ Records
    final-1
    eco-1
    signoff-3
+   signoff-4
+   final-2
+   top-3
