@@ -113,7 +113,10 @@ revision's RTL (run ``function-3``). T1 is fixed in the RTL of both revisions.
        synthesized and final netlists of every level, the gatesim check gives
        16 from every start in runs ``signoff-2`` and ``top-1``, and bench runs
        ``directed`` and ``logwrap``, whose own-entry checks cancel a stream,
-       pass there too. The final revision's netlists are not built yet.
+       pass there too. The partitions' netlists rebuilt from the current
+       RTL give 16 from every start in run ``signoff-4``, and so does the
+       final revision's replay netlist in run ``final-2``
+       (runs/gatesim_base.csv, runs/gatesim_final.csv).
    * - R10
      - serious
      - The replay's outline left 8.6% growth at 54%, while the final revision
@@ -123,8 +126,9 @@ revision's RTL (run ``function-3``). T1 is fixed in the RTL of both revisions.
      - Final revision's first synthesis and floorplan utilization against the
        budgets: in the frozen outlines the final revision's standard cells take
        8.9% (bank) and 6.9% (replay) more area than the base, and it starts at
-       51.18% and 53.14% (run ``final-1``). Its routed utilization is not
-       measured yet.
+       51.18% and 53.14% (run ``final-1``). The final replay routes at
+       61.0% against the base replay's 56.5%, without overflow, and signs off
+       (run ``final-2``).
    * - R11
      - minor
      - A stream stalled while the log laps it twice passes a one-bit lap check
