@@ -95,7 +95,7 @@ if {$sdc_mode eq "func"} {
   # latency in the input delay, and left the far bank's reset 16 ps for 445 ps of wire.
   set_input_delay {*}$core -max 400 [get_ports rst_n]
   set_input_delay {*}$core -min 0 [get_ports rst_n]
-  set_input_delay {*}$port -max 400 [get_ports cfg_rst_n]
+  set_input_delay {*}$port -max 2000 [get_ports cfg_rst_n]
   set_input_delay {*}$port -min 0 [get_ports cfg_rst_n]
 } else {
   # test modes: half of the 10 ns test period on each side, and the resets drive the logic directly
