@@ -44,12 +44,31 @@ earlier tree script):
 Second attempt
 --------------
 
-Restarted from the scan stage on the corrected constraints and margin.
-TOP3_RESULT
+Restarted from the scan stage at commit 48288e2, with the resets timed as
+data inputs and the hold margin at 15 ps. Placement ended at +10.6 ps, since
+the flow now sees the test-mode reset bypass at the functional period. The
+tree stage, which read the constraints of commit b0efa42 (``cfg_rst_n`` at
+the register port's 2000 ps), stopped the same way::
 
-Not done: the top's sign-off, flat timing and the port-register clocks on
-this top, so run ``top-2`` stays the top's latest sign-off figures, and the
-items of signoff/pending for the top and the hierarchy stay open. The log
-memories' late clock is the next fix: feeding their buffers from the leaf
-level, or moving them up to the trunk, would spare most of those hold
-buffers.
+    163 late port registers moved up a level
+    worst slack max -284.24
+    worst slack min -218.85
+            0 |       0 |       0 |            0 |    +0.0% | -218.849 | -28043.711 | u_log.u_log_hi.u_mem/wd_in[2]
+        final |       0 |    2797 |            0 |    +0.5% | -129.506 |  -6376.175 | u_log.u_log_hi.u_mem/wd_in[2]
+    [ERROR RSZ-0060] Max buffer count reached.
+
+So the hold margin was not the cause. The log memories' clock is: their
+buffers are fed from the second level of the registers' tree, whose buffer
+stands some 150 ps of wire away at FF on this top. Run ``top-2`` got through
+the stage with the same rule, so the new partition views, which moved the
+registers' tree later by a chain of five delay buffers, set the distance
+between the feed and the memory. The setup figure is the test-mode reset
+bypass into ``u_bank3`` (RSZ-0062), which sign-off times at 10 ns.
+
+Not done: the top's tree, routing and sign-off, flat timing and the
+port-register clocks on this top, so run ``top-2`` stays the top's latest
+sign-off figures, and the items of signoff/pending for the top and the
+hierarchy stay open. The log memories' clock feed is the next fix, at the top
+only (``flow/cts_top.tcl``), so that the partitions keep their trees: a feed
+chosen by its clock arrival, and placed by the memory, in place of the second
+level above the nearest leaf.

@@ -104,11 +104,12 @@ Closed:
 Open:
 
 - The top is not signed off. Its rebuild on the current partitions (run
-  top-3) stopped at the tree stage on a reset constraint that counted the
-  reference register's latency twice and on the hold repair of the log
-  memories' inputs, whose clock comes 170 ps after the registers; both were
-  corrected and the top was started again, but it was not routed within the
-  session. Run top-2's figures (hold -7.7 ps at FF on scan inputs, two slews
+  top-3) stopped twice at the tree stage. A reset constraint that counted the
+  reference register's latency in its input delay was corrected. The hold
+  repair then ran out of buffers (RSZ-0060) on the log memories' inputs,
+  whose clock buffers are fed from a tree level some 150 ps of wire away, so
+  that the memories are clocked up to 200 ps after the registers that write
+  them; that feed is the next fix. Run top-2's figures (hold -7.7 ps at FF on scan inputs, two slews
   at 325 ps) stand in signoff/pending, and flat timing and the port-register
   clocks across the hierarchy (run checks-2) stay open with it.
 - The final revision's bank is routed but not signed off, and the final
@@ -118,9 +119,6 @@ Open:
   them; its detailed route stopped on a pin without an access point on the
   bank and the replay (run eco-1), so both partitions repair by swaps alone,
   which keep every wire.
-- The log memories at the top are clocked late by their buffer's long feed
-  from two levels above the nearest leaf; the hold repair pads their inputs
-  instead.
 
 Known weaknesses: the bank's hold of +5.6 ps and the final replay's +5.1 ps at
 FF leave little against the 4 to 6 ps by which flat timing can read a block's
