@@ -66,7 +66,15 @@ PIN_REFERENCE=build/flow/%/6_final.odb``)::
 ``spf_bank``
 ------------
 
-FINAL_BANK_RESULT
+The final bank reached global route at 55.8% utilization with no overflow,
+setup -0.9 ps at SS and hold +7.2 ps at FF on the global routes' estimates
+(the base bank: +4.2 ps of setup there, and +25.9 ps after routing and its
+repair). Its detailed route ran at the lowest priority beside the base runs
+and the top; it was in its third iteration (710 violations after the second)
+when this record was written, so its routing, repair and sign-off are not
+judged here. The configuration fix it needs was made ahead of its first
+sign-off: the base revision's allowances for unread confidence ports and a
+constant drop strobe no longer apply to it.
 
 Not done: the final revision's top, which needs both partitions' views, and
 so its sign-off, flat timing and the pin comparison of the top.

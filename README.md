@@ -39,7 +39,7 @@ abstract memory models and are estimates.
 | starting utilization, final revision, same outlines | at most 53%, 54% | 51.18%, 53.14% | final-1 | d72b83f |
 | SLVT share per level | at most 28% | 1.68%, 1.14%, 0.62% (routed) | checks-1 | 96f1056 |
 | partition sign-off, base, current RTL | SIGNOFF PASS | PASS at both | signoff-4 | 416f175 |
-| partition sign-off, final revision | SIGNOFF PASS | replay PASS; bank routed, not yet signed off | final-2 | 4951031 |
+| partition sign-off, final revision | SIGNOFF PASS | replay PASS; bank not yet routed | final-2 | 4951031 |
 | setup at SS / hold at FF, partitions, base | not negative | bank +25.9 / +5.6 ps, replay +16.7 / +7.4 ps | signoff-4 | 416f175 |
 | setup at SS / hold at FF, final replay | not negative | +9.9 / +5.1 ps | final-2 | 4951031 |
 | static IR drop inside a partition (estimate) | at most 0.75% | bank 0.49%, replay 0.49% (0.82% before its memory clock buffers moved onto straps); final replay 0.49% | signoff-4, final-2 | 416f175, 4951031 |
@@ -112,8 +112,9 @@ Open:
   them; that feed is the next fix. Run top-2's figures (hold -7.7 ps at FF on scan inputs, two slews
   at 325 ps) stand in signoff/pending, and flat timing and the port-register
   clocks across the hierarchy (run checks-2) stay open with it.
-- The final revision's bank is routed but not signed off, and the final
-  revision's top is not built; release 1.0 and the closing `make signoff`
+- The final revision's bank was still in detailed routing at the end of the
+  session (run final-2) and is not signed off, and the final revision's top is
+  not built; release 1.0 and the closing `make signoff`
   from a clean checkout wait for both revisions' tops.
 - The routed repair adds cells only where the detailed router can reroute
   them; its detailed route stopped on a pin without an access point on the
