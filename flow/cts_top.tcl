@@ -218,6 +218,157 @@ proc pull_late_branches {} {
   puts "$moved late branches moved up a level"
 }
 
+# the clock pins of the registers whose data a memory's inputs capture
+proc memory_writers {memory clock_pin} {
+  set inputs {}
+  foreach pin [get_pins -of_objects [get_cells $memory]] {
+    if {[get_property $pin direction] eq "input" && [get_full_name $pin] ne $clock_pin} {
+      lappend inputs $pin
+    }
+  }
+  set clocks {}
+  foreach start [get_fanin -to $inputs -flat -startpoints_only -trace_arcs enabled] {
+    if {[$start is_top_level_port]} continue
+    set clock [[$start instance] find_pin CLK]
+    if {$clock ne "NULL"} {
+      dict set clocks [get_full_name $clock] 1
+    }
+  }
+  return [dict keys $clocks]
+}
+
+# the nets of the registers' tree above a set of clock pins up to the port, leaving out nets behind a clock gate
+proc ungated_tree_nets {pins} {
+  set nets {}
+  foreach pin $pins {
+    set path {}
+    set gated_up_to -1
+    set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      lappend path $net
+      set inst [[$net getFirstOutput] getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set gated_up_to [expr {[llength $path] - 1}]
+        set net [[$inst findITerm CLK] getNet]
+      } elseif {[string match BUF* $master]} {
+        set net [[$inst findITerm A] getNet]
+      } else {
+        break
+      }
+    }
+    foreach net [lrange $path [expr {$gated_up_to + 1}] end] {
+      if {$net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+# a memory clock buffer fed from a net, directly within 30 um of the net's driver, else through a chain of buffers.
+# it returns the chain's buffers.
+proc feed_memory_buffer {buffer net name} {
+  global block
+  set input [$buffer findITerm A]
+  $input disconnect
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] from_x from_y
+  lassign [$buffer getLocation] to_x to_y
+  if {abs($to_x - $from_x) + abs($to_y - $from_y) < [ord::microns_to_dbu 30.0]} {
+    $input connect $net
+    return {}
+  }
+  buffer_chain $name $net [list $from_x $from_y] [list $input] [list $to_x $to_y]
+  set chain {}
+  for {set hop 1} {[$block findInst ${name}_$hop] ne "NULL"} {incr hop} {
+    lappend chain [$block findInst ${name}_$hop]
+  }
+  return $chain
+}
+
+# the buffers of a feed chain leave the design with their nets, and the memory clock buffer takes a net again
+proc unfeed_memory_buffer {buffer chain net} {
+  set input [$buffer findITerm A]
+  $input disconnect
+  foreach inst $chain {
+    set driven [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$driven ne "NULL"} {
+      odb::dbNet_destroy $driven
+    }
+  }
+  $input connect $net
+}
+
+# a memory clocked after the registers that write it misses its 50 ps of hold on every input, which the hold repair
+# then pads input by input. fed two levels above the nearest leaf buffer, the top's log memories were clocked 200 ps
+# after their writers, since that buffer stood 150 ps of wire away (run top-3), and the repair ran out of buffers.
+# at the top, each memory clock buffer takes its clock from the net of its writers' tree that, through a chain of
+# buffers from the net's driver, clocks the memory closest to the given lead before the writers' mean arrival at the
+# fast corner, and at least half of that lead before it.
+proc refeed_memory_clocks {lead} {
+  global block
+  foreach buffer [$block getInsts] {
+    if {![string match memory_clock_buffer_* [$buffer getName]]} continue
+    set memory_pin ""
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        set memory [[$iterm getInst] getName]
+        set memory_pin $memory/[[$iterm getMTerm] getName]
+      }
+    }
+    if {$memory_pin eq ""} continue
+    set writers [memory_writers $memory $memory_pin]
+    if {![llength $writers]} {
+      puts "$memory: no register writes it; its clock stays"
+      continue
+    }
+    estimate_parasitics -placement
+    set times [lmap pin $writers {clock_arrival $pin fast}]
+    set writers_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set target [expr {$writers_mean - $lead}]
+    set original [[$buffer findITerm A] getNet]
+    set before [clock_arrival $memory_pin fast]
+    puts [format "%s: %d writers at %.1f ps, memory at %.1f ps through %s, fast" $memory [llength $writers] \
+      $writers_mean $before [$original getName]]
+
+    # candidate nets reach the fast corner's target before it, latest first
+    set candidates {}
+    foreach net [ungated_tree_nets $writers] {
+      if {[catch {clock_arrival [[[$net getFirstOutput] getInst] getName]/Y fast} time]} continue
+      if {$time < $target} {
+        lappend candidates [list $time $net]
+      }
+    }
+    set best ""
+    set index 0
+    foreach candidate [lrange [lsort -real -decreasing -index 0 $candidates] 0 11] {
+      lassign $candidate time net
+      set chain [feed_memory_buffer $buffer $net [$buffer getName]_try_$index]
+      incr index
+      estimate_parasitics -placement
+      set arrival [clock_arrival $memory_pin fast]
+      puts [format "%s: fed from %s at %.1f ps through %d buffers, clocked at %.1f ps, fast" $memory [$net getName] \
+        $time [llength $chain] $arrival]
+      unfeed_memory_buffer $buffer $chain $original
+      set off [expr {abs($arrival - $target)}]
+      if {$arrival <= $writers_mean - $lead / 2.0 && ($best eq "" || $off < [lindex $best 0])} {
+        set best [list $off $net]
+      }
+    }
+    if {$best eq ""} {
+      puts [format "%s: no feed clocks it %.1f ps before its writers; its clock stays" $memory [expr {$lead / 2.0}]]
+      continue
+    }
+    set net [lindex $best 1]
+    set chain [feed_memory_buffer $buffer $net [$buffer getName]_feed]
+    estimate_parasitics -placement
+    puts [format "%s: fed from %s through %d buffers, clocked at %.1f ps, fast, and %.1f ps, slow; writers at %.1f ps, fast" \
+      $memory [$net getName] [llength $chain] [clock_arrival $memory_pin fast] [clock_arrival $memory_pin slow] $writers_mean]
+  }
+}
+
 # the latest block's port registers meet the mean latency of the top's registers, by delay buffers at the root of the
 # earlier side, and each earlier block is then delayed by buffers ahead of its pin driver
 proc balance_blocks {block_clocks} {
@@ -250,6 +401,8 @@ proc balance_blocks {block_clocks} {
       estimate_parasitics -placement
     }
   }
+
+  refeed_memory_clocks 30.0
 
   foreach block_clock $block_clocks {
     set iterm [lindex $block_clock 0]

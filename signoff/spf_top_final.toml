@@ -24,7 +24,7 @@ name = "capture"
 sdc = ["constraints/spf_top.sdc"]
 vars = { sdc_mode = "capture" }
 
-# inputs that the base revision leaves unread
+# inputs that the final revision leaves unread
 [[allow]]
 what = "unread_input"
 names = ["cfg_addr[0]", "cfg_addr[1]"]
@@ -33,12 +33,12 @@ reason = "the register port takes byte addresses of 32-bit registers and ignores
 [[allow]]
 what = "unread_input"
 names = ["cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
-reason = "the widest writable field of the base revision's register map is bits 7:0, so the upper write data bits are ignored"
+reason = "the widest writable field of the register map, in the final revision as in the base, is bits 7:0, so the upper write data bits are ignored"
 
 [[allow]]
 what = "unread_input"
-names = ["fb_used", "fb_data[0]", "fb_data[1]", "fb_data[2]", "fb_data[3]", "fb_data[4]", "fb_data[5]", "fb_data[6]", "fb_data[7]", "fb_data[8]", "fb_data[9]", "fb_data[10]", "fb_data[11]", "fb_data[12]", "fb_data[13]", "fb_data[14]", "fb_data[15]", "fb_data[16]", "fb_data[17]", "fb_data[18]", "fb_data[19]", "fb_data[20]", "fb_data[21]", "fb_data[22]", "fb_data[23]", "fb_data[24]", "fb_data[25]", "fb_data[26]", "fb_data[27]", "fb_data[28]", "fb_data[29]", "fb_data[30]", "fb_data[31]", "fb_data[32]", "fb_data[33]", "fb_data[34]", "fb_data[35]", "fb_data[36]", "fb_data[37]", "fb_data[38]", "fb_data[39]", "fb_data[40]", "fb_data[41]", "fb_data[42]", "fb_data[43]", "fb_data[44]", "fb_data[45]", "fb_data[46]", "fb_data[47]"]
-reason = "the base revision only counts feedback; the final revision reads the used flag and the returned prefetch request for its confidence and useful counts"
+names = ["fb_data[8]", "fb_data[9]", "fb_data[10]", "fb_data[11]", "fb_data[12]"]
+reason = "the final revision reads the region, stream, epoch and key check of a feedback record and fb_used, but not the block offset in fb_data[12:8] (interface, Final revision)"
 
 # register port crossings
 [[crossing]]
