@@ -223,6 +223,16 @@ A dash means that the stage was not reached or the figure was not measured.
      - --
      - --
      - --
+   * - ``final-3``
+     - 3c99b11
+     - ``spf_bank`` (final)
+     - sign-off
+     - +15.9
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 3,380
 
 Records
 -------
@@ -254,3 +264,4 @@ Records
    signoff-4
    final-2
    top-3
+   final-3

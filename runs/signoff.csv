@@ -14,6 +14,22 @@ spf_bank,setup_slack_ns,0.028513
 spf_bank,synth_cells,16666
 spf_bank,timed_endpoints,25236
 spf_bank,wire_length_um,117501
+spf_bank_final,bench_accept_rate_pct,100
+spf_bank_final,bench_conf_drop_pct,3.04
+spf_bank_final,bench_drain_cycles,32
+spf_bank_final,bench_trigger_latency,16
+spf_bank_final,cell_area_um2,3379.91
+spf_bank_final,core_area_um2,9916.35
+spf_bank_final,die_area_um2,10378.4
+spf_bank_final,excepted_endpoints,0
+spf_bank_final,exceptions,4
+spf_bank_final,hold_slack_ns,0.003727
+spf_bank_final,period_ns,1
+spf_bank_final,power_mw,20.7369
+spf_bank_final,setup_slack_ns,0.015901
+spf_bank_final,synth_cells,19143
+spf_bank_final,timed_endpoints,26907
+spf_bank_final,wire_length_um,131167
 spf_replay,bench_accept_rate_pct,100
 spf_replay,bench_drain_cycles,32
 spf_replay,bench_trigger_latency,16

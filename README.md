@@ -39,12 +39,12 @@ abstract memory models and are estimates.
 | starting utilization, final revision, same outlines | at most 53%, 54% | 51.18%, 53.14% | final-1 | d72b83f |
 | SLVT share per level | at most 28% | 1.68%, 1.14%, 0.62% (routed) | checks-1 | 96f1056 |
 | partition sign-off, base, current RTL | SIGNOFF PASS | PASS at both | signoff-4 | 416f175 |
-| partition sign-off, final revision | SIGNOFF PASS | replay PASS; bank not yet routed | final-2 | 4951031 |
+| partition sign-off, final revision | SIGNOFF PASS | PASS at both | final-2, final-3 | 4951031, 3c99b11 |
 | setup at SS / hold at FF, partitions, base | not negative | bank +25.9 / +5.6 ps, replay +16.7 / +7.4 ps | signoff-4 | 416f175 |
-| setup at SS / hold at FF, final replay | not negative | +9.9 / +5.1 ps | final-2 | 4951031 |
-| static IR drop inside a partition (estimate) | at most 0.75% | bank 0.49%, replay 0.49% (0.82% before its memory clock buffers moved onto straps); final replay 0.49% | signoff-4, final-2 | 416f175, 4951031 |
-| DRC and LVS, partitions | clean | clean at both, and at the final replay | signoff-4, final-2 | 416f175, 4951031 |
-| pins, base against final, routed databases | identical | replay: 349 pins and the outline identical | final-2 | 4951031 |
+| setup at SS / hold at FF, final partitions | not negative | bank +15.9 / +3.7 ps, replay +9.9 / +5.1 ps | final-3, final-2 | 3c99b11, 4951031 |
+| static IR drop inside a partition (estimate) | at most 0.75% | bank 0.49%, replay 0.49% (0.82% before its memory clock buffers moved onto straps); final bank 0.47%, final replay 0.49% | signoff-4, final-3, final-2 | 416f175, 3c99b11, 4951031 |
+| DRC and LVS, partitions | clean | clean at both, in both revisions | signoff-4, final-3, final-2 | 416f175, 3c99b11, 4951031 |
+| pins, base against final, routed databases | identical | bank: 319 pins, replay: 349 pins, outlines identical | final-3, final-2 | 3c99b11, 4951031 |
 | top sign-off | SIGNOFF PASS | not signed off. top-2 (on the partitions of run signoff-2), partial run: ir (1.34%) and clocks pass, slack -7.7 ps hold on scan inputs, 2 slews at 325 ps. top-3 on the current partitions stopped at the tree stage and was started again; not judged | top-2, top-3 | bc7ac89, 48288e2 |
 | static IR drop at the top (estimate) | at most 2.25% | 1.34% (3.95% / 4.30% in top-1) | top-2 | bc7ac89 |
 | partitions' port registers against the top's mean, SS / FF | within 50 ps | within 10 / 19 ps (tree estimate) | top-2 | 8323319 |
@@ -92,9 +92,10 @@ Closed:
   drop. The replay's setup miss into its slot clock gates was closed by giving
   the late-enabled gates the SLVT flavour in the routed repair, and its drop
   miss (0.82%) by standing the memory clock buffers on the core straps.
-- The final revision's replay is SIGNOFF PASS in the same outline (run
-  final-2: setup +9.9 ps, hold +5.1 ps, drop 0.49%), and its routed pins and
-  outline are identical to the base replay's.
+- Both partitions of the final revision are SIGNOFF PASS in the same
+  outlines: the replay (run final-2: setup +9.9 ps, hold +5.1 ps, drop 0.49%)
+  and the bank (run final-3: setup +15.9 ps, hold +3.7 ps, drop 0.47%). The
+  routed pins and outline of each are identical to the base revision's.
 - The gate-level FIGURE lines of the sign-off runs on the final netlists are
   collected per revision by `make gatesim-figures` (runs/gatesim_base.csv,
   runs/gatesim_final.csv): a first prefetch 16 cycles after its trigger and a
@@ -112,26 +113,24 @@ Open:
   them; that feed is the next fix. Run top-2's figures (hold -7.7 ps at FF on scan inputs, two slews
   at 325 ps) stand in signoff/pending, and flat timing and the port-register
   clocks across the hierarchy (run checks-2) stay open with it.
-- The final revision's bank was still in detailed routing at the end of the
-  session (run final-2) and is not signed off, and the final revision's top is
-  not built; release 1.0 and the closing `make signoff`
-  from a clean checkout wait for both revisions' tops.
+- The final revision's top is not signed off; release 1.0 and the closing
+  `make signoff` from a clean checkout wait for both revisions' tops.
 - The routed repair adds cells only where the detailed router can reroute
   them; its detailed route stopped on a pin without an access point on the
   bank and the replay (run eco-1), so both partitions repair by swaps alone,
   which keep every wire.
 
-Known weaknesses: the bank's hold of +5.6 ps and the final replay's +5.1 ps at
-FF leave little against the 4 to 6 ps by which flat timing can read a block's
-hold worse; the drop figures rest on typical-only memory models; the top's
+Known weaknesses: the bank's hold of +5.6 ps, the final bank's +3.7 ps and
+the final replay's +5.1 ps at FF leave little against the 4 to 6 ps by which
+flat timing can read a block's hold worse; the drop figures rest on typical-only memory models; the top's
 grid puts one strap pair at each partition's middle, where the drop analysis
 draws a block's current; the base equivalence proof takes the clock gates and
 memories as black boxes and compares only their pins; a swapped pair of flops
 is missed by the scan check with a chance of 1 in 2^32 per pair; the flow
 times the test-mode reset bypass at the functional period, since it leaves
 `test_mode` free, and its setup repair leaves that path with a warning; the
-final top's sign-off configuration still lists feedback inputs as unread that
-the final revision reads, and is to be corrected at its first run.
+final top's sign-off configuration lists the block offset of a feedback
+record as unread, from the synthesized netlist, and has not been run yet.
 
 ## Use
 
