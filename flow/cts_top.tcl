@@ -466,4 +466,61 @@ proc pull_late_port_registers {limit} {
     }
   }
   puts "$moved late port registers moved up a level"
+  relieve_long_clock_nets 80.0
+}
+
+# a clock net whose loads lie far from its driver gives them slow edges. the pulls above hung two leaf buffers at the
+# die's west edge on a first-level net whose buffer stood 230 um away, and sign-off read 366 ps of slew at their
+# inputs against 320 (run top-4). loads further than the given reach from their net's driver take their clock through
+# a chain of buffers no more than 70 um apart, one chain for the loads within 30 um of each other.
+proc relieve_long_clock_nets {reach_um} {
+  global block
+  set reach [ord::microns_to_dbu $reach_um]
+  set near [ord::microns_to_dbu 30.0]
+  set chains 0
+  if {![info exists ::clock_reach_chains]} {
+    set ::clock_reach_chains 0
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend nets $net
+    }
+  }
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [[$driver getInst] getLocation] from_x from_y
+    set groups {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found || abs($x - $from_x) + abs($y - $from_y) <= $reach} continue
+      set found -1
+      for {set i 0} {$i < [llength $groups]} {incr i} {
+        lassign [lindex $groups $i] group_x group_y
+        if {abs($x - $group_x) + abs($y - $group_y) <= $near} {
+          set found $i
+          break
+        }
+      }
+      if {$found < 0} {
+        lappend groups [list $x $y [list $iterm]]
+      } else {
+        lassign [lindex $groups $found] group_x group_y members
+        lset groups $found [list $group_x $group_y [concat $members [list $iterm]]]
+      }
+    }
+    foreach group $groups {
+      lassign $group x y members
+      incr chains
+      set name clock_reach_[incr ::clock_reach_chains]
+      buffer_chain $name $net [list $from_x $from_y] $members [list $x $y]
+      puts [format "%s: %d loads at %.1f, %.1f um, %.0f um from %s, now behind %s" [$net getName] [llength $members] \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns [expr {abs($x - $from_x) + abs($y - $from_y)}]] \
+        [[$driver getInst] getName] $name]
+    }
+  }
+  puts "$chains clock load groups beyond $reach_um um of their driver now behind a chain of buffers"
+  estimate_parasitics -placement
 }
