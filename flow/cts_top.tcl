@@ -208,11 +208,23 @@ proc pull_late_branches {} {
       if {$late <= 20.0} break
       set above [[$clock getNet] getFirstOutput]
       if {$above eq "NULL" || ![string match BUF* [[[$above getInst] getMaster] getName]]} break
+      # a move that would clock the registers more than 20 ps before the mean is taken back
+      set was [$clock getNet]
       $clock connect [[[$above getInst] findITerm A] getNet]
+      estimate_parasitics -placement
+      if {![catch {lmap register $registers {clock_arrival $register slow}} times]} {
+        set now [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+        if {$now < -20.0} {
+          $clock connect $was
+          estimate_parasitics -placement
+          puts [format "%s: %d registers %.1f ps after the mean, stays: ahead of %s they would be %.1f ps before it" \
+            [$inst getName] [llength $registers] $late [[$above getInst] getName] [expr {-$now}]]
+          break
+        }
+      }
       incr moved
       puts [format "%s: %d registers %.1f ps after the mean, now fed ahead of %s" [$inst getName] \
         [llength $registers] $late [[$above getInst] getName]]
-      estimate_parasitics -placement
     }
   }
   puts "$moved late branches moved up a level"
@@ -457,12 +469,25 @@ proc pull_late_port_registers {limit} {
         puts [format "%s at %.1f ps, %.1f ps after the mean, behind no buffer" $name $time [expr {$time - $mean}]]
         break
       }
+      # a move that would clock the register more than the limit before the mean, or give its clock pin more than
+      # 50 ps of slew (sign-off allows 60 at a register), is taken back: run top-4 read port registers 125 ps early
+      # and 282 ps of clock slew after such moves
+      set was [$iterm getNet]
       $iterm connect [[[$leaf getInst] findITerm A] getNet]
+      estimate_parasitics -placement
+      set now [clock_arrival $clock slow]
+      set slew [get_property $clock slew_max]
+      if {$now < $mean - $limit || $slew > 50.0} {
+        $iterm connect $was
+        estimate_parasitics -placement
+        puts [format "%s at %.1f ps, %.1f ps after the mean, stays: ahead of %s it would be at %.1f ps with %.1f ps of slew" \
+          $name $time [expr {$time - $mean}] [[$leaf getInst] getName] $now $slew]
+        break
+      }
       incr moved
       puts [format "%s at %.1f ps, %.1f ps after the mean, now fed ahead of %s" $name $time [expr {$time - $mean}] \
         [[$leaf getInst] getName]]
-      estimate_parasitics -placement
-      set time [clock_arrival $clock slow]
+      set time $now
     }
   }
   puts "$moved late port registers moved up a level"
