@@ -93,7 +93,9 @@ revision's RTL (run ``function-3``). T1 is fixed in the RTL of both revisions.
        ``function-3``. The sign-off gatesim check passes every bench run on the
        synthesized and final netlists of every level, memories included, from
        three random starts and from all ones, in runs ``signoff-2``
-       (partitions) and ``top-1`` (top).
+       (partitions) and ``top-1`` (top), and on the current netlists in runs
+       ``signoff-4`` (partitions), ``top-4`` (top), ``final-2`` and
+       ``final-3`` (final partitions).
    * - R8
      - serious
      - In a 290 x 316 um top, bank 3 overlaps the northeast keep-out, and moving
@@ -114,8 +116,9 @@ revision's RTL (run ``function-3``). T1 is fixed in the RTL of both revisions.
        16 from every start in runs ``signoff-2`` and ``top-1``, and bench runs
        ``directed`` and ``logwrap``, whose own-entry checks cancel a stream,
        pass there too. The partitions' netlists rebuilt from the current
-       RTL give 16 from every start in run ``signoff-4``, and so does the
-       final revision's replay netlist in run ``final-2``
+       RTL give 16 from every start in run ``signoff-4``, the base top's
+       netlist on them in run ``top-4``, and the final revision's partition
+       netlists in runs ``final-2`` and ``final-3``
        (runs/gatesim_base.csv, runs/gatesim_final.csv).
    * - R10
      - serious
@@ -128,7 +131,8 @@ revision's RTL (run ``function-3``). T1 is fixed in the RTL of both revisions.
        8.9% (bank) and 6.9% (replay) more area than the base, and it starts at
        51.18% and 53.14% (run ``final-1``). The final replay routes at
        61.0% against the base replay's 56.5%, without overflow, and signs off
-       (run ``final-2``).
+       (run ``final-2``); the final bank routes at 55.8% and signs off (run
+       ``final-3``).
    * - R11
      - minor
      - A stream stalled while the log laps it twice passes a one-bit lap check
@@ -166,7 +170,10 @@ revision's RTL (run ``function-3``). T1 is fixed in the RTL of both revisions.
        memory clock buffers at the end of a rail past the last strap, and
        passed once the tree stage stood them on the strap. At the top, run ``top-1`` gave 3.95% on
        VDD and 4.30% on VSS against its 2.25%, at ``u_bank0``; with the grid of
-       run ``pdn-1``, run ``top-2`` gives 1.34% (9.4 mV).
+       run ``pdn-1``, run ``top-2`` gives 1.34% (9.4 mV) and run ``top-4``, on the
+       current partitions, 1.35% (9.42 mV on VSS at ``u_bank0``). The final
+       bank reads 0.47% in run ``final-3`` and the final replay 0.49% in run
+       ``final-2``.
    * - R15
      - minor
      - The top's grid of M7 to M9 reaches neither the log memories' M4 stripes
@@ -176,9 +183,9 @@ revision's RTL (run ``function-3``). T1 is fixed in the RTL of both revisions.
      - The unconnected-supply check of the grid stage, passing at every level
        in run ``place-1``, and ``signoff`` grid (every supply pin on its net,
        nothing cut off, both rails fed), passing at the partitions in run
-       ``signoff-2`` and at the top in runs ``top-1`` and ``top-2``. The straps
-       carry the current within the drop limit at the top in run ``top-2``
-       (row R14).
+       ``signoff-2`` and at the top in runs ``top-1``, ``top-2`` and ``top-4``.
+       The straps carry the current within the drop limit at the top in runs
+       ``top-2`` and ``top-4`` (row R14).
    * - R16
      - minor
      - Log appends and replay reads share one port. If appends win, the first

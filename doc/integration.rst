@@ -10,13 +10,14 @@ power grid, so no chip signal may cross the block. The port behaviour and the
 register map are given in the interface specification, and the construction
 in the specification.
 
-The base revision is handed over first. The final revision will use the same
+The base revision is handed over first. The final revision uses the same
 outline, pins and layers, which the hand-off checks on the routed databases
-(see Hand-off views).
+(see Hand-off views); its partitions are signed off and its top is not built
+to the end yet.
 
 Figures below name the run that produced them. The top has not passed
-sign-off (see Open items), so figures from runs ``top-1`` and ``checks-1`` will
-change with the top's next run.
+sign-off (see Open items), so its figures, from run ``top-4`` where not named
+otherwise, will change with the top's next run.
 
 Hand-off views
 --------------
@@ -169,7 +170,7 @@ The two clocks are asynchronous in every mode. The block's timing includes
 30 ps of setup and 8 ps of hold uncertainty. Each clock has its own tree
 inside the block, and the top's tree also feeds the partitions' clock pins.
 
-.. list-table:: Clock insertion from the top's pins, ps (runs ``top-1`` and ``checks-1``)
+.. list-table:: Clock insertion from the top's pins, ps, midway between early and late arrival
    :header-rows: 1
 
    * - sinks
@@ -177,33 +178,39 @@ inside the block, and the top's tree also feeds the partitions' clock pins.
      - FF
      - run
    * - ``clk``, the top's own registers (mean)
-     - 406.9
-     - 238.7
-     - ``top-1``
+     - 485.9
+     - 295.8
+     - ``top-4``
    * - ``cfg_clk``, the register port's registers (mean)
      - 124.1
      - 72.7
      - ``top-1``
    * - ``clk`` pin of ``u_bank0`` to ``u_bank3``
-     - 253.7 to 274.2
-     - 156.8 to 208.2
-     - ``checks-1``
+     - 257.4 to 273.4
+     - 157.9 to 170.3
+     - ``top-4``
    * - ``clk`` pin of ``u_replay``
-     - 257.5
-     - 168.3
-     - ``checks-1``
+     - 329.4
+     - 199.2
+     - ``top-4``
    * - port registers of ``u_bank0`` to ``u_bank3`` (mean)
-     - 472.1 to 524.8
-     - 287.4 to 356.2
-     - ``checks-1``
+     - 476.9 to 492.9
+     - 290.6 to 302.9
+     - ``top-4``
    * - port registers of ``u_replay`` (mean)
-     - 444.6
-     - 279.4
-     - ``checks-1``
+     - 513.4
+     - 309.6
+     - ``top-4``
+
+Inside a partition its port registers are clocked 219.5 ps (bank) and
+184.0 ps (replay) after its clock pin at SS, and 132.7 ps and 110.4 ps at FF,
+as measured in the partition's own routed run and carried with its views. The
+top's tree drives every partition clock pin from a buffer of the same size
+placed at the pin.
 
 The budgets of the top's ports are measured from the mean arrival at the top's
 own registers of each clock. The chip's tree must therefore treat ``clk`` as a
-sink with an insertion of 406.9 ps at SS and 238.7 ps at FF, and deliver it so
+sink with an insertion of 485.9 ps at SS and 295.8 ps at FF, and deliver it so
 that the top's registers are clocked together with the L2 registers that face
 the access, prefetch and feedback ports. An earlier or later arrival at the
 pin moves every budget of that clock by the same amount, and the chip's own
@@ -242,8 +249,9 @@ Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output
 with a 5 fF load, so the chip's drivers must be at least that strong and its
 loads no larger. Every output leaves a register. The minimum external delay is
 0 on every port. In ``func`` the scan ports keep 400 ps of ``clk`` (chain 23
-of ``cfg_clk``), and ``rst_n`` and ``cfg_rst_n`` are bounded to 1 ns from the
-pin to their synchronizers, with their release timed as a data input. In the
+of ``cfg_clk``), and ``rst_n`` and ``cfg_rst_n`` are timed as data inputs into
+their synchronizers and the logic they reset, with 400 ps of ``clk`` and 2 ns
+of ``cfg_clk``. In the
 test modes the resets drive the logic directly and have the 5 ns budget of the
 other inputs.
 
@@ -380,12 +388,14 @@ chains are loaded against its listed position and polarity.
 Power
 -----
 
-The block has one supply pair, VDD and VSS. Its supply pins are the M9 straps,
-13 for each net, 1.6 um wide at a 25 um pitch, vertical, with the first VDD
-strap centred at x = 9.28 um and the first VSS strap at x = 6.08 um. Below them
-the grid has M8 straps of the same size, M7 straps of 0.544 um at a 10.8 um
-pitch, M5 and M6 straps at a 5.4 um pitch, and M1 and M2 rails. M7 lands on the
-partitions' M6 supply pins.
+The block has one supply pair, VDD and VSS. Its supply pins are the M9
+straps, vertical, 2.0 um wide, a VDD and VSS pair every 6.25 um, with the
+first VDD strap 1.95 um into the core, so that a VDD strap runs on every VDD
+bump column and a VSS strap on every VSS column. Below them the grid has M8
+straps of the same size and pitch, M7 straps of 0.544 um at a 10.8 um pitch,
+M5 and M6 straps at a 5.4 um pitch, and M1 and M2 rails. Over each partition
+the M7 straps are placed so that one VDD and VSS pair stands astride its
+middle, and they land on the partition's M6 supply pins (flow/pdn_top.tcl).
 
 The block is fed at the chip's power bumps, 50 um apart on each net, with the
 two nets staggered by 25 um. Each bump's 16 um pad stands on one M9 strap of
@@ -420,20 +430,20 @@ inside a partition. The chip's own drop to the bumps is outside these shares.
      - run
    * - power, all levels
      - --
-     - 116.5 mW
-     - ``top-1``
+     - 117.5 mW
+     - ``top-4``
    * - drop at the top, VDD and VSS
      - 2.25%
-     - 3.95% (27.7 mV) and 4.30% (30.1 mV), at ``u_bank0``
-     - ``top-1``
+     - 1.26% and 1.35% (9.42 mV), at ``u_bank0``
+     - ``top-4``
    * - drop inside ``spf_bank``
      - 0.75%
-     - 0.45%
-     - ``signoff-2``
+     - 0.49% (final revision 0.47%)
+     - ``signoff-4`` (``final-3``)
    * - drop inside ``spf_replay``
      - 0.75%
-     - 0.72%
-     - ``signoff-2``
+     - 0.49% (final revision 0.49%)
+     - ``signoff-4`` (``final-2``)
 
 Estimates
 ---------
@@ -443,15 +453,16 @@ The memories (``fakeram_256x64``, ``fakeram7_2048x39``,
 used at every corner with a 10% derate on their delays. Memory timing, power
 and IR drop rest on these models and are estimates. Memory power is counted as
 3 mW for each ``fakeram_256x64``, 5 mW for each ``fakeram7_2048x39`` and 1.5 mW
-for each ``fakeregfile_32x46``. The replay's drop of 0.72% leaves little of its
-0.75% share.
+for each ``fakeregfile_32x46``. The partitions' drop of 0.49% leaves a third
+of their 0.75% share, which real memory models may take.
 
 Open items
 ----------
 
-``spf_bank`` and ``spf_replay`` pass sign-off (run ``signoff-2``). The top does
-not, and the hand-off is made from its best routed database. These misses are
-open:
+``spf_bank`` and ``spf_replay`` pass sign-off in both revisions (runs
+``signoff-4``, ``final-2``, ``final-3``). The base top passes every check of
+the sign-off command but clocks and electrical (run ``top-4``), and the
+hand-off is made from its best routed database. These misses are open:
 
 .. list-table::
    :header-rows: 1
@@ -459,28 +470,23 @@ open:
    * - item
      - figure
      - run
-   * - static IR drop at the top
-     - 3.95% on VDD and 4.30% on VSS against 2.25%
-     - ``top-1``
-   * - reset removal in ``shift`` and ``capture``
-     - -120.8 ps at SS, ``rst_n`` to the core reset synchronizer
-     - ``top-1``
-   * - hold at FF
-     - -7.3 ps in ``func``, -15.5 ps in ``shift``
-     - ``top-1``
-   * - port register skew
-     - one output-stage register 59.6 ps from the mean against 50 ps
-     - ``top-1``
+   * - port register skew at the top's ports
+     - up to 125.0 ps from the mean at SS against 50 ps (50 of 123 port
+       registers), 80.5 ps at FF
+     - ``top-4``
+   * - clock slew at the top's registers
+     - 71 of 1,212 clock pins over 60 ps, worst 282.2 ps
+     - ``top-4``
    * - slew
-     - 33 pins over 320 ps at SS, worst 533 ps behind the ``test_mode`` port
-       buffer
-     - ``top-1``
-   * - flat timing of the whole hierarchy
-     - setup -122.7 ps (``func``, SS), hold -26.4 ps (``func``, FF) and
-       -50.0 ps (``shift``, ``capture``)
-     - ``checks-1``
-   * - clock arrival at the partitions' port registers
-     - 38 to 118 ps after the top's own registers at SS
-     - ``checks-1``
+     - 3 clock-buffer inputs over 320 ps at SS, worst 366.1 ps
+     - ``top-4``
+   * - port registers across the hierarchy
+     - 520 partition pins at SS pair a launching and a capturing register more
+       than 50 ps apart, widest 128.2 ps; 187 at FF
+     - ``top-4``
 
-The final revision (accuracy throttling) is not built yet.
+All three come from the corrections that pull late parts of the top's own tree
+onto upper levels; the tree script's fix had not reached sign-off when this
+guide was last updated. Flat timing of the whole hierarchy passes in every
+mode at SS and FF (run ``top-4``). The final revision's top is not built to
+the end.

@@ -233,6 +233,16 @@ A dash means that the stage was not reached or the figure was not measured.
      - 0
      - 0
      - 3,380
+   * - ``top-4``
+     - 3c99b11
+     - ``spf_top``
+     - sign-off (fails clocks, electrical)
+     - +66.9
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 1,410
 
 Records
 -------
@@ -265,3 +275,4 @@ Records
    final-2
    top-3
    final-3
+   top-4

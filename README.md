@@ -45,13 +45,13 @@ abstract memory models and are estimates.
 | static IR drop inside a partition (estimate) | at most 0.75% | bank 0.49%, replay 0.49% (0.82% before its memory clock buffers moved onto straps); final bank 0.47%, final replay 0.49% | signoff-4, final-3, final-2 | 416f175, 3c99b11, 4951031 |
 | DRC and LVS, partitions | clean | clean at both, in both revisions | signoff-4, final-3, final-2 | 416f175, 3c99b11, 4951031 |
 | pins, base against final, routed databases | identical | bank: 319 pins, replay: 349 pins, outlines identical | final-3, final-2 | 3c99b11, 4951031 |
-| top sign-off | SIGNOFF PASS | not signed off. top-2 (on the partitions of run signoff-2), partial run: ir (1.34%) and clocks pass, slack -7.7 ps hold on scan inputs, 2 slews at 325 ps. top-3 on the current partitions stopped at the tree stage and was started again; not judged | top-2, top-3 | bc7ac89, 48288e2 |
-| static IR drop at the top (estimate) | at most 2.25% | 1.34% (3.95% / 4.30% in top-1) | top-2 | bc7ac89 |
-| partitions' port registers against the top's mean, SS / FF | within 50 ps | within 10 / 19 ps (tree estimate) | top-2 | 8323319 |
-| setup at SS / hold at FF, top with partition views | not negative | +94.8 / -7.7 ps; no removal miss | top-2 | bc7ac89 |
-| top's own registers against their mean, SS | within 50 ps at the ports | ports pass in sign-off; 481 to 630 ps around 533 ps over all registers | top-2 | bc7ac89 |
-| flat timing, whole hierarchy, every mode | not negative | setup passes everywhere (+33.4 ps func SS); hold -0.9 ps at FF | checks-2 | bc7ac89 |
-| port registers across levels | pairs within 50 ps | 114 pins over at SS (widest 78.0 ps), 1 at FF | checks-2 | bc7ac89 |
+| top sign-off | SIGNOFF PASS | not signed off: 27 checks pass (slack, ir, drc, lvs, routing, function and the rest); clocks and electrical fail, both from the pulls in the top's own tree: port registers up to 125.0 ps from the mean, 71 register clock pins over 60 ps, 3 leaf-buffer inputs over 320 ps (366.1 ps) | top-4 | 3c99b11 |
+| static IR drop at the top (estimate) | at most 2.25% | 1.35% (3.95% / 4.30% in top-1) | top-4 | 3c99b11 |
+| partitions' port registers against the top's mean, SS / FF | within 50 ps | bank means 477.5 to 492.9 ps and replay 513.4 ps against 489.1 ps at SS; 290.6 to 309.6 ps against 300.5 ps at FF | top-4 | 3c99b11 |
+| setup at SS / hold at FF, top with partition views | not negative | +66.9 / +14.7 ps in every mode; removal +41.2 ps | top-4 | 3c99b11 |
+| top's own port registers against their mean | within 50 ps | fails: up to 125.0 ps at SS (50 of 123 over), 80.5 ps at FF | top-4 | 3c99b11 |
+| flat timing, whole hierarchy, every mode | not negative | passes at SS and FF in every mode: setup +33.2 ps (func, SS), hold +5.9 ps (func and capture, FF) | top-4 | 3c99b11 |
+| port registers across levels | pairs within 50 ps | fails: 520 pins at SS (widest 128.2 ps), 187 at FF (84.8 ps) | top-4 | 3c99b11 |
 | interface paths, views against flat | within 5 ps | fails: views written without wire parasitics, now fixed | views-1 | 974bab7 |
 | cells per level (synthesized, base) | bank 20,000, replay 20,000, top 10,000 planned | 16,874, 12,952, 5,744 | synth-1 | f88f2f0 |
 | final revision growth (scan netlist at the floorplan) | bank 14%, replay 8% of logic | bank +8.9% area, replay +6.9% area | final-1 | d72b83f |
@@ -99,26 +99,33 @@ Closed:
 - The gate-level FIGURE lines of the sign-off runs on the final netlists are
   collected per revision by `make gatesim-figures` (runs/gatesim_base.csv,
   runs/gatesim_final.csv): a first prefetch 16 cycles after its trigger and a
-  32-block footprint in 32 cycles on every partition netlist signed off so
-  far.
+  32-block footprint in 32 cycles on the netlists of both revisions'
+  partitions and of the base top (run top-4).
+- Flat timing of the whole base hierarchy, both partitions' netlists and
+  parasitics in the top, passes in every mode at SS and FF (run top-4: setup
+  +33.2 ps, hold +5.9 ps at the worst), and its pending row was removed.
 
 Open:
 
-- The top is not signed off. Its rebuild on the current partitions (run
-  top-3) stopped twice at the tree stage. A reset constraint that counted the
-  reference register's latency in its input delay was corrected. The hold
-  repair then ran out of buffers (RSZ-0060) on the log memories' inputs,
-  whose clock buffers are fed from a tree level some 150 ps of wire away, so
-  that the memories are clocked up to 200 ps after the registers that write
-  them; that feed is the next fix. Run top-2's figures (hold -7.7 ps at FF on scan inputs, two slews
-  at 325 ps) stand in signoff/pending, and flat timing and the port-register
-  clocks across the hierarchy (run checks-2) stay open with it.
+- The top is not signed off. On the current partitions (run top-4) it passes
+  every check of the sign-off command but clocks and electrical: timing in
+  every mode (setup +66.9 ps, hold +14.7 ps), drop 1.35%, DRC, LVS and
+  routing. The three misses come from the corrections that pull late parts of
+  the top's own tree onto upper levels: port registers up to 125.0 ps from the
+  mean against 50, register clock slews up to 282.2 ps against 60, and three
+  leaf-buffer inputs at 366.1 ps against 320. The tree script now takes back
+  pulls that overshoot or slow a register's clock edge and buffers far clock
+  loads (commits 9cb7e06, c66a021); the top's rebuild with them (run top-5)
+  had not reached sign-off at this landing. The port-register clocks across
+  the hierarchy fail with the same cause (520 pins at SS). These stand in
+  signoff/pending.
 - The final revision's top is not signed off; release 1.0 and the closing
   `make signoff` from a clean checkout wait for both revisions' tops.
-- The routed repair adds cells only where the detailed router can reroute
-  them; its detailed route stopped on a pin without an access point on the
-  bank and the replay (run eco-1), so both partitions repair by swaps alone,
-  which keep every wire.
+- The partitions repair by threshold swaps alone, which keep every wire: the
+  routed repair's detailed route stopped on a pin without an access point on
+  the bank and the replay (run eco-1). On the top the same stage added 27 hold
+  buffers and routed only their nets and the 59 that the router's violations
+  named, keeping the wires of 12,116 nets (run top-4).
 
 Known weaknesses: the bank's hold of +5.6 ps, the final bank's +3.7 ps and
 the final replay's +5.1 ps at FF leave little against the 4 to 6 ps by which
