@@ -547,5 +547,10 @@ proc relieve_long_clock_nets {reach_um} {
     }
   }
   puts "$chains clock load groups beyond $reach_um um of their driver now behind a chain of buffers"
+  # the chains run straight, across partitions and memories too, and the last call comes after the stage's legal
+  # placement: unplaced there, chain buffers inside the replay's outline overflowed global routing (run top-5)
+  if {$chains} {
+    detailed_placement
+  }
   estimate_parasitics -placement
 }
