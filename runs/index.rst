@@ -243,6 +243,16 @@ A dash means that the stage was not reached or the figure was not measured.
      - 0
      - 0
      - 1,410
+   * - ``top-5``
+     - 9630e5f
+     - ``spf_top``
+     - global route (repair stopped)
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
 
 Records
 -------
@@ -276,3 +286,4 @@ Records
    top-3
    final-3
    top-4
+   top-5

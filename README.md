@@ -115,8 +115,11 @@ Open:
   mean against 50, register clock slews up to 282.2 ps against 60, and three
   leaf-buffer inputs at 366.1 ps against 320. The tree script now takes back
   pulls that overshoot or slow a register's clock edge and buffers far clock
-  loads (commits 9cb7e06, c66a021); the top's rebuild with them (run top-5)
-  had not reached sign-off at this landing. The port-register clocks across
+  loads (commits 9cb7e06, c66a021, 9630e5f). The top's rebuild with them (run
+  top-5) halved the tree stage's hold buffers (1,129 against 2,267) and
+  routed globally without overflow, but the global-route stage's setup repair
+  stopped in the router's incremental update (GRT-0229, a usage counter below
+  zero); its cause is not yet found. The port-register clocks across
   the hierarchy fail with the same cause (520 pins at SS). These stand in
   signoff/pending.
 - The final revision's top is not signed off; release 1.0 and the closing
