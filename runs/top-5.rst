@@ -39,7 +39,18 @@ The usage of 65,535 is a counter run below zero in the router's incremental
 mode, not a real demand. Its cause was not found in this session. A similar
 stop of the global router during repair (a heap underflow on a clock net) is
 known to go away once the tree's non-default rules are taken off the clock
-nets; that was not tried here. The setup figure of -143.5 ps is read with the test controls free, so it
+nets. A scratch copy of the global-route stage on this run's tree database,
+which first took the non-default rule off the 49 nets that carried one, passed
+(not part of the flow yet)::
+
+    NDRTEST cleared 49 non-default rules
+    Inserted 168 hold buffers.
+    Total          7490060        314812            4.20%             0 /  0 /  0
+
+It ended at 9,241 cells (run ``top-4``: 11,451 at the same stage), setup
++59.2 ps at SS and hold +11.9 ps at FF with the test controls held off, and
+no overflow. The next rebuild takes the rule off the top's clock nets at the
+end of its tree stage. The setup figure of -143.5 ps is read with the test controls free, so it
 includes the test-mode paths that sign-off times at 10 ns.
 
 Not done: detailed routing, repair, sign-off and the checks across the

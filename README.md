@@ -119,7 +119,9 @@ Open:
   top-5) halved the tree stage's hold buffers (1,129 against 2,267) and
   routed globally without overflow, but the global-route stage's setup repair
   stopped in the router's incremental update (GRT-0229, a usage counter below
-  zero); its cause is not yet found. The port-register clocks across
+  zero). A scratch copy of that stage with the clock nets' non-default rules
+  taken off passed (setup +59.2 ps, hold +11.9 ps, no overflow); the flow
+  does not do that yet. The port-register clocks across
   the hierarchy fail with the same cause (520 pins at SS). These stand in
   signoff/pending.
 - The final revision's top is not signed off; release 1.0 and the closing
