@@ -492,6 +492,23 @@ proc pull_late_port_registers {limit} {
   }
   puts "$moved late port registers moved up a level"
   relieve_long_clock_nets 80.0
+  clear_clock_rules
+}
+
+# the builder gives the tree's upper nets a non-default rule (double spacing). at the top, the global-route stage's
+# incremental update after setup repair stopped on those nets with the router's usage counter below zero (GRT-0229,
+# run top-5); a copy of that stage with the 49 rules taken off routed without overflow and repaired to +59.2 ps of
+# setup. the clock nets keep their layers (M4 up) and route at the default width and spacing.
+proc clear_clock_rules {} {
+  global block
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "$cleared clock nets' non-default rules taken off"
 }
 
 # a clock net whose loads lie far from its driver gives them slow edges. the pulls above hung two leaf buffers at the

@@ -287,3 +287,4 @@ Records
    final-3
    top-4
    top-5
+   views-2

@@ -52,7 +52,7 @@ abstract memory models and are estimates.
 | top's own port registers against their mean | within 50 ps | fails: up to 125.0 ps at SS (50 of 123 over), 80.5 ps at FF | top-4 | 3c99b11 |
 | flat timing, whole hierarchy, every mode | not negative | passes at SS and FF in every mode: setup +33.2 ps (func, SS), hold +5.9 ps (func and capture, FF) | top-4 | 3c99b11 |
 | port registers across levels | pairs within 50 ps | fails: 520 pins at SS (widest 128.2 ps), 187 at FF (84.8 ps) | top-4 | 3c99b11 |
-| interface paths, views against flat | within 5 ps | fails: views written without wire parasitics, now fixed | views-1 | 974bab7 |
+| interface paths, views against flat | within 5 ps | fails: views optimistic by up to 60.5 ps (setup, SS) and 10.3 ps (hold, FF); check arcs without derate or slew, wire across the pin; flat timing stands for them | views-2 | 3c99b11 |
 | cells per level (synthesized, base) | bank 20,000, replay 20,000, top 10,000 planned | 16,874, 12,952, 5,744 | synth-1 | f88f2f0 |
 | final revision growth (scan netlist at the floorplan) | bank 14%, replay 8% of logic | bank +8.9% area, replay +6.9% area | final-1 | d72b83f |
 
