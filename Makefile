@@ -1,7 +1,7 @@
 LEVELS := spf_bank spf_replay spf_top
 SIGNOFF_DIR := build/signoff
 
-.PHONY: all ci cases check-cases fourstate function early scan vt vt-ci signoff gatesim-figures check-gatesim-figures $(addprefix signoff-,$(LEVELS)) clean
+.PHONY: all ci cases check-cases fourstate function early scan vt vt-ci signoff signoff-base signoff-final signoff-revision gatesim-figures check-gatesim-figures $(addprefix signoff-,$(LEVELS)) clean
 .DEFAULT_GOAL := all
 
 include flow/flow.mk
@@ -69,9 +69,15 @@ check-gatesim-figures:
 	  > $(SIGNOFF_DIR)/failing_figures.log
 	grep "^FAIL .* holds a failing run" $(SIGNOFF_DIR)/failing_figures.log
 
-# full sign-off from a clean checkout: every level to GDS and views, the partitions' runs first, since the top's
-# levels check reads them, then the project's own checks
-signoff: signoff-spf_top own-checks
+# full sign-off from a clean checkout: both revisions, each with every level to GDS and views, the partitions' runs
+# first, since the top's levels check reads them, then the project's own checks. make -k signoff goes on to the
+# final revision where the base one fails.
+signoff: signoff-base signoff-final
+
+signoff-base signoff-final: signoff-%:
+	$(MAKE) REVISION=$* signoff-revision
+
+signoff-revision: signoff-spf_top own-checks
 
 signoff-spf_top: signoff-spf_bank signoff-spf_replay
 

@@ -29,9 +29,12 @@ $(FLOW_DIR)/%/5_2_detail_route.odb: $(FLOW_DIR)/%/5_1_global_route.odb $(call su
 # only the changed nets routed again. the bank keeps the repair by threshold swaps alone, which leaves every wire as
 # routed: with its 125 hold buffers the router stopped on a pin without an access point (DRT-1231) and did not take
 # the stage's second attempt.
+# the top's stage is the same with buffers at slow partition outputs (flow/eco_top.tcl, which sources it).
 FLOW_ECO = flow/eco_cells.tcl
 FLOW_ECO_spf_bank = flow/eco.tcl
-$(FLOW_DIR)/%/5_3_eco.odb: $(FLOW_DIR)/%/5_2_detail_route.odb $$(call sum,$$(or $$(FLOW_ECO_$$*),$(FLOW_ECO))) $(call sum,flow/open_corners.tcl) $(FLOW_COMMON)
+FLOW_ECO_spf_top = flow/eco_top.tcl
+FLOW_ECO_SOURCES_spf_top = flow/eco_cells.tcl
+$(FLOW_DIR)/%/5_3_eco.odb: $(FLOW_DIR)/%/5_2_detail_route.odb $$(call sum,$$(or $$(FLOW_ECO_$$*),$(FLOW_ECO)) $$(FLOW_ECO_SOURCES_$$*)) $(call sum,flow/open_corners.tcl) $(FLOW_COMMON)
 	$(FLOW_ENV) $(OPENROAD_RUN) $(or $(FLOW_ECO_$*),$(FLOW_ECO)) -log $(@D)/5_3_eco.log
 
 # filler, final database and DEF, then the GDS streamed by KLayout

@@ -1,0 +1,235 @@
+# routed repair of the top: the partitions' stage (flow/eco_cells.tcl) with two more steps in its repair window,
+# both judged on the extracted routed wires, which the tree stage and the earlier repairs only estimate.
+#
+# port registers: sign-off read the top's port registers up to 79.4 ps from the mean clock arrival at SS against 50
+# (run top-6): 22 of u_ingress's port_data registers and two of u_prefetch_stage's pf_data at +51.6 to +54.7 ps,
+# and the reset synchronizer behind rst_n at +79.4 ps, which the tree stage's pulls do not look at. the tree stage
+# judged them on placement estimates, where the mean stood 31 ps later. before the stage's setup repair, each port
+# register clocked more than the given time after the mean takes its clock from the net that feeds its leaf buffer,
+# up to two levels, when that net's arrival is no more than the same time before the mean, its slew at the leaf
+# buffer is at most 55 ps and one of its loads stands within 15 um of the register; the setup and hold repairs
+# then see the new clocks.
+#
+# partition outputs: a partition's output drives the top's wire through its view's output arc. sign-off read
+# 321.1 ps at SS (limit 320) at place2849/A, the top's only load of u_bank3/idx_pos[9], 87 um from the pin
+# (run top-6). after the stage's hold repair, each top net driven by a partition pin whose loads see more than the
+# given slew takes a buffer beside the pin, which then drives the net's loads.
+#
+# the stage places the new cells, routes the changed nets, and checks that every other net kept its wire.
+
+# rising clock arrival at a pin in the slow functional scene, ps
+proc slow_arrival {pin} {
+  sta::worst_slack_cmd max
+  set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $rising clk func_slow]} {
+    error "no rising clk arrival at [get_full_name $pin] in func_slow"
+  }
+  return [expr {[dict get $rising clk func_slow] * 1e12}]
+}
+
+proc sta_pin {iterm} {
+  return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# registers on the top's ports: those that data inputs reach and those that reach outputs, and the registers that
+# the resets reach through buffers alone
+proc top_port_registers {} {
+  global block
+  set registers [dict create]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [regexp {^(clk|cfg_clk|scan_en|test_mode)$} $name]} continue
+    if {$name in {rst_n cfg_rst_n}} {
+      set nets [list $net]
+      while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          set clock [$inst findITerm CLK]
+          if {$clock ne "NULL"} {
+            dict set registers [$inst getName] $clock
+          } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+            lappend nets [[$inst findITerm Y] getNet]
+          }
+        }
+      }
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+      if {[get_property $pin direction] eq "input"} {
+        set found [get_fanout -from $pin -flat -endpoints_only -trace_arcs enabled]
+      } else {
+        set found [get_fanin -to $pin -flat -startpoints_only -trace_arcs enabled]
+      }
+      foreach end $found {
+        if {[$end is_top_level_port]} continue
+        set clock [[$end instance] find_pin CLK]
+        if {$clock ne "NULL"} {
+          set iterm [sta::sta_to_db_pin $clock]
+          dict set registers [[$iterm getInst] getName] $iterm
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+proc pull_late_port_registers {limit} {
+  global block
+  # the functional mode's constraints, since the test modes' case analysis cuts the data paths from the ports
+  set scene [sta::cmd_scene]
+  sta::set_cmd_scene [sta::find_scene func_slow]
+  set mean [expr {[mean_clock_arrival clk func_slow] * 1.0}]
+  set registers [top_port_registers]
+  set swapped 0
+  puts [format "eco: %d port registers, mean clock arrival %.1f ps at SS" [dict size $registers] $mean]
+  set moved 0
+  dict for {name clock} $registers {
+    # registers of cfg_clk have no arrival of clk
+    if {[catch {slow_arrival [sta_pin $clock]} time]} continue
+    if {$time - $mean <= $limit} continue
+    set start $time
+    set levels 0
+    for {set level 0} {$level < 2 && $time - $mean > $limit} {incr level} {
+      set leaf [[$clock getNet] getFirstOutput]
+      if {$leaf eq "NULL" || ![regexp {^BUF} [[[$leaf getInst] getMaster] getName]]} break
+      set input [[$leaf getInst] findITerm A]
+      set above [$input getNet]
+      set now [slow_arrival [sta_pin $input]]
+      set slew [get_property [sta_pin $input] slew_max]
+      lassign [[$clock getInst] getLocation] x y
+      set near 0
+      foreach load [$above getITerms] {
+        lassign [[$load getInst] getLocation] load_x load_y
+        if {abs($load_x - $x) + abs($load_y - $y) <= [ord::microns_to_dbu 15.0]} {
+          set near 1
+        }
+      }
+      if {$now < $mean - $limit || $slew > 55.0 || !$near} {
+        puts [format "eco: %s at %+.1f ps stays: ahead of %s it would be at %+.1f ps, %.1f ps of slew, %s" $name \
+          [expr {$time - $mean}] [[$leaf getInst] getName] [expr {$now - $mean}] $slew [expr {$near ? "a load near" : "no load within 15 um"}]]
+        break
+      }
+      $clock connect $above
+      set time $now
+      incr levels
+    }
+    if {$levels} {
+      incr moved
+      puts [format "eco: %s at %+.1f ps now fed %d level(s) up, about %+.1f ps" $name [expr {$start - $mean}] $levels \
+        [expr {$time - $mean}]]
+    }
+    # where no pull serves, the buffers on the register's clock path, leaf first, take the super-low threshold of the
+    # same footprint, which keeps every wire, up to four of them and none that drives more than 40 loads
+    set iterm $clock
+    for {set level 0} {$level < 4 && $time - $mean > $limit} {incr level} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} break
+      set buffer [$driver getInst]
+      set was [[$buffer getMaster] getName]
+      set iterm [$buffer findITerm A]
+      if {![regexp {^(BUF\S+)_ASAP7_75t_[LR]$} $was -> stem] || [llength [[$driver getNet] getITerms]] > 41} break
+      set fast [[ord::get_db] findMaster ${stem}_ASAP7_75t_SL]
+      if {$fast eq "NULL" || ![$buffer swapMaster $fast]} continue
+      incr swapped
+      set time [slow_arrival [sta_pin $clock]]
+      puts [format "eco: %s now at %+.1f ps with %s taking %s" $name [expr {$time - $mean}] [$buffer getName] [$fast getName]]
+    }
+  }
+  puts "eco: $moved late port registers fed from higher in the tree, $swapped clock buffers on their paths swapped"
+  sta::set_cmd_scene $scene
+}
+
+# nets driven by a partition pin whose worst load slew, over every scene, is above the limit (ps)
+proc slow_partition_outputs {limit} {
+  global block
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set slew [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst > $limit} {
+      lappend found [list $net $worst]
+    }
+  }
+  return $found
+}
+
+# a buffer just outside the partition's outline at the driving pin, taking over every load of the net
+proc buffer_partition_output {net index} {
+  global block
+  set driver [$net getFirstOutput]
+  set partition [$driver getInst]
+  if {[llength [$net getBTerms]]} {
+    error "[$net getName] from [$partition getName] also drives a port, which the buffer would leave behind"
+  }
+  lassign [$driver getAvgXY] found x y
+  if {!$found} {
+    error "[$partition getName]/[[$driver getMTerm] getName] has no pin shape"
+  }
+  set box [$partition getBBox]
+  set gap [ord::microns_to_dbu 1.0]
+  set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+  set sides [list \
+    [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $gap - [$master getWidth]}] $y] \
+    [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $gap}] $y] \
+    [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $gap - [$master getHeight]}]] \
+    [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $gap}]]]
+  set nearest ""
+  foreach {distance location} $sides {
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set place $location
+    }
+  }
+  set name partition_output_buffer_$index
+  set buffer [odb::dbInst_create $block $master $name]
+  set driven [odb::dbNet_create $block ${name}_net]
+  $driven setSigType SIGNAL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $driven
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $driven
+  $buffer setLocation {*}$place
+  $buffer setPlacementStatus PLACED
+  return $name
+}
+
+proc buffer_slow_partition_outputs {limit} {
+  set index 0
+  foreach entry [lsort -real -decreasing -index 1 [slow_partition_outputs $limit]] {
+    lassign $entry net slew
+    set driver [$net getFirstOutput]
+    set source [[$driver getInst] getName]/[[$driver getMTerm] getName]
+    set name [buffer_partition_output $net [incr index]]
+    puts [format "eco: %s drives %s with %.1f ps at its worst load, now through %s" $source [$net getName] $slew $name]
+  }
+  puts "eco: $index partition outputs over $limit ps of slew take a buffer at the pin"
+}
+
+# the pulls come ahead of the stage's setup repair and the buffers after its hold repair, inside its window of
+# incremental global routing
+rename repair_timing flow_repair_timing
+proc repair_timing {args} {
+  if {"-setup" in $args} {
+    pull_late_port_registers 40.0
+  }
+  flow_repair_timing {*}$args
+  if {"-hold" in $args} {
+    buffer_slow_partition_outputs 290.0
+  }
+}
+source flow/eco_cells.tcl
