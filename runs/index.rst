@@ -253,6 +253,16 @@ A dash means that the stage was not reached or the figure was not measured.
      - 0
      - --
      - --
+   * - ``top-6``
+     - 4f4dcec
+     - ``spf_top``
+     - sign-off (SIGNOFF PASS)
+     - +67.9
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 1,265
 
 Records
 -------
@@ -288,3 +298,4 @@ Records
    top-4
    top-5
    views-2
+   top-6
