@@ -15,9 +15,9 @@ outline, pins and layers, which the hand-off checks on the routed databases
 (see Hand-off views); its partitions are signed off and its top is not built
 to the end yet.
 
-Figures below name the run that produced them. The top has not passed
-sign-off (see Open items), so its figures, from run ``top-4`` where not named
-otherwise, will change with the top's next run.
+Figures below name the run that produced them. The base top passed sign-off
+in run ``top-6``; figures from run ``top-4`` are named as such and were not
+measured again where the table says so.
 
 Hand-off views
 --------------
@@ -460,9 +460,9 @@ Open items
 ----------
 
 ``spf_bank`` and ``spf_replay`` pass sign-off in both revisions (runs
-``signoff-4``, ``final-2``, ``final-3``). The base top passes every check of
-the sign-off command but clocks and electrical (run ``top-4``), and the
-hand-off is made from its best routed database. These misses are open:
+``signoff-4``, ``final-2``, ``final-3``), and the base top passes it (run
+``top-6``: setup +67.9 ps, hold +13.0 ps, port registers within 43.0 ps of
+the mean at SS, drop 1.35%). These misses are open:
 
 .. list-table::
    :header-rows: 1
@@ -470,23 +470,18 @@ hand-off is made from its best routed database. These misses are open:
    * - item
      - figure
      - run
-   * - port register skew at the top's ports
-     - up to 125.0 ps from the mean at SS against 50 ps (50 of 123 port
-       registers), 80.5 ps at FF
-     - ``top-4``
-   * - clock slew at the top's registers
-     - 71 of 1,212 clock pins over 60 ps, worst 282.2 ps
-     - ``top-4``
-   * - slew
-     - 3 clock-buffer inputs over 320 ps at SS, worst 366.1 ps
-     - ``top-4``
    * - port registers across the hierarchy
-     - 520 partition pins at SS pair a launching and a capturing register more
-       than 50 ps apart, widest 128.2 ps; 187 at FF
-     - ``top-4``
+     - 754 checks at SS and 299 at FF, widest pair 144.3 ps; ``u_bank0``'s
+       clock pin is clocked 55 to 63 ps after the other banks', from a chain
+       of buffers added to its clock path after balancing
+     - ``top-6``
+   * - final top, hold
+     - -1.0 ps at FF on ``scan_in[21]``
+     - ``final-4``
+   * - final top, port register skew
+     - one port register 51.7 ps before the mean at SS
+     - ``final-4``
 
-All three come from the corrections that pull late parts of the top's own tree
-onto upper levels; the tree script's fix had not reached sign-off when this
-guide was last updated. Flat timing of the whole hierarchy passes in every
-mode at SS and FF (run ``top-4``). The final revision's top is not built to
-the end.
+Flat timing of the whole base hierarchy passes in every mode at SS and FF
+(run ``top-6``). The partitions' views are optimistic against flat timing on
+the interface paths (run ``views-2``), so flat timing stands for them.

@@ -263,6 +263,16 @@ A dash means that the stage was not reached or the figure was not measured.
      - 0
      - 0
      - 1,265
+   * - ``final-4``
+     - 4f4dcec
+     - ``spf_top`` (final)
+     - sign-off (fails slack, clocks)
+     - +69.5
+     - 0
+     - -1.0
+     - 0
+     - 0
+     - 1,455
 
 Records
 -------
@@ -299,3 +309,4 @@ Records
    top-5
    views-2
    top-6
+   final-4

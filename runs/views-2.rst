@@ -115,5 +115,9 @@ that stands for them, and it passed in every mode at SS and FF on this top
 constraints that drive partition inputs with sharp edges (a transition limit on
 the partition pins in the flow's constraints, so that the scalar checks hold),
 and views whose check arcs carry the derates. Either changes the top's
-inputs and needs a rebuild of the top from placement. The comparison was not
-run on a later top.
+inputs and needs a rebuild of the top from placement.
+
+The same steps on run ``top-6``'s database gave the same picture: setup at SS
+32 passed and 88 failed, largest difference 55.8 ps (``u_bank2/scan_out[3]``);
+hold at FF 68 passed and 51 failed, largest 10.2 ps (``u_replay/pf_data[25]``);
+every path matched.

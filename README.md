@@ -44,15 +44,16 @@ abstract memory models and are estimates.
 | setup at SS / hold at FF, final partitions | not negative | bank +15.9 / +3.7 ps, replay +9.9 / +5.1 ps | final-3, final-2 | 3c99b11, 4951031 |
 | static IR drop inside a partition (estimate) | at most 0.75% | bank 0.49%, replay 0.49% (0.82% before its memory clock buffers moved onto straps); final bank 0.47%, final replay 0.49% | signoff-4, final-3, final-2 | 416f175, 3c99b11, 4951031 |
 | DRC and LVS, partitions | clean | clean at both, in both revisions | signoff-4, final-3, final-2 | 416f175, 3c99b11, 4951031 |
-| pins, base against final, routed databases | identical | bank: 319 pins, replay: 349 pins, outlines identical | final-3, final-2 | 3c99b11, 4951031 |
-| top sign-off | SIGNOFF PASS | not signed off: 27 checks pass (slack, ir, drc, lvs, routing, function and the rest); clocks and electrical fail, both from the pulls in the top's own tree: port registers up to 125.0 ps from the mean, 71 register clock pins over 60 ps, 3 leaf-buffer inputs over 320 ps (366.1 ps) | top-4 | 3c99b11 |
-| static IR drop at the top (estimate) | at most 2.25% | 1.35% (3.95% / 4.30% in top-1) | top-4 | 3c99b11 |
-| partitions' port registers against the top's mean, SS / FF | within 50 ps | bank means 477.5 to 492.9 ps and replay 513.4 ps against 489.1 ps at SS; 290.6 to 309.6 ps against 300.5 ps at FF | top-4 | 3c99b11 |
-| setup at SS / hold at FF, top with partition views | not negative | +66.9 / +14.7 ps in every mode; removal +41.2 ps | top-4 | 3c99b11 |
-| top's own port registers against their mean | within 50 ps | fails: up to 125.0 ps at SS (50 of 123 over), 80.5 ps at FF | top-4 | 3c99b11 |
-| flat timing, whole hierarchy, every mode | not negative | passes at SS and FF in every mode: setup +33.2 ps (func, SS), hold +5.9 ps (func and capture, FF) | top-4 | 3c99b11 |
-| port registers across levels | pairs within 50 ps | fails: 520 pins at SS (widest 128.2 ps), 187 at FF (84.8 ps) | top-4 | 3c99b11 |
-| interface paths, views against flat | within 5 ps | fails: views optimistic by up to 60.5 ps (setup, SS) and 10.3 ps (hold, FF); check arcs without derate or slew, wire across the pin; flat timing stands for them | views-2 | 3c99b11 |
+| pins, base against final, routed databases | identical | bank: 319 pins, replay: 349 pins, top: 306 pins, outlines identical | final-3, final-2, final-4 | 3c99b11, 4951031, 4f4dcec |
+| top sign-off, final revision | SIGNOFF PASS | fails: hold -1.0 ps at FF, one port register 51.7 ps from the mean; 27 checks pass | final-4 | 4f4dcec |
+| top sign-off, base | SIGNOFF PASS | PASS, 29 checks | top-6 | 4f4dcec |
+| static IR drop at the top (estimate) | at most 2.25% | 1.35% (3.95% / 4.30% in top-1) | top-6 | 4f4dcec |
+| partitions' port registers against the top's mean, SS / FF | within 50 ps | fails: bank means 471.6 to 534.7 ps and replay 519.4 ps against 497.3 ps at SS; 290.4 to 331.1 ps and 313.5 ps against 305.1 ps at FF | top-6 | 4f4dcec |
+| setup at SS / hold at FF, top with partition views | not negative | +67.9 / +13.0 ps in every mode; removal +17.1 ps | top-6 | 4f4dcec |
+| top's own port registers against their mean | within 50 ps | 43.0 ps at SS, 36.2 ps at TT, 34.8 ps at FF (125.0 ps at SS in top-4) | top-6 | 4f4dcec |
+| flat timing, whole hierarchy, every mode | not negative | passes at SS and FF in every mode: setup +33.2 ps (func, SS), hold +5.9 ps (func and capture, FF) | top-6 | 4f4dcec |
+| port registers across levels | pairs within 50 ps | fails: 754 checks at SS (widest 144.3 ps), 299 at FF (95.8 ps); 520 and 187 in top-4 | top-6 | 4f4dcec |
+| interface paths, views against flat | within 5 ps | fails: views optimistic by up to 60.5 ps (setup, SS) and 10.3 ps (hold, FF) on top-4, 55.8 and 10.2 ps on top-6; check arcs without derate or slew, wire across the pin; flat timing stands for them | views-2 | 3c99b11, 4f4dcec |
 | cells per level (synthesized, base) | bank 20,000, replay 20,000, top 10,000 planned | 16,874, 12,952, 5,744 | synth-1 | f88f2f0 |
 | final revision growth (scan netlist at the floorplan) | bank 14%, replay 8% of logic | bank +8.9% area, replay +6.9% area | final-1 | d72b83f |
 
@@ -101,36 +102,49 @@ Closed:
   runs/gatesim_final.csv): a first prefetch 16 cycles after its trigger and a
   32-block footprint in 32 cycles on the netlists of both revisions'
   partitions and of the base top (run top-4).
+- The base top is SIGNOFF PASS on the current partitions (run top-6, commit
+  4f4dcec): setup +67.9 ps at SS and hold +13.0 ps at FF in every mode, the
+  top's port registers within 43.0 ps of the mean clock arrival at SS (limit
+  50), register clock slews up to 46.8 ps, data slews up to 273.3 ps, drop
+  1.35%, DRC, LVS and routing clean. The misses of run top-4 were closed at
+  their causes: the tree script takes back pulls that overshoot or slow a
+  register's clock edge, buffers far clock loads, and takes the builder's
+  non-default rules off the top's clock nets, on which the global-route
+  repair had stopped (run top-5); the top's routed repair (flow/eco_top.tcl)
+  then corrects, on the extracted wires, port registers that the tree stage
+  judged on estimates, and buffers partition outputs with slow edges.
 - Flat timing of the whole base hierarchy, both partitions' netlists and
-  parasitics in the top, passes in every mode at SS and FF (run top-4: setup
-  +33.2 ps, hold +5.9 ps at the worst), and its pending row was removed.
+  parasitics in the top, passes in every mode at SS and FF (run top-6: setup
+  +33.2 ps, hold +5.9 ps at the worst).
+- The top's pins and outline are identical in both revisions on the routed
+  databases (306 pins).
 
 Open:
 
-- The top is not signed off. On the current partitions (run top-4) it passes
-  every check of the sign-off command but clocks and electrical: timing in
-  every mode (setup +66.9 ps, hold +14.7 ps), drop 1.35%, DRC, LVS and
-  routing. The three misses come from the corrections that pull late parts of
-  the top's own tree onto upper levels: port registers up to 125.0 ps from the
-  mean against 50, register clock slews up to 282.2 ps against 60, and three
-  leaf-buffer inputs at 366.1 ps against 320. The tree script now takes back
-  pulls that overshoot or slow a register's clock edge and buffers far clock
-  loads (commits 9cb7e06, c66a021, 9630e5f). The top's rebuild with them (run
-  top-5) halved the tree stage's hold buffers (1,129 against 2,267) and
-  routed globally without overflow, but the global-route stage's setup repair
-  stopped in the router's incremental update (GRT-0229, a usage counter below
-  zero). A scratch copy of that stage with the clock nets' non-default rules
-  taken off passed (setup +59.2 ps, hold +11.9 ps, no overflow); the flow
-  does not do that yet. The port-register clocks across
-  the hierarchy fail with the same cause (520 pins at SS). These stand in
-  signoff/pending.
-- The final revision's top is not signed off; release 1.0 and the closing
-  `make signoff` from a clean checkout wait for both revisions' tops.
+- Port-register clocks across the hierarchy (the project's own check) fail:
+  754 checks at SS and 299 at FF, widest pair 144.3 ps (run top-6). The
+  tree stage's last step put a chain of two buffers into `u_bank0`'s clock
+  path after the partition pins were balanced, so that partition's pin is
+  clocked 55 to 63 ps after the other banks'. The fix (leave the partitions'
+  clock chains out of that step) needs the top rebuilt from its tree stage;
+  it is listed in signoff/pending.
+- The partitions' views are optimistic against flat timing on the interface
+  paths, by up to 60.5 ps in setup at SS and 10.3 ps in hold at FF (run
+  views-2): their check arcs are scalars without the derates and blind to
+  the input slew, and an output's wire is counted once. Flat timing, which
+  passes, stands for those paths.
+- The final revision's top is routed in the base outline with the base top's
+  pins (306, identical on the routed databases) but fails sign-off on two
+  small misses (run final-4): hold -1.0 ps at FF on one scan input, and one
+  port register 51.7 ps before the mean at SS against 50. Both are in
+  signoff/pending; the project's own checks were not run on it.
+- Release 1.0 and the closing `make signoff` from a clean checkout (both
+  revisions, every level) have not been run.
 - The partitions repair by threshold swaps alone, which keep every wire: the
   routed repair's detailed route stopped on a pin without an access point on
-  the bank and the replay (run eco-1). On the top the same stage added 27 hold
-  buffers and routed only their nets and the 59 that the router's violations
-  named, keeping the wires of 12,116 nets (run top-4).
+  the bank and the replay (run eco-1). On the top the same stage, with the
+  top's two steps, added 214 cells and rerouted only their nets and those the
+  router's violations named, keeping the wires of 9,792 nets (run top-6).
 
 Known weaknesses: the bank's hold of +5.6 ps, the final bank's +3.7 ps and
 the final replay's +5.1 ps at FF leave little against the 4 to 6 ps by which
@@ -142,7 +156,7 @@ is missed by the scan check with a chance of 1 in 2^32 per pair; the flow
 times the test-mode reset bypass at the functional period, since it leaves
 `test_mode` free, and its setup repair leaves that path with a warning; the
 final top's sign-off configuration lists the block offset of a feedback
-record as unread, from the synthesized netlist, and has not been run yet.
+record as unread, from the synthesized netlist.
 
 ## Use
 
@@ -157,7 +171,7 @@ The ASAP7 platform is used where it lies, under `$FLOW_HOME/platforms/asap7`.
 | `make REVISION=final ...` | any target for the final revision, under build/flow_final, with signoff/*_final.toml |
 | `make -n TARGET` | which stages a source change redoes (the checksums are written as make starts) |
 | `make backend` and `make backend-spf_top` | clock trees, routing, repair, GDS and hand-off views of the partitions, then of the top |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each (partitions first), then the project's own checks |
+| `make signoff` | both revisions, each with every level from a clean checkout to GDS, the sign-off command on each (partitions first), then the project's own checks |
 | `make own-checks` | flat timing, port-register clocks across levels, utilization, and the floorplan and SLVT checks on the routed databases; `make check-own-checks` shows each failing on a bad input |
 | `make ci` | the continuous-integration test: model cases, four-state runs, bench, coverage and mutants of every level of both revisions, the bank through global placement with the floorplan check, the early sign-off run of every level, the base equivalence proof and the bad-input cases of it and of the figure collector |
 | `make base-equivalence` | every level, built as the base revision, proved equivalent to the frozen base RTL read from the history |
