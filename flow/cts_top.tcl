@@ -515,6 +515,30 @@ proc clear_clock_rules {} {
 # die's west edge on a first-level net whose buffer stood 230 um away, and sign-off read 366 ps of slew at their
 # inputs against 320 (run top-4). loads further than the given reach from their net's driver take their clock through
 # a chain of buffers no more than 70 um apart, one chain for the loads within 30 um of each other.
+#
+# the nets from the clock port to each partition's clock pin are left out: their chains are long by design, with
+# slews under 45 ps, and they are balanced before this step. run top-6 put two buffers into u_bank0's path here
+# after the balancing (65.9 ps at SS), and its pin came 55 to 63 ps after the other banks'.
+proc partition_clock_nets {} {
+  global block partitions
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $partitions} continue
+    set iterm [$inst findITerm clk]
+    if {$iterm eq "NULL"} {
+      error "partition [$inst getName] has no clk pin"
+    }
+    set net [$iterm getNet]
+    while {$net ne "NULL" && ![dict exists $nets [$net getName]]} {
+      dict set nets [$net getName] 1
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  return $nets
+}
+
 proc relieve_long_clock_nets {reach_um} {
   global block
   set reach [ord::microns_to_dbu $reach_um]
@@ -523,12 +547,14 @@ proc relieve_long_clock_nets {reach_um} {
   if {![info exists ::clock_reach_chains]} {
     set ::clock_reach_chains 0
   }
+  set balanced [partition_clock_nets]
   set nets {}
   foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $balanced [$net getName]]} {
       lappend nets $net
     }
   }
+  puts "[dict size $balanced] nets of the partitions' clock paths are left as balanced"
   foreach net $nets {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue

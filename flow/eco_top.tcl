@@ -220,15 +220,140 @@ proc buffer_slow_partition_outputs {limit} {
   puts "eco: $index partition outputs over $limit ps of slew take a buffer at the pin"
 }
 
-# the pulls come ahead of the stage's setup repair and the buffers after its hold repair, inside its window of
-# incremental global routing
+# early port registers: sign-off read u_ingress's port_data[53] register 51.7 ps before the mean at SS (run
+# final-4), which the pulls above cannot correct. each port register clocked more than the given time before the
+# mean takes its clock through a buffer of its own beside it, up to two, as long as the buffer leaves it within the
+# same time after the mean; the hold repair then sees the later clock.
+proc delay_early_port_registers {limit} {
+  global block
+  set scene [sta::cmd_scene]
+  sta::set_cmd_scene [sta::find_scene func_slow]
+  set mean [expr {[mean_clock_arrival clk func_slow] * 1.0}]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set delayed 0
+  set added 0
+  dict for {name clock} [top_port_registers] {
+    if {[catch {slow_arrival [sta_pin $clock]} time]} continue
+    if {$time - $mean >= -$limit} continue
+    set start $time
+    for {set step 1} {$step <= 2 && $time - $mean < -$limit} {incr step} {
+      set net [$clock getNet]
+      lassign [[$clock getInst] getLocation] x y
+      set buffer [odb::dbInst_create $block $master port_clock_delay_[incr ::port_clock_delays]]
+      set driven [odb::dbNet_create $block [$buffer getName]_net]
+      $driven setSigType CLOCK
+      $clock connect $driven
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $driven
+      $buffer setLocation [expr {max(0, $x - [ord::microns_to_dbu 2.0])}] $y
+      $buffer setPlacementStatus PLACED
+      set now [slow_arrival [sta_pin $clock]]
+      if {$now - $mean > $limit} {
+        # taken back: the register would be late instead
+        $clock connect $net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $driven
+        puts [format "eco: %s at %+.1f ps stays: behind another buffer it would be at %+.1f ps" $name \
+          [expr {$time - $mean}] [expr {$now - $mean}]]
+        break
+      }
+      set time $now
+      incr added
+    }
+    if {$time != $start} {
+      incr delayed
+      puts [format "eco: %s at %+.1f ps now behind its own clock buffer(s), about %+.1f ps" $name \
+        [expr {$start - $mean}] [expr {$time - $mean}]]
+    }
+  }
+  puts "eco: $delayed early port registers take their clock through $added buffers of their own"
+  sta::set_cmd_scene $scene
+}
+
+# the registers that the top's data and scan inputs reach
+proc input_port_registers {} {
+  global block
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [regexp {^(clk|cfg_clk|scan_en|test_mode)$} [$bterm getName]]} continue
+    foreach end [get_fanout -from [get_ports [$bterm getName]] -flat -endpoints_only -trace_arcs all] {
+      if {[$end is_top_level_port]} continue
+      set clock [[$end instance] find_pin CLK]
+      if {$clock ne "NULL"} {
+        dict set registers [get_full_name $clock] $clock
+      }
+    }
+  }
+  return [dict values $registers]
+}
+
+# worst hold slack over the data pins of the given registers' instances, every scene
+proc register_hold_slack {clocks} {
+  set worst 1e9
+  foreach clock $clocks {
+    foreach pin [get_pins -of_objects [$clock instance]] {
+      if {[get_property $pin direction] ne "input" || [string match */CLK [get_full_name $pin]]} continue
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# input paths: the top's input delays count from a reference register nearest the mean clock arrival, which the
+# constraints choose over the scenes loaded with them. this stage loads every mode's SS and FF scenes, sign-off each
+# mode alone with TT too, and the two chose registers 14 ps apart at FF: the stage read hold on scan_in[21] into
+# u_prefetch_stage.pf_data[24]'s scan input at +13.1 ps where sign-off read -1.0 ps (run final-4). the registers
+# that the inputs reach take the given extra hold uncertainty for the hold repair alone, on top of the constraints'
+# 8 ps, and lose it again before the stage's final timing. a pin's uncertainty replaces its clock's for both checks,
+# so the pins take the constraints' 30 ps of setup uncertainty too.
+proc widen_input_hold {extra} {
+  set clocks [input_port_registers]
+  set before [register_hold_slack $clocks]
+  set scene [sta::cmd_scene]
+  foreach mode $::modes {
+    sta::set_cmd_scene [sta::find_scene ${mode}_slow]
+    set_clock_uncertainty -setup 30.0 $clocks
+    set_clock_uncertainty -hold [expr {8.0 + $extra}] $clocks
+  }
+  sta::set_cmd_scene $scene
+  set after [register_hold_slack $clocks]
+  puts [format "eco: %d registers behind the inputs take %.1f ps more hold uncertainty: worst hold on them %.2f ps, now %.2f ps" \
+    [llength $clocks] $extra $before $after]
+  if {$before - $after < $extra - 0.5} {
+    error "the extra hold uncertainty did not reach the input registers' checks ($before to $after ps)"
+  }
+  set ::widened_input_clocks $clocks
+}
+
+proc restore_input_hold {} {
+  set scene [sta::cmd_scene]
+  foreach mode $::modes {
+    sta::set_cmd_scene [sta::find_scene ${mode}_slow]
+    unset_clock_uncertainty -setup $::widened_input_clocks
+    unset_clock_uncertainty -hold $::widened_input_clocks
+  }
+  sta::set_cmd_scene $scene
+  puts [format "eco: input registers back at the constraints' hold uncertainty, worst hold on them %.2f ps" \
+    [register_hold_slack $::widened_input_clocks]]
+}
+
+# the pulls and delays come ahead of the stage's setup repair and the buffers after its hold repair, inside its
+# window of incremental global routing
 rename repair_timing flow_repair_timing
 proc repair_timing {args} {
   if {"-setup" in $args} {
     pull_late_port_registers 40.0
+    delay_early_port_registers 40.0
+  }
+  if {"-hold" in $args} {
+    widen_input_hold 15.0
   }
   flow_repair_timing {*}$args
   if {"-hold" in $args} {
+    restore_input_hold
     buffer_slow_partition_outputs 290.0
   }
 }
