@@ -273,6 +273,26 @@ A dash means that the stage was not reached or the figure was not measured.
      - 0
      - 0
      - 1,455
+   * - ``final-5``
+     - 0094c49
+     - ``spf_top`` (final)
+     - sign-off (SIGNOFF PASS)
+     - +69.8
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 1,537
+   * - ``top-7``
+     - 0094c49
+     - ``spf_top``
+     - sign-off (SIGNOFF PASS)
+     - +89.3
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 1,328
 
 Records
 -------
@@ -310,3 +330,5 @@ Records
    views-2
    top-6
    final-4
+   final-5
+   top-7

@@ -64,33 +64,33 @@ spf_replay_final,wire_length_um,92090.8
 spf_top,bench_accept_rate_pct,100
 spf_top,bench_drain_cycles,32
 spf_top,bench_trigger_latency,16
-spf_top,cell_area_um2,1265.49
+spf_top,cell_area_um2,1327.8
 spf_top,core_area_um2,100505
 spf_top,die_area_um2,101879
 spf_top,excepted_endpoints,564
 spf_top,exceptions,8
-spf_top,hold_slack_ns,0.013002
+spf_top,hold_slack_ns,0.011988
 spf_top,max_delays_ns,1
 spf_top,period_ns,1
-spf_top,power_mw,117.503
-spf_top,setup_slack_ns,0.06792
+spf_top,power_mw,117.532
+spf_top,setup_slack_ns,0.089265
 spf_top,synth_cells,5549
 spf_top,timed_endpoints,9852
-spf_top,wire_length_um,180228
+spf_top,wire_length_um,180945
 spf_top_final,bench_accept_rate_pct,100
 spf_top_final,bench_conf_drop_pct,3.04
 spf_top_final,bench_drain_cycles,32
 spf_top_final,bench_trigger_latency,16
-spf_top_final,cell_area_um2,1455.07
+spf_top_final,cell_area_um2,1536.79
 spf_top_final,core_area_um2,100505
 spf_top_final,die_area_um2,101879
 spf_top_final,excepted_endpoints,564
 spf_top_final,exceptions,8
-spf_top_final,hold_slack_ns,-0.000996
+spf_top_final,hold_slack_ns,0.013011
 spf_top_final,max_delays_ns,1
 spf_top_final,period_ns,1
-spf_top_final,power_mw,119.477
-spf_top_final,setup_slack_ns,0.069452
+spf_top_final,power_mw,119.545
+spf_top_final,setup_slack_ns,0.069796
 spf_top_final,synth_cells,6271
 spf_top_final,timed_endpoints,11373
-spf_top_final,wire_length_um,206533
+spf_top_final,wire_length_um,207520

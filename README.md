@@ -44,15 +44,15 @@ abstract memory models and are estimates.
 | setup at SS / hold at FF, final partitions | not negative | bank +15.9 / +3.7 ps, replay +9.9 / +5.1 ps | final-3, final-2 | 3c99b11, 4951031 |
 | static IR drop inside a partition (estimate) | at most 0.75% | bank 0.49%, replay 0.49% (0.82% before its memory clock buffers moved onto straps); final bank 0.47%, final replay 0.49% | signoff-4, final-3, final-2 | 416f175, 3c99b11, 4951031 |
 | DRC and LVS, partitions | clean | clean at both, in both revisions | signoff-4, final-3, final-2 | 416f175, 3c99b11, 4951031 |
-| pins, base against final, routed databases | identical | bank: 319 pins, replay: 349 pins, top: 306 pins, outlines identical | final-3, final-2, final-4 | 3c99b11, 4951031, 4f4dcec |
-| top sign-off, final revision | SIGNOFF PASS | fails: hold -1.0 ps at FF, one port register 51.7 ps from the mean; 27 checks pass | final-4 | 4f4dcec |
-| top sign-off, base | SIGNOFF PASS | PASS, 29 checks | top-6 | 4f4dcec |
-| static IR drop at the top (estimate) | at most 2.25% | 1.35% (3.95% / 4.30% in top-1) | top-6 | 4f4dcec |
-| partitions' port registers against the top's mean, SS / FF | within 50 ps | fails: bank means 471.6 to 534.7 ps and replay 519.4 ps against 497.3 ps at SS; 290.4 to 331.1 ps and 313.5 ps against 305.1 ps at FF | top-6 | 4f4dcec |
-| setup at SS / hold at FF, top with partition views | not negative | +67.9 / +13.0 ps in every mode; removal +17.1 ps | top-6 | 4f4dcec |
-| top's own port registers against their mean | within 50 ps | 43.0 ps at SS, 36.2 ps at TT, 34.8 ps at FF (125.0 ps at SS in top-4) | top-6 | 4f4dcec |
-| flat timing, whole hierarchy, every mode | not negative | passes at SS and FF in every mode: setup +33.2 ps (func, SS), hold +5.9 ps (func and capture, FF) | top-6 | 4f4dcec |
-| port registers across levels | pairs within 50 ps | fails: 754 checks at SS (widest 144.3 ps), 299 at FF (95.8 ps); 520 and 187 in top-4 | top-6 | 4f4dcec |
+| pins, base against final, routed databases | identical | bank: 319 pins, replay: 349 pins, top: 306 pins, outlines identical (top compared on final-4; the routed repair of final-5 moves no pin and was not compared again) | final-3, final-2, final-4 | 3c99b11, 4951031, 4f4dcec |
+| top sign-off, final revision | SIGNOFF PASS | PASS, 29 checks: setup +69.8 ps, hold +13.0 ps, port registers 43.2 ps at SS (final-4 failed on hold -1.0 ps and 51.7 ps) | final-5 | 0094c49 |
+| top sign-off, base | SIGNOFF PASS | PASS, 29 checks | top-7 | 0094c49 |
+| static IR drop at the top (estimate) | at most 2.25% | base 1.35%, final 1.37% (3.95% / 4.30% in top-1) | top-7, final-5 | 0094c49 |
+| partitions' port registers against the top's mean, SS / FF | within 50 ps | fails: 84 of 3,877 registers at SS, 18 at FF; bank means 467.7 to 494.3 ps and replay 515.5 ps against 486.0 ps at SS (top-6: bank means 471.6 to 534.7 ps) | top-7 | 0094c49 |
+| setup at SS / hold at FF, top with partition views | not negative | base +89.3 / +12.0 ps, final +69.8 / +13.0 ps in every mode; removal +35.4 / +35.0 ps | top-7, final-5 | 0094c49 |
+| top's own port registers against their mean | within 50 ps | base 40.9 / 37.9 / 37.0 ps at SS / TT / FF, final 43.2 / 35.6 / 31.3 ps (125.0 ps at SS in top-4) | top-7, final-5 | 0094c49 |
+| flat timing, whole hierarchy, every mode | not negative | passes at SS and FF in every mode, both revisions: base setup +33.2 ps, hold +5.9 ps; final setup +25.4 ps, hold +2.7 ps | top-7, final-5 | 0094c49 |
+| port registers across levels | pairs within 50 ps | fails: base 408 checks at SS (widest 109.2 ps), 106 at FF (76.2 ps), 754 and 299 in top-6; final 1,885 and 803 on its older tree | top-7, final-5 | 0094c49 |
 | interface paths, views against flat | within 5 ps | fails: views optimistic by up to 60.5 ps (setup, SS) and 10.3 ps (hold, FF) on top-4, 55.8 and 10.2 ps on top-6; check arcs without derate or slew, wire across the pin; flat timing stands for them | views-2 | 3c99b11, 4f4dcec |
 | cells per level (synthesized, base) | bank 20,000, replay 20,000, top 10,000 planned | 16,874, 12,952, 5,744 | synth-1 | f88f2f0 |
 | final revision growth (scan netlist at the floorplan) | bank 14%, replay 8% of logic | bank +8.9% area, replay +6.9% area | final-1 | d72b83f |
@@ -102,49 +102,56 @@ Closed:
   runs/gatesim_final.csv): a first prefetch 16 cycles after its trigger and a
   32-block footprint in 32 cycles on the netlists of both revisions'
   partitions and of the base top (run top-4).
-- The base top is SIGNOFF PASS on the current partitions (run top-6, commit
-  4f4dcec): setup +67.9 ps at SS and hold +13.0 ps at FF in every mode, the
-  top's port registers within 43.0 ps of the mean clock arrival at SS (limit
-  50), register clock slews up to 46.8 ps, data slews up to 273.3 ps, drop
-  1.35%, DRC, LVS and routing clean. The misses of run top-4 were closed at
-  their causes: the tree script takes back pulls that overshoot or slow a
-  register's clock edge, buffers far clock loads, and takes the builder's
-  non-default rules off the top's clock nets, on which the global-route
-  repair had stopped (run top-5); the top's routed repair (flow/eco_top.tcl)
-  then corrects, on the extracted wires, port registers that the tree stage
-  judged on estimates, and buffers partition outputs with slow edges.
-- Flat timing of the whole base hierarchy, both partitions' netlists and
-  parasitics in the top, passes in every mode at SS and FF (run top-6: setup
-  +33.2 ps, hold +5.9 ps at the worst).
+- Both tops are SIGNOFF PASS on the current partitions, commit 0094c49. The
+  base top (run top-7, rebuilt by make from its tree stage): setup +89.3 ps
+  at SS and hold +12.0 ps at FF in every mode, the top's port registers
+  within 40.9 ps of the mean clock arrival at SS (limit 50), register clock
+  slews up to 42.9 ps, data slews up to 287.4 ps, drop 1.35%, DRC, LVS and
+  routing clean. The final top (run final-5, the routed repair run again on
+  the routed database of run final-4): setup +69.8 ps, hold +13.0 ps, port
+  registers within 43.2 ps, drop 1.37%. The misses of runs top-4 and final-4
+  were closed at their causes: the tree script takes back pulls that
+  overshoot or slow a register's clock edge, buffers far clock loads but not
+  on the balanced paths to the partitions' clock pins, and takes the
+  builder's non-default rules off the top's clock nets, on which the
+  global-route repair had stopped (run top-5); the top's routed repair
+  (flow/eco_top.tcl) then corrects, on the extracted wires, port registers
+  that the tree stage judged on estimates (late ones pulled up the tree,
+  early ones behind a clock buffer of their own), repairs hold behind the
+  inputs with 15 ps more margin, where its reference register differs from
+  sign-off's, and buffers partition outputs with slow edges.
+- Flat timing of the whole hierarchy, both partitions' netlists and
+  parasitics in the top, passes in every mode at SS and FF in both revisions
+  (run top-7: setup +33.2 ps, hold +5.9 ps; run final-5: +25.4 ps, +2.7 ps).
 - The top's pins and outline are identical in both revisions on the routed
-  databases (306 pins).
+  databases (306 pins, run final-4; the routed repair of run final-5 moves no pin, not compared again).
 
 Open:
 
 - Port-register clocks across the hierarchy (the project's own check) fail:
-  754 checks at SS and 299 at FF, widest pair 144.3 ps (run top-6). The
-  tree stage's last step put a chain of two buffers into `u_bank0`'s clock
-  path after the partition pins were balanced, so that partition's pin is
-  clocked 55 to 63 ps after the other banks'. The fix (leave the partitions'
-  clock chains out of that step) needs the top rebuilt from its tree stage;
-  it is listed in signoff/pending.
+  408 checks at SS and 106 at FF on the base top, widest pair 109.2 ps (run
+  top-7; 754 and 299 in run top-6, before the tree stage left the
+  partitions' clock paths alone). The four banks' pins now arrive within
+  26.6 ps of each other; what remains is the spread on both sides of the pins
+  (30.7 to 47.8 ps of port registers inside each partition, and the top's
+  registers around their own mean) and the replay's registers 29.5 ps after
+  the mean. The final top, on its older tree, fails 1,885 and 803 (run
+  final-5). Listed in signoff/pending.
 - The partitions' views are optimistic against flat timing on the interface
   paths, by up to 60.5 ps in setup at SS and 10.3 ps in hold at FF (run
   views-2): their check arcs are scalars without the derates and blind to
   the input slew, and an output's wire is counted once. Flat timing, which
   passes, stands for those paths.
-- The final revision's top is routed in the base outline with the base top's
-  pins (306, identical on the routed databases) but fails sign-off on two
-  small misses (run final-4): hold -1.0 ps at FF on one scan input, and one
-  port register 51.7 ps before the mean at SS against 50. Both are in
-  signoff/pending; the project's own checks were not run on it.
+- The final top of run final-5 comes from run final-4's tree stage, which
+  predates the committed tree script; `make REVISION=final` would rebuild it
+  from that stage, which was not run.
 - Release 1.0 and the closing `make signoff` from a clean checkout (both
   revisions, every level) have not been run.
 - The partitions repair by threshold swaps alone, which keep every wire: the
   routed repair's detailed route stopped on a pin without an access point on
   the bank and the replay (run eco-1). On the top the same stage, with the
-  top's two steps, added 214 cells and rerouted only their nets and those the
-  router's violations named, keeping the wires of 9,792 nets (run top-6).
+  top's steps, added 1,083 cells and rerouted only their nets and those the
+  router's violations named, keeping the wires of 9,096 nets (run top-7).
 
 Known weaknesses: the bank's hold of +5.6 ps, the final bank's +3.7 ps and
 the final replay's +5.1 ps at FF leave little against the 4 to 6 ps by which
