@@ -92,11 +92,12 @@ $(HANDOFF_DIR)/%_scan.txt: $(HANDOFF_FLOW_DIR)/$$(*D)/6_final.odb $$(HANDOFF_SCA
 	  $(foreach definition,$(HANDOFF_SCAN_$(*D)),--partition $(patsubst %_scan.txt,%,$(notdir $(definition)))=$(definition)) \
 	  > $(basename $@).log 2>&1 || { tail -n 3 $(basename $@).log; rm -f $@; exit 1; }
 
-# the shift simulation of the routed netlists holds each handed-over chain definition to the flops' order
+# the shift simulation of the routed netlists holds each handed-over chain definition to the flops' order. the netlists
+# come from the revision's own flow folder: without it the final revision's definitions met the base netlists.
 handoff-scan: $(foreach level,$(FLOW_LEVELS),$(HANDOFF_DIR)/scan/$(level).pass)
 
 $(HANDOFF_DIR)/scan/%.pass: $(HANDOFF_DIR)/$$*/$$*_scan.txt $(call sum,scripts/scan_shift.sh scripts/scan_netlist.tcl scripts/scan_chains.py tests/scan/scan_shift_tb.sv)
-	SCAN_THREADS=$(HANDOFF_THREADS) scripts/scan_shift.sh --checkpoint 6_final --definition $< --out $(@D)/$* $*
+	FLOW_DIR=$(HANDOFF_FLOW_DIR) SCAN_THREADS=$(HANDOFF_THREADS) scripts/scan_shift.sh --checkpoint 6_final --definition $< --out $(@D)/$* $*
 	touch $@
 
 # pin tables of the routed levels, committed under doc/pins
