@@ -95,7 +95,8 @@ revision's RTL (run ``function-3``). T1 is fixed in the RTL of both revisions.
        three random starts and from all ones, in runs ``signoff-2``
        (partitions) and ``top-1`` (top), and on the current netlists in runs
        ``signoff-4`` (partitions), ``top-4`` (top), ``final-2`` and
-       ``final-3`` (final partitions).
+       ``final-3`` (final partitions), and on every level of both revisions
+       in run ``closing-1``.
    * - R8
      - serious
      - In a 290 x 316 um top, bank 3 overlaps the northeast keep-out, and moving
@@ -117,8 +118,9 @@ revision's RTL (run ``function-3``). T1 is fixed in the RTL of both revisions.
        ``directed`` and ``logwrap``, whose own-entry checks cancel a stream,
        pass there too. The partitions' netlists rebuilt from the current
        RTL give 16 from every start in run ``signoff-4``, the base top's
-       netlist on them in run ``top-4``, and the final revision's partition
-       netlists in runs ``final-2`` and ``final-3``
+       netlist on them in run ``top-4``, the final revision's partition
+       netlists in runs ``final-2`` and ``final-3``, and every level of both
+       revisions in run ``closing-1``
        (runs/gatesim_base.csv, runs/gatesim_final.csv).
    * - R10
      - serious
@@ -173,7 +175,8 @@ revision's RTL (run ``function-3``). T1 is fixed in the RTL of both revisions.
        run ``pdn-1``, run ``top-2`` gives 1.34% (9.4 mV) and run ``top-4``, on the
        current partitions, 1.35% (9.42 mV on VSS at ``u_bank0``). The final
        bank reads 0.47% in run ``final-3`` and the final replay 0.49% in run
-       ``final-2``.
+       ``final-2``. Run ``closing-1`` repeats these figures from an empty
+       build folder, and gives the final top 1.37% (9.58 mV).
    * - R15
      - minor
      - The top's grid of M7 to M9 reaches neither the log memories' M4 stripes
@@ -185,7 +188,8 @@ revision's RTL (run ``function-3``). T1 is fixed in the RTL of both revisions.
        nothing cut off, both rails fed), passing at the partitions in run
        ``signoff-2`` and at the top in runs ``top-1``, ``top-2`` and ``top-4``.
        The straps carry the current within the drop limit at the top in runs
-       ``top-2`` and ``top-4`` (row R14).
+       ``top-2`` and ``top-4`` (row R14). Grid and drop pass at every level of
+       both revisions in run ``closing-1``.
    * - R16
      - minor
      - Log appends and replay reads share one port. If appends win, the first

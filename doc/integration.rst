@@ -12,12 +12,11 @@ in the specification.
 
 The base revision is handed over first. The final revision uses the same
 outline, pins and layers, which the hand-off checks on the routed databases
-(see Hand-off views); its partitions are signed off and its top is not built
-to the end yet.
+(see Hand-off views). Every level of both revisions passed sign-off in run
+``closing-1`` (commit 67d84f0), built by make from an empty build folder.
 
-Figures below name the run that produced them. The base top passed sign-off
-in run ``top-6``; figures from run ``top-4`` are named as such and were not
-measured again where the table says so.
+Figures below name the run that produced them; figures from earlier runs are
+named as such.
 
 Hand-off views
 --------------
@@ -170,53 +169,65 @@ The two clocks are asynchronous in every mode. The block's timing includes
 30 ps of setup and 8 ps of hold uncertainty. Each clock has its own tree
 inside the block, and the top's tree also feeds the partitions' clock pins.
 
-.. list-table:: Clock insertion from the top's pins, ps, midway between early and late arrival
+.. list-table:: Clock insertion from the top's pins, ps, midway between early and late arrival (run ``closing-1``)
    :header-rows: 1
 
    * - sinks
-     - SS
-     - FF
-     - run
+     - base, SS
+     - base, FF
+     - final, SS
+     - final, FF
    * - ``clk``, the top's own registers (mean)
-     - 485.9
-     - 295.8
-     - ``top-4``
-   * - ``cfg_clk``, the register port's registers (mean)
-     - 124.1
-     - 72.7
-     - ``top-1``
+     - 491.6
+     - 294.4
+     - 497.2
+     - 300.1
+   * - ``cfg_clk``, the register port's port registers (mean)
+     - 122.4
+     - 72.0
+     - 122.6
+     - 72.2
    * - ``clk`` pin of ``u_bank0`` to ``u_bank3``
-     - 257.4 to 273.4
-     - 157.9 to 170.3
-     - ``top-4``
+     - 248.3 to 274.9
+     - 154.9 to 175.5
+     - 255.9 to 288.5
+     - 161.7 to 181.5
    * - ``clk`` pin of ``u_replay``
-     - 329.4
-     - 199.2
-     - ``top-4``
+     - 331.6
+     - 200.3
+     - 309.0
+     - 188.5
    * - port registers of ``u_bank0`` to ``u_bank3`` (mean)
-     - 476.9 to 492.9
-     - 290.6 to 302.9
-     - ``top-4``
+     - 467.7 to 494.3
+     - 287.6 to 308.1
+     - 473.6 to 506.2
+     - 293.7 to 313.5
    * - port registers of ``u_replay`` (mean)
-     - 513.4
-     - 309.6
-     - ``top-4``
+     - 515.5
+     - 310.6
+     - 493.8
+     - 298.9
 
 Inside a partition its port registers are clocked 219.5 ps (bank) and
 184.0 ps (replay) after its clock pin at SS, and 132.7 ps and 110.4 ps at FF,
-as measured in the partition's own routed run and carried with its views. The
-top's tree drives every partition clock pin from a buffer of the same size
-placed at the pin.
+in the base revision, and 217.7 ps and 184.8 ps at SS, 132.0 ps and 110.4 ps
+at FF, in the final one, as measured in the partition's own routed run and
+carried with its views. The top's tree drives every partition clock pin from
+a buffer of the same size placed at the pin. The registers on the two sides
+of a partition pin are not yet clocked within 50 ps of each other everywhere
+(see Open items).
 
 The budgets of the top's ports are measured from the mean arrival at the top's
 own registers of each clock. The chip's tree must therefore treat ``clk`` as a
-sink with an insertion of 485.9 ps at SS and 295.8 ps at FF, and deliver it so
+sink with an insertion of 491.6 ps at SS and 294.4 ps at FF (final revision
+497.2 ps and 300.1 ps), and deliver it so
 that the top's registers are clocked together with the L2 registers that face
 the access, prefetch and feedback ports. An earlier or later arrival at the
 pin moves every budget of that clock by the same amount, and the chip's own
 skew and jitter to those registers must fit within the budgets. The same
 holds for ``cfg_clk`` against the requester on the register port, with an
-insertion of 124.1 ps at SS and 72.7 ps at FF. The two trees need not be
+insertion of 122.4 ps at SS and 72.0 ps at FF (final revision 122.6 ps and
+72.2 ps). The two trees need not be
 balanced against each other.
 
 Port budgets
@@ -428,22 +439,23 @@ inside a partition. The chip's own drop to the bumps is outside these shares.
      - limit
      - value
      - run
-   * - power, all levels
+   * - power, all levels, TT
      - --
-     - 117.5 mW
-     - ``top-4``
+     - 117.5 mW (final revision 119.5 mW)
+     - ``closing-1``
    * - drop at the top, VDD and VSS
      - 2.25%
-     - 1.26% and 1.35% (9.42 mV), at ``u_bank0``
-     - ``top-4``
+     - 1.26% and 1.35% (9.42 mV), at ``u_bank0``; final revision 1.28% and
+       1.37% (9.58 mV)
+     - ``closing-1``
    * - drop inside ``spf_bank``
      - 0.75%
      - 0.49% (final revision 0.47%)
-     - ``signoff-4`` (``final-3``)
+     - ``closing-1``
    * - drop inside ``spf_replay``
      - 0.75%
      - 0.49% (final revision 0.49%)
-     - ``signoff-4`` (``final-2``)
+     - ``closing-1``
 
 Estimates
 ---------
@@ -459,10 +471,12 @@ of their 0.75% share, which real memory models may take.
 Open items
 ----------
 
-``spf_bank`` and ``spf_replay`` pass sign-off in both revisions (runs
-``signoff-4``, ``final-2``, ``final-3``), and the base top passes it (run
-``top-6``: setup +67.9 ps, hold +13.0 ps, port registers within 43.0 ps of
-the mean at SS, drop 1.35%). These misses are open:
+Every level of both revisions passes sign-off (run ``closing-1``): the base
+top with setup +89.3 ps and hold +12.0 ps, the final top with +67.8 ps and
++15.1 ps, port registers within 41.7 ps of the mean at SS, drop 1.37% at
+most. Flat timing of the whole hierarchy passes in every mode at SS and FF in
+both revisions (setup +33.2 ps and +25.4 ps, hold +5.9 ps and +5.0 ps). These
+misses are open:
 
 .. list-table::
    :header-rows: 1
@@ -471,17 +485,15 @@ the mean at SS, drop 1.35%). These misses are open:
      - figure
      - run
    * - port registers across the hierarchy
-     - 754 checks at SS and 299 at FF, widest pair 144.3 ps; ``u_bank0``'s
-       clock pin is clocked 55 to 63 ps after the other banks', from a chain
-       of buffers added to its clock path after balancing
-     - ``top-6``
-   * - final top, hold
-     - -1.0 ps at FF on ``scan_in[21]``
-     - ``final-4``
-   * - final top, port register skew
-     - one port register 51.7 ps before the mean at SS
-     - ``final-4``
-
-Flat timing of the whole base hierarchy passes in every mode at SS and FF
-(run ``top-6``). The partitions' views are optimistic against flat timing on
-the interface paths (run ``views-2``), so flat timing stands for them.
+     - base: 408 checks at SS and 106 at FF fail, widest pair 109.2 ps; final:
+       1,031 and 308, widest pair 114.5 ps. The partitions' clock pins land up
+       to 29.5 ps (base replay) and 17 ps (final banks) from the hierarchy's
+       mean on the extracted wires, and the top's registers facing the
+       partitions are not held near the mean.
+     - ``closing-1``
+   * - partition views against flat timing
+     - optimistic on the interface paths by up to 74.3 ps (setup, SS) and
+       10.2 ps (hold, FF) in the base revision, 77.9 ps and 137.5 ps in the
+       final (the replay's ``log_rd_addr[4]``, 5.3 ps of hold flat); flat
+       timing, which passes, stands for those paths
+     - ``closing-1``

@@ -293,6 +293,66 @@ A dash means that the stage was not reached or the figure was not measured.
      - 0
      - 0
      - 1,328
+   * - ``closing-1``
+     - 67d84f0
+     - ``spf_bank``
+     - sign-off (SIGNOFF PASS)
+     - +25.9
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 3,082
+   * - ``closing-1``
+     - 67d84f0
+     - ``spf_replay``
+     - sign-off (SIGNOFF PASS)
+     - +16.7
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 2,320
+   * - ``closing-1``
+     - 67d84f0
+     - ``spf_top``
+     - sign-off (SIGNOFF PASS)
+     - +89.3
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 1,328
+   * - ``closing-1``
+     - 67d84f0
+     - ``spf_bank`` (final)
+     - sign-off (SIGNOFF PASS)
+     - +15.9
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 3,380
+   * - ``closing-1``
+     - 67d84f0
+     - ``spf_replay`` (final)
+     - sign-off (SIGNOFF PASS)
+     - +9.9
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 2,527
+   * - ``closing-1``
+     - 67d84f0
+     - ``spf_top`` (final)
+     - sign-off (SIGNOFF PASS)
+     - +67.8
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 1,535
 
 Records
 -------
@@ -332,3 +392,4 @@ Records
    final-4
    final-5
    top-7
+   closing-1

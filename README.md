@@ -34,26 +34,26 @@ abstract memory models and are estimates.
 | access records taken, outside reset | 100% | 100%, both revisions | function-4 | 8c7d4b6 |
 | line and branch coverage, every level | 90% | 100%, both revisions | function-4 | 8c7d4b6 |
 | mutants caught, all / control, base | 26 of 30 / 14 of 20 | bank 28 / 20, replay 28 / 19, top 29 / 19 | function-3 | 4d8e923 |
-| scan shift through every chain, flop order checked | 24 chains | 24 pass on the routed netlists | scan-2 | b7ed4ec |
+| scan shift through every chain, flop order checked against the handed-over definition | 24 chains | 24 pass on the routed netlists of both revisions (20,039 and 21,387 flops at the top), with the check's two faults fixed | closing-1 | 67d84f0 (databases), 7c55fa4 (check) |
 | starting utilization, base, frozen outlines | bank 49%, replay 50% | 48.77%, 50.04% | final-1 | d72b83f |
 | starting utilization, final revision, same outlines | at most 53%, 54% | 51.18%, 53.14% | final-1 | d72b83f |
-| SLVT share per level | at most 28% | 1.68%, 1.14%, 0.62% (routed) | checks-1 | 96f1056 |
-| partition sign-off, base, current RTL | SIGNOFF PASS | PASS at both | signoff-4 | 416f175 |
-| partition sign-off, final revision | SIGNOFF PASS | PASS at both | final-2, final-3 | 4951031, 3c99b11 |
-| setup at SS / hold at FF, partitions, base | not negative | bank +25.9 / +5.6 ps, replay +16.7 / +7.4 ps | signoff-4 | 416f175 |
-| setup at SS / hold at FF, final partitions | not negative | bank +15.9 / +3.7 ps, replay +9.9 / +5.1 ps | final-3, final-2 | 3c99b11, 4951031 |
-| static IR drop inside a partition (estimate) | at most 0.75% | bank 0.49%, replay 0.49% (0.82% before its memory clock buffers moved onto straps); final bank 0.47%, final replay 0.49% | signoff-4, final-3, final-2 | 416f175, 3c99b11, 4951031 |
-| DRC and LVS, partitions | clean | clean at both, in both revisions | signoff-4, final-3, final-2 | 416f175, 3c99b11, 4951031 |
-| pins, base against final, routed databases | identical | bank: 319 pins, replay: 349 pins, top: 306 pins, outlines identical (top compared on final-4; the routed repair of final-5 moves no pin and was not compared again) | final-3, final-2, final-4 | 3c99b11, 4951031, 4f4dcec |
-| top sign-off, final revision | SIGNOFF PASS | PASS, 29 checks: setup +69.8 ps, hold +13.0 ps, port registers 43.2 ps at SS (final-4 failed on hold -1.0 ps and 51.7 ps) | final-5 | 0094c49 |
-| top sign-off, base | SIGNOFF PASS | PASS, 29 checks | top-7 | 0094c49 |
-| static IR drop at the top (estimate) | at most 2.25% | base 1.35%, final 1.37% (3.95% / 4.30% in top-1) | top-7, final-5 | 0094c49 |
-| partitions' port registers against the top's mean, SS / FF | within 50 ps | fails: 84 of 3,877 registers at SS, 18 at FF; bank means 467.7 to 494.3 ps and replay 515.5 ps against 486.0 ps at SS (top-6: bank means 471.6 to 534.7 ps) | top-7 | 0094c49 |
-| setup at SS / hold at FF, top with partition views | not negative | base +89.3 / +12.0 ps, final +69.8 / +13.0 ps in every mode; removal +35.4 / +35.0 ps | top-7, final-5 | 0094c49 |
-| top's own port registers against their mean | within 50 ps | base 40.9 / 37.9 / 37.0 ps at SS / TT / FF, final 43.2 / 35.6 / 31.3 ps (125.0 ps at SS in top-4) | top-7, final-5 | 0094c49 |
-| flat timing, whole hierarchy, every mode | not negative | passes at SS and FF in every mode, both revisions: base setup +33.2 ps, hold +5.9 ps; final setup +25.4 ps, hold +2.7 ps | top-7, final-5 | 0094c49 |
-| port registers across levels | pairs within 50 ps | fails: base 408 checks at SS (widest 109.2 ps), 106 at FF (76.2 ps), 754 and 299 in top-6; final 1,885 and 803 on its older tree | top-7, final-5 | 0094c49 |
-| interface paths, views against flat | within 5 ps | fails: views optimistic by up to 60.5 ps (setup, SS) and 10.3 ps (hold, FF) on top-4, 55.8 and 10.2 ps on top-6; check arcs without derate or slew, wire across the pin; flat timing stands for them | views-2 | 3c99b11, 4f4dcec |
+| SLVT share per level, routed | at most 28% | base 1.26%, 1.05%, 2.36%; final 1.03%, 1.56%, 0.77% | closing-1 | 67d84f0 |
+| every level built by make from an empty build folder and signed off, both revisions | SIGNOFF PASS | PASS at all six: bank, replay and top of each revision | closing-1 | 67d84f0 |
+| release runs (`signoff run --release`) | SIGNOFF PASS | PASS at all six configurations; release 1.0 not named while the project's own port-clock and view checks fail | closing-1 | 67d84f0 |
+| setup at SS / hold at FF, partitions, base | not negative | bank +25.9 / +5.6 ps, replay +16.7 / +7.4 ps (as in signoff-4) | closing-1 | 67d84f0 |
+| setup at SS / hold at FF, final partitions | not negative | bank +15.9 / +3.7 ps, replay +9.9 / +5.1 ps (as in final-3, final-2) | closing-1 | 67d84f0 |
+| static IR drop inside a partition (estimate) | at most 0.75% | bank 0.49%, replay 0.49% (0.82% in signoff-4 before its memory clock buffers moved onto straps); final bank 0.47%, final replay 0.49% | closing-1 | 67d84f0 |
+| DRC and LVS, every level | clean | clean at all six | closing-1 | 67d84f0 |
+| pins, base against final, routed databases | identical | bank: 319 pins, replay: 349 pins, top: 306 pins, outlines identical | closing-1 | 67d84f0 |
+| top sign-off, final revision | SIGNOFF PASS | PASS, 29 checks: setup +67.8 ps, hold +15.1 ps, port registers 41.7 ps at SS, built from its tree stage by the committed scripts (final-5 was a repair on an older tree) | closing-1 | 67d84f0 |
+| top sign-off, base | SIGNOFF PASS | PASS, 30 checks (as in top-7) | closing-1 | 67d84f0 |
+| static IR drop at the top (estimate) | at most 2.25% | base 1.35%, final 1.37% (3.95% / 4.30% in top-1) | closing-1 | 67d84f0 |
+| partitions' port registers against the hierarchy's mean, SS / FF | within 50 ps | fails: base 84 of 3,877 registers at SS, 18 at FF; final 188 of 4,237 at SS, 48 at FF | closing-1 | 67d84f0 |
+| setup at SS / hold at FF, top with partition views | not negative | base +89.3 / +12.0 ps, final +67.8 / +15.1 ps in every mode; removal +35.4 / +35.1 ps | closing-1 | 67d84f0 |
+| top's own port registers against their mean | within 50 ps | base 40.9 / 37.9 / 37.0 ps at SS / TT / FF, final 41.7 / 34.3 / 30.1 ps (125.0 ps at SS in top-4) | closing-1 | 67d84f0 |
+| flat timing, whole hierarchy, every mode | not negative | passes at SS and FF in every mode, both revisions: base setup +33.2 ps, hold +5.9 ps; final setup +25.4 ps, hold +5.0 ps | closing-1 | 67d84f0 |
+| port registers across levels | pairs within 50 ps | fails: base 408 checks at SS (widest 109.2 ps), 106 at FF (76.2 ps); final 1,031 (114.5 ps) and 308 (76.0 ps) | closing-1 | 67d84f0 |
+| interface paths, views against flat | within 5 ps | fails: views optimistic by up to 74.3 ps (setup, SS) and 10.2 ps (hold, FF) on the base top, 77.9 and 137.5 ps on the final (the replay's `log_rd_addr[4]`: one clock arc per output in a view, its latest path); flat timing stands for them | closing-1 | 67d84f0 |
 | cells per level (synthesized, base) | bank 20,000, replay 20,000, top 10,000 planned | 16,874, 12,952, 5,744 | synth-1 | f88f2f0 |
 | final revision growth (scan netlist at the floorplan) | bank 14%, replay 8% of logic | bank +8.9% area, replay +6.9% area | final-1 | d72b83f |
 
@@ -76,9 +76,12 @@ Closed:
   bench, passing at every level on both revisions with 100% line and branch
   coverage, measured in CI with the mutants (runs function-3, function-4).
 - Scan shift simulation through all 24 chains with every flop's position
-  checked against the handed-over chain definition, four-state power-up check
-  on both revisions, SLVT share, floorplan check, pin comparison between
-  routed databases.
+  checked against the handed-over chain definition, on the routed netlists of
+  both revisions (run closing-1, after two faults of the check were fixed:
+  the super-low clock gate had no model, and the final revision's
+  definitions were read against the base netlists); four-state power-up
+  check on both revisions, SLVT share, floorplan check, pin comparison
+  between routed databases.
 - Hand-off: `make handoff` collects every level's database, GDS, LEF,
   Liberty at SS, TT and FF, netlist, SPEF, SDC per mode and scan chain
   definition; pin order tables are generated from the routed databases.
@@ -87,71 +90,75 @@ Closed:
   configurations, in the outlines frozen at RTL freeze, and every level of
   the final revision takes the base revision's pins from tables frozen from
   the base floorplans (flow/pins).
-- Both partitions of the base revision, on the current RTL in their frozen
-  outlines, are SIGNOFF PASS (run signoff-4): the bank with setup +25.9 ps and
-  hold +5.6 ps, the replay with +16.7 ps and +7.4 ps, both with 0.49% of
-  drop. The replay's setup miss into its slot clock gates was closed by giving
-  the late-enabled gates the SLVT flavour in the routed repair, and its drop
-  miss (0.82%) by standing the memory clock buffers on the core straps.
-- Both partitions of the final revision are SIGNOFF PASS in the same
-  outlines: the replay (run final-2: setup +9.9 ps, hold +5.1 ps, drop 0.49%)
-  and the bank (run final-3: setup +15.9 ps, hold +3.7 ps, drop 0.47%). The
-  routed pins and outline of each are identical to the base revision's.
-- The gate-level FIGURE lines of the sign-off runs on the final netlists are
-  collected per revision by `make gatesim-figures` (runs/gatesim_base.csv,
-  runs/gatesim_final.csv): a first prefetch 16 cycles after its trigger and a
-  32-block footprint in 32 cycles on the netlists of both revisions'
-  partitions and of the base top (run top-4).
-- Both tops are SIGNOFF PASS on the current partitions, commit 0094c49. The
-  base top (run top-7, rebuilt by make from its tree stage): setup +89.3 ps
-  at SS and hold +12.0 ps at FF in every mode, the top's port registers
-  within 40.9 ps of the mean clock arrival at SS (limit 50), register clock
-  slews up to 42.9 ps, data slews up to 287.4 ps, drop 1.35%, DRC, LVS and
-  routing clean. The final top (run final-5, the routed repair run again on
-  the routed database of run final-4): setup +69.8 ps, hold +13.0 ps, port
-  registers within 43.2 ps, drop 1.37%. The misses of runs top-4 and final-4
-  were closed at their causes: the tree script takes back pulls that
-  overshoot or slow a register's clock edge, buffers far clock loads but not
-  on the balanced paths to the partitions' clock pins, and takes the
-  builder's non-default rules off the top's clock nets, on which the
-  global-route repair had stopped (run top-5); the top's routed repair
-  (flow/eco_top.tcl) then corrects, on the extracted wires, port registers
-  that the tree stage judged on estimates (late ones pulled up the tree,
-  early ones behind a clock buffer of their own), repairs hold behind the
-  inputs with 15 ps more margin, where its reference register differs from
-  sign-off's, and buffers partition outputs with slow edges.
+- Every level of both revisions, built by make from the committed files into
+  an empty build folder on a fresh machine, is SIGNOFF PASS (run closing-1,
+  commit 67d84f0). The base revision came out figure for figure as in runs
+  signoff-4 and top-7, and the final partitions as in final-2 and final-3, so
+  the flow repeats exactly at its pinned thread counts. The final top is now
+  what make builds from the committed scripts.
+- Partitions, base: the bank with setup +25.9 ps and hold +5.6 ps, the
+  replay with +16.7 ps and +7.4 ps, both with 0.49% of drop. The replay's
+  setup miss into its slot clock gates was closed by giving the late-enabled
+  gates the SLVT flavour in the routed repair, and its drop miss (0.82%) by
+  standing the memory clock buffers on the core straps (run signoff-4).
+  Final: the replay with +9.9 ps, +5.1 ps and 0.49%, the bank with +15.9 ps,
+  +3.7 ps and 0.47%. The routed pins and outline of every level are
+  identical between the revisions.
+- Tops: the base top with setup +89.3 ps at SS and hold +12.0 ps at FF in
+  every mode, the top's port registers within 40.9 ps of the mean clock
+  arrival at SS (limit 50), register clock slews up to 42.9 ps, data slews up
+  to 287.4 ps, drop 1.35%; the final top with +67.8 ps, +15.1 ps, 41.7 ps,
+  45.6 ps, 288.8 ps and 1.37%. DRC, LVS and routing are clean at every level.
+  The misses of earlier top runs were closed at their causes: the tree script
+  takes back pulls that overshoot or slow a register's clock edge, buffers
+  far clock loads but not on the balanced paths to the partitions' clock
+  pins, and takes the builder's non-default rules off the top's clock nets
+  (runs top-5 to top-7); the top's routed repair (flow/eco_top.tcl) corrects,
+  on the extracted wires, port registers that the tree stage judged on
+  estimates, repairs hold behind the inputs with 15 ps more margin, where its
+  reference register differs from sign-off's, and buffers partition outputs
+  with slow edges (run final-5).
+- The release runs (`signoff run --release`) of all six configurations are
+  SIGNOFF PASS (run closing-1).
 - Flat timing of the whole hierarchy, both partitions' netlists and
   parasitics in the top, passes in every mode at SS and FF in both revisions
-  (run top-7: setup +33.2 ps, hold +5.9 ps; run final-5: +25.4 ps, +2.7 ps).
-- The top's pins and outline are identical in both revisions on the routed
-  databases (306 pins, run final-4; the routed repair of run final-5 moves no pin, not compared again).
+  (run closing-1: setup +33.2 ps and +25.4 ps, hold +5.9 ps and +5.0 ps).
+- The gate-level FIGURE lines of the sign-off runs on every level's final
+  netlist are collected per revision by `make gatesim-figures`
+  (runs/gatesim_base.csv, runs/gatesim_final.csv): a first prefetch 16 cycles
+  after its trigger and a 32-block footprint in 32 cycles on every netlist of
+  both revisions.
 
 Open:
 
 - Port-register clocks across the hierarchy (the project's own check) fail:
-  408 checks at SS and 106 at FF on the base top, widest pair 109.2 ps (run
-  top-7; 754 and 299 in run top-6, before the tree stage left the
-  partitions' clock paths alone). The four banks' pins now arrive within
-  26.6 ps of each other; what remains is the spread on both sides of the pins
-  (30.7 to 47.8 ps of port registers inside each partition, and the top's
-  registers around their own mean) and the replay's registers 29.5 ps after
-  the mean. The final top, on its older tree, fails 1,885 and 803 (run
-  final-5). Listed in signoff/pending.
+  408 checks at SS and 106 at FF on the base top, widest pair 109.2 ps, and
+  1,031 and 308 on the final top, widest pair 114.5 ps (run closing-1). The
+  partitions' clock pins are balanced on estimated wires and land up to
+  29.5 ps (base replay) and 17 ps (final banks) from the hierarchy's mean
+  once extracted; the partitions' port registers span 24.7 to 47.8 ps inside;
+  and the top's registers facing the partitions are not held near the mean.
+  Next: balance the pins and those registers in the routed repair, on the
+  extracted wires. Listed in signoff/pending.
 - The partitions' views are optimistic against flat timing on the interface
-  paths, by up to 60.5 ps in setup at SS and 10.3 ps in hold at FF (run
-  views-2): their check arcs are scalars without the derates and blind to
-  the input slew, and an output's wire is counted once. Flat timing, which
-  passes, stands for those paths.
-- The final top of run final-5 comes from run final-4's tree stage, which
-  predates the committed tree script; `make REVISION=final` would rebuild it
-  from that stage, which was not run.
-- Release 1.0 and the closing `make signoff` from a clean checkout (both
-  revisions, every level) have not been run.
+  paths, by up to 74.3 ps in setup at SS and 10.2 ps in hold at FF on the
+  base top, and 77.9 ps and 137.5 ps on the final top (run closing-1): their
+  check arcs are scalars without the derates and blind to the input slew,
+  and an output's wire is counted once (run views-2). The final replay's
+  view gives 142.7 ps of hold at `log_rd_addr[4]` where flat timing gives
+  5.3 ps: a view carries one clock arc per output, the latest path, which the
+  top's hold check also reads. Flat timing, which passes, stands for
+  those paths. Listed in signoff/pending.
+- Release 1.0 is not named: the project's own port-clock and view checks fail (their two rows in signoff/pending), although the release runs of all six sign-off configurations pass.
 - The partitions repair by threshold swaps alone, which keep every wire: the
   routed repair's detailed route stopped on a pin without an access point on
   the bank and the replay (run eco-1). On the top the same stage, with the
-  top's steps, added 1,083 cells and rerouted only their nets and those the
-  router's violations named, keeping the wires of 9,096 nets (run top-7).
+  top's steps, adds cells and reroutes only their nets and those the
+  router's violations name (run closing-1: 1,283 cells on the final top,
+  10,854 nets kept their wires).
+- `make signoff` runs each partition's sign-off again when it is called a
+  second time, since its sign-off targets leave no file to be up to date;
+  run closing-1 ran the tops' sign-off by hand for that reason.
 
 Known weaknesses: the bank's hold of +5.6 ps, the final bank's +3.7 ps and
 the final replay's +5.1 ps at FF leave little against the 4 to 6 ps by which
