@@ -79,7 +79,7 @@ check-own-checks: $(CHECKS_TOP) $(CHECKS_VIEWS) $(foreach partition,$(FLOW_PARTI
 	openroad -python -no_init -no_splash -exit scripts/scan_definition.py spf_bank $(FLOW_DIR)/spf_bank/6_final.odb \
 	  $(CHECKS_DIR)/bad/handoff/spf_bank_scan.txt > $(CHECKS_DIR)/bad/handoff/scan_definition.log 2>&1
 	python3 scripts/scan_chains.py swap $(CHECKS_DIR)/bad/handoff/spf_bank_scan.txt 2 500 $(CHECKS_DIR)/bad/handoff/spf_bank_swapped.txt
-	! SCAN_THREADS=$(CHECKS_THREADS) scripts/scan_shift.sh --checkpoint 6_final --definition $(CHECKS_DIR)/bad/handoff/spf_bank_swapped.txt \
+	! FLOW_DIR=$(FLOW_DIR) SCAN_THREADS=$(CHECKS_THREADS) scripts/scan_shift.sh --checkpoint 6_final --definition $(CHECKS_DIR)/bad/handoff/spf_bank_swapped.txt \
 	  --out $(CHECKS_DIR)/bad/handoff/scan_swapped spf_bank > $(CHECKS_DIR)/bad/handoff/scan_swapped.log 2>&1
 	grep "listed at position 500: it sits at position 501" $(CHECKS_DIR)/bad/handoff/scan_swapped.log
 

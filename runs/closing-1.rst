@@ -23,7 +23,7 @@ What did not go as one command, and why:
   sign-off runs again (make's sign-off targets have no output to be up to
   date) and was stopped, which left their folders emptied; both were run
   again to the end with the same verdicts and figures (the bank's twice, one
-  of its runs stopped for lack of memory). The tops' sign-off runs were then
+  of its runs stopped by hand when memory ran short). The tops' sign-off runs were then
   started as ``signoff run signoff/spf_top.toml`` and ``signoff run
   signoff/spf_top_final.toml --record``; the base top's first run was stopped
   by hand, since it and the final top's routed repair would not have fitted
@@ -290,7 +290,7 @@ then hold the top's partition-facing registers within about 15 ps of the
 hierarchy's mean, as the repair already does for its port registers. Neither
 was tried in this run.
 
-Two faults of the scan shift check, and their fixes
+Faults of the scan shift check, and their fixes
 ---------------------------------------------------
 
 ``make handoff-scan`` failed first on both revisions, each time in the
@@ -359,13 +359,33 @@ on the views, did not see it. Flat timing stands for the interface paths;
 a view with a separate early clock arc per output, or hold repair at the top
 on the flat hierarchy, would close this.
 
+Hand-off and the checks' bad inputs
+-----------------------------------
+
+``make handoff`` and ``make REVISION=final handoff`` wrote the hand-off of
+both revisions from these databases: 36 files each with their SHA-1 manifest
+(database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode
+and scan chain definition for each level), and the scan shift of the routed
+netlists against those definitions passed. ``make pin-tables`` rewrote
+doc/pins/spf_top.rst: the committed table had been generated at commit
+b7ed4ec from an earlier top, before its pins were placed again, and no longer
+matched the routed top (the compare above is on the databases and was not
+affected). The bank's and the replay's tables came out unchanged.
+
+``make check-own-checks`` ran on both revisions' databases: each own check
+failed on its bad input (a missing view, the top's parasitics missing, a 45%
+utilization ceiling, a 1 ps port-clock limit, a moved pin, a swapped pair of
+scan flops), as the target expects. On the final revision it first stopped
+at the swapped pair, for the same reason as the hand-off's scan check: the
+target did not pass the revision's flow folder to scripts/scan_shift.sh, so
+the final definition met the base netlist. flow/checks.mk now passes it, and
+the target then passed.
+
 What was not done
 -----------------
 
 - The start of the final replay's short path to ``log_rd_addr[4]`` was not
-  traced (above).
-- ``make handoff`` was run only for its scan part (``make handoff-scan``);
-  the hand-off views were not written from these databases.
-  ``make check-own-checks`` was not run on them.
+  traced (see Views against flat timing).
 - The four-state run and the bench, coverage and mutants ran in the
   continuous-integration test on this commit, not as part of this run.
+- No attempt at the port-register clocks across levels was made in this run.
