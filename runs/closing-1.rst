@@ -352,8 +352,14 @@ SS view), which is the latest path from the replay's registers, and the same
 arc serves the top's hold check. The pin is a multiplexer of a registered
 position and the ``hit_pos`` input plus one (rtl/spf_replay_log_read.sv), and
 a shorter register path to it, which the flat hierarchy times at +5.3 ps of
-hold into ``u_log.read_addr[4]``, is not in the view. The flat path's start
-was not traced further. +5.3 ps is the final hierarchy's worst hold
+hold into ``u_log.read_addr[4]``, is not in the view. Traced in the flat
+hierarchy at FF in ``func`` (report_checks -path_delay min through the pin):
+it starts at ``u_replay/u_log_read.request_pos[4]``, clocked at 277.2 ps
+through the replay's request clock gate, and runs QN, one OAI21 and the
+port buffer to the top's register, 338.0 ps of arrival, 163.3 ps after the
+replay's clock pin driver, where the view's arc counts 322.5 ps. The top's
+register is clocked at 330.3 ps through a clock-reach chain, later than the
+mean, which leaves the little hold there is. +5.3 ps is the final hierarchy's worst hold
 (+5.0 ps in ``func`` and ``capture``), and the top's hold repair, which works
 on the views, did not see it. Flat timing stands for the interface paths;
 a view with a separate early clock arc per output, or hold repair at the top
@@ -384,8 +390,6 @@ the target then passed.
 What was not done
 -----------------
 
-- The start of the final replay's short path to ``log_rd_addr[4]`` was not
-  traced (see Views against flat timing).
 - The four-state run and the bench, coverage and mutants ran in the
   continuous-integration test on this commit, not as part of this run.
 - No attempt at the port-register clocks across levels was made in this run.
