@@ -33,7 +33,7 @@ $(FLOW_DIR)/%/5_2_detail_route.odb: $(FLOW_DIR)/%/5_1_global_route.odb $(call su
 FLOW_ECO = flow/eco_cells.tcl
 FLOW_ECO_spf_bank = flow/eco.tcl
 FLOW_ECO_spf_top = flow/eco_top.tcl
-FLOW_ECO_SOURCES_spf_top = flow/eco_cells.tcl
+FLOW_ECO_SOURCES_spf_top = flow/eco_cells.tcl flow/balance_top.tcl
 $(FLOW_DIR)/%/5_3_eco.odb: $(FLOW_DIR)/%/5_2_detail_route.odb $$(call sum,$$(or $$(FLOW_ECO_$$*),$(FLOW_ECO)) $$(FLOW_ECO_SOURCES_$$*)) $(call sum,flow/open_corners.tcl) $(FLOW_COMMON)
 	$(FLOW_ENV) $(OPENROAD_RUN) $(or $(FLOW_ECO_$*),$(FLOW_ECO)) -log $(@D)/5_3_eco.log
 

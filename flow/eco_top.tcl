@@ -66,7 +66,10 @@ proc top_port_registers {} {
       foreach end $found {
         if {[$end is_top_level_port]} continue
         set clock [[$end instance] find_pin CLK]
-        if {$clock ne "NULL"} {
+        # a clock gate whose enable a port reaches is no port register: its registers are, each on its own where a
+        # port reaches it. run closing-2 read the skid gate, which the balance across the hierarchy had fed early for
+        # the 48 registers behind it, 74 ps before the mean and gave it two delay buffers, 42 ps late for them.
+        if {$clock ne "NULL" && ![string match ICG* [get_name [[$end instance] liberty_cell]]]} {
           set iterm [sta::sta_to_db_pin $clock]
           dict set registers [[$iterm getInst] getName] $iterm
         }
@@ -229,7 +232,6 @@ proc delay_early_port_registers {limit} {
   set scene [sta::cmd_scene]
   sta::set_cmd_scene [sta::find_scene func_slow]
   set mean [expr {[mean_clock_arrival clk func_slow] * 1.0}]
-  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
   set delayed 0
   set added 0
   dict for {name clock} [top_port_registers] {
@@ -237,22 +239,11 @@ proc delay_early_port_registers {limit} {
     if {$time - $mean >= -$limit} continue
     set start $time
     for {set step 1} {$step <= 2 && $time - $mean < -$limit} {incr step} {
-      set net [$clock getNet]
-      lassign [[$clock getInst] getLocation] x y
-      set buffer [odb::dbInst_create $block $master port_clock_delay_[incr ::port_clock_delays]]
-      set driven [odb::dbNet_create $block [$buffer getName]_net]
-      $driven setSigType CLOCK
-      $clock connect $driven
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $driven
-      $buffer setLocation [expr {max(0, $x - [ord::microns_to_dbu 2.0])}] $y
-      $buffer setPlacementStatus PLACED
+      set buffer [clock_delay_before $clock BUFx2_ASAP7_75t_L port_clock_delay ::port_clock_delays]
       set now [slow_arrival [sta_pin $clock]]
       if {$now - $mean > $limit} {
         # taken back: the register would be late instead
-        $clock connect $net
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $driven
+        undo_clock_delay $clock $buffer
         puts [format "eco: %s at %+.1f ps stays: behind another buffer it would be at %+.1f ps" $name \
           [expr {$time - $mean}] [expr {$now - $mean}]]
         break
@@ -340,11 +331,14 @@ proc restore_input_hold {} {
     [register_hold_slack $::widened_input_clocks]]
 }
 
-# the pulls and delays come ahead of the stage's setup repair and the buffers after its hold repair, inside its
+# the clock balance across the hierarchy (flow/balance_top.tcl), then the pulls and delays of the top's port
+# registers, come ahead of the stage's setup repair and the buffers after its hold repair, inside its
 # window of incremental global routing
+source flow/balance_top.tcl
 rename repair_timing flow_repair_timing
 proc repair_timing {args} {
   if {"-setup" in $args} {
+    balance_hierarchy_clocks 40.0
     pull_late_port_registers 40.0
     delay_early_port_registers 40.0
   }
