@@ -331,6 +331,61 @@ proc restore_input_hold {} {
     [register_hold_slack $::widened_input_clocks]]
 }
 
+# the router can stall on violations that it re-creates in every iteration: run closing-2's final top stopped with 82
+# from the fifth iteration to the last (62 shorts, most of them a signal wire against a VSS rail on M3, 1,776 cells
+# added). the signal nets that the last report names lose their wires and the router routes again, at most twice.
+# each attempt's reports stay beside the stage's under the same name with the attempt's number, so that the stage
+# still counts those nets as named by the router's violations; its log then holds every attempt's iterations.
+proc router_report_nets {report} {
+  global block
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set nets [dict create]
+  foreach {match kind name} [regexp -all -inline {(net|iterm):(\S+)} $text] {
+    if {$kind eq "iterm"} {
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+    } else {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+    }
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return [list [regexp -all {violation type} $text] [dict values $nets]]
+}
+
+rename detailed_route flow_detailed_route
+proc detailed_route {args} {
+  set index [lsearch -exact $args -output_drc]
+  if {$index < 0} {
+    error "detailed_route without -output_drc"
+  }
+  set report [lindex $args [expr {$index + 1}]]
+  for {set attempt 1} {1} {incr attempt} {
+    flow_detailed_route {*}$args
+    if {![file exists $report]} {
+      error "the router wrote no $report"
+    }
+    lassign [router_report_nets $report] left nets
+    if {!$left || $attempt > 2} break
+    foreach file [glob $report*] {
+      file rename -force $file $report-attempt$attempt[string range $file [string length $report] end]
+    }
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: the router left $left violations; [llength $nets] nets that they name lose their wires and are routed again"
+  }
+}
+
 # the clock balance across the hierarchy (flow/balance_top.tcl), then the pulls and delays of the top's port
 # registers, come ahead of the stage's setup repair and the buffers after its hold repair, inside its
 # window of incremental global routing
