@@ -332,11 +332,15 @@ proc restore_input_hold {} {
 }
 
 # the router can stall on violations that it re-creates in every iteration: run closing-2's final top stopped with 82
-# from the fifth iteration to the last (62 shorts, most of them a signal wire against a VSS rail on M3, 1,776 cells
-# added). the signal nets that the last report names lose their wires and the router routes again, at most twice.
+# from the fifth iteration to the last (58 shorts on M2 between kept signal wires and new hold buffers' nets, in some
+# 30 crowded spots, with 1,776 cells added), and taking the wires of the 127 nets they name changed nothing. from the
+# second attempt on, every local signal net (at most 20 pins, its wire's box at most 30 um wide and high together)
+# whose wire's box lies within the given distance of a violation (3 um, then 8 um) loses its wire as well, so that
+# the router can move the kept wires around the new cells, and joins the stage's changed nets, which it routes again.
 # each attempt's reports stay beside the stage's under the same name with the attempt's number, so that the stage
-# still counts those nets as named by the router's violations; its log then holds every attempt's iterations.
-proc router_report_nets {report} {
+# still counts the nets they name as named by the router's violations; its log then holds every attempt's
+# iterations.
+proc router_report {report} {
   global block
   set file [open $report]
   set text [read $file]
@@ -357,7 +361,47 @@ proc router_report_nets {report} {
       dict set nets [$net getName] $net
     }
   }
-  return [list [regexp -all {violation type} $text] [dict values $nets]]
+  set markers {}
+  foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend markers [lmap value [list $x1 $y1 $x2 $y2] {ord::microns_to_dbu $value}]
+  }
+  return [list [regexp -all {violation type} $text] [dict values $nets] $markers]
+}
+
+# local signal nets whose wire's box lies within the given distance of a marker, as the stage measures
+proc nets_near_markers {markers reach_um} {
+  global block
+  set reach [ord::microns_to_dbu $reach_um]
+  set span [ord::microns_to_dbu 30.0]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" || [llength [$net getITerms]] > 20} continue
+    set xs {}
+    set ys {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {![llength $xs]} continue
+    set left [tcl::mathfunc::min {*}$xs]
+    set right [tcl::mathfunc::max {*}$xs]
+    set bottom [tcl::mathfunc::min {*}$ys]
+    set top [tcl::mathfunc::max {*}$ys]
+    if {$right - $left + $top - $bottom > $span} continue
+    foreach marker $markers {
+      lassign $marker x1 y1 x2 y2
+      if {max($x1 - $right, $left - $x2) <= $reach && max($y1 - $top, $bottom - $y2) <= $reach} {
+        lappend found $net
+        break
+      }
+    }
+  }
+  return $found
 }
 
 rename detailed_route flow_detailed_route
@@ -367,22 +411,26 @@ proc detailed_route {args} {
     error "detailed_route without -output_drc"
   }
   set report [lindex $args [expr {$index + 1}]]
+  set reaches {3.0 8.0}
   for {set attempt 1} {1} {incr attempt} {
     flow_detailed_route {*}$args
     if {![file exists $report]} {
       error "the router wrote no $report"
     }
-    lassign [router_report_nets $report] left nets
-    if {!$left || $attempt > 2} break
+    lassign [router_report $report] left nets markers
+    if {!$left || $attempt > [llength $reaches]} break
     foreach file [glob $report*] {
       file rename -force $file $report-attempt$attempt[string range $file [string length $report] end]
     }
-    foreach net $nets {
+    set reach [lindex $reaches [expr {$attempt - 1}]]
+    set near [nets_near_markers $markers $reach]
+    foreach net [lsort -unique [concat $nets $near]] {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
+      dict set ::changed [$net getName] 1
     }
-    puts "eco: the router left $left violations; [llength $nets] nets that they name lose their wires and are routed again"
+    puts "eco: the router left $left violations; [llength $nets] nets that they name and [llength $near] signal nets within $reach um of one lose their wires and are routed again"
   }
 }
 
