@@ -68,8 +68,9 @@ proc top_port_registers {} {
         set clock [[$end instance] find_pin CLK]
         # a clock gate whose enable a port reaches is no port register: its registers are, each on its own where a
         # port reaches it. run closing-2 read the skid gate, which the balance across the hierarchy had fed early for
-        # the 48 registers behind it, 74 ps before the mean and gave it two delay buffers, 42 ps late for them.
-        if {$clock ne "NULL" && ![string match ICG* [get_name [[$end instance] liberty_cell]]]} {
+        # the 48 registers behind it, 74 ps before the mean and gave it two delay buffers, 42 ps late for them. the
+        # final revision, which keeps run closing-1's repair (below), still takes gates for port registers.
+        if {$clock ne "NULL" && !($::balance_hierarchy && [string match ICG* [get_name [[$end instance] liberty_cell]]])} {
           set iterm [sta::sta_to_db_pin $clock]
           dict set registers [[$iterm getInst] getName] $iterm
         }
@@ -438,10 +439,16 @@ proc detailed_route {args} {
 # registers, come ahead of the stage's setup repair and the buffers after its hold repair, inside its
 # window of incremental global routing
 source flow/balance_top.tcl
+# the final revision keeps run closing-1's routed repair, without the balance across the hierarchy: with it, the
+# final top's router stalled on 82 violations that rerouting up to 8,009 nets around them did not clear (run
+# closing-2), and the final top stays as built in run closing-1 until that is solved.
+set balance_hierarchy [expr {!([info exists ::env(FLOW_DIR)] && [string match *_final $::env(FLOW_DIR)])}]
 rename repair_timing flow_repair_timing
 proc repair_timing {args} {
-  if {"-setup" in $args} {
+  if {"-setup" in $args && $::balance_hierarchy} {
     balance_hierarchy_clocks 40.0
+  }
+  if {"-setup" in $args} {
     pull_late_port_registers 40.0
     delay_early_port_registers 40.0
   }
