@@ -484,6 +484,9 @@ proc balance_facing_registers {facing limit} {
     set reference [dict get $facing [lindex $members 0 0] clock]
     set start [slow_arrival $reference]
     set reached [tune_clock_input $input $reference [expr {$start + $shift}] 4]
+    if {abs($reached - $start) > 0.5} {
+      lappend ::balanced_units [$input getInst]
+    }
     incr moved
     puts [format "eco: %-48s %2d facing registers, window %+6.1f to %+6.1f ps, moved %+6.1f ps" $label [llength $members] \
       $low $high [expr {$reached - $start}]]
@@ -491,8 +494,77 @@ proc balance_facing_registers {facing limit} {
   puts "eco: $moved clock nets or gates moved for the registers facing partitions"
 }
 
+# the registers clocked below the given instances, through buffers and clock gates
+proc clocked_registers {insts} {
+  set found [dict create]
+  foreach inst $insts {
+    foreach net [downstream_clock_nets $inst] {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+          dict set found [[$iterm getInst] getName] [sta_pin $iterm]
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# the moved clocks' new connections have no extracted wire yet, so the hold repair reads them early. in the base top's
+# first repair of run closing-2 the worst hold at FF was +15.0 ps before routing and -1.1 ps after it, at
+# u_crossbar_request.bank_acc_key[1], whose clock net had taken four new delay buffers. the registers below a moved
+# net or gate take the given extra hold uncertainty for the hold repair alone, on top of the constraints' 8 ps and of
+# the inputs' extra where they have it, and lose it again before the stage's final timing. a pin's uncertainty
+# replaces its clock's, so they take the constraints' 30 ps of setup uncertainty too.
+proc widen_balanced_hold {extra input_extra} {
+  set ::widened_balanced_clocks {}
+  if {![info exists ::balanced_units] || ![llength $::balanced_units]} {
+    return
+  }
+  set inputs [dict create]
+  foreach pin $::widened_input_clocks {
+    dict set inputs [get_full_name $pin] 1
+  }
+  set clocks [clocked_registers $::balanced_units]
+  set before [register_hold_slack $clocks]
+  set scene [sta::cmd_scene]
+  foreach mode $::modes {
+    sta::set_cmd_scene [sta::find_scene ${mode}_slow]
+    foreach pin $clocks {
+      set input [dict exists $inputs [get_full_name $pin]]
+      set_clock_uncertainty -setup 30.0 $pin
+      set_clock_uncertainty -hold [expr {8.0 + $extra + ($input ? $input_extra : 0.0)}] $pin
+    }
+  }
+  sta::set_cmd_scene $scene
+  set after [register_hold_slack $clocks]
+  puts [format "eco: %d registers below moved clocks take %.1f ps more hold uncertainty: worst hold on them %.2f ps, now %.2f ps" \
+    [llength $clocks] $extra $before $after]
+  # the inputs' own restore takes back those that are also input registers
+  foreach pin $clocks {
+    if {![dict exists $inputs [get_full_name $pin]]} {
+      lappend ::widened_balanced_clocks $pin
+    }
+  }
+}
+
+proc restore_balanced_hold {} {
+  if {![llength $::widened_balanced_clocks]} {
+    return
+  }
+  set scene [sta::cmd_scene]
+  foreach mode $::modes {
+    sta::set_cmd_scene [sta::find_scene ${mode}_slow]
+    unset_clock_uncertainty -setup $::widened_balanced_clocks
+    unset_clock_uncertainty -hold $::widened_balanced_clocks
+  }
+  sta::set_cmd_scene $scene
+  puts [format "eco: registers below moved clocks back at the constraints' hold uncertainty, worst hold on them %.2f ps" \
+    [register_hold_slack $::widened_balanced_clocks]]
+}
+
 # the whole step, ahead of the routed repair's setup repair
 proc balance_hierarchy_clocks {limit} {
+  set ::balanced_units {}
   set scene [sta::cmd_scene]
   sta::set_cmd_scene [sta::find_scene func_slow]
   set ::hierarchy_clock_removed 0

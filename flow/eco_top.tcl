@@ -454,9 +454,11 @@ proc repair_timing {args} {
   }
   if {"-hold" in $args} {
     widen_input_hold 15.0
+    widen_balanced_hold 15.0 15.0
   }
   flow_repair_timing {*}$args
   if {"-hold" in $args} {
+    restore_balanced_hold
     restore_input_hold
     buffer_slow_partition_outputs 290.0
   }
