@@ -439,10 +439,13 @@ proc detailed_route {args} {
 # registers, come ahead of the stage's setup repair and the buffers after its hold repair, inside its
 # window of incremental global routing
 source flow/balance_top.tcl
-# the final revision keeps run closing-1's routed repair, without the balance across the hierarchy: with it, the
-# final top's router stalled on 82 violations that rerouting up to 8,009 nets around them did not clear (run
-# closing-2), and the final top stays as built in run closing-1 until that is solved.
-set balance_hierarchy [expr {!([info exists ::env(FLOW_DIR)] && [string match *_final $::env(FLOW_DIR)])}]
+# the balance across the hierarchy is off in both revisions. run closing-2 tried it: on the base top it took the
+# project's port-clock check from 408 failing checks at SS and 106 at FF to 48 and 6, but sign-off then read the
+# core reset synchronizer's second stage 55.4 ps after the mean at SS (limit 50): the balance had fed its leaf net
+# from an earlier net that took six more leaves, and judged that on estimates some 40 ps early. on the final top the
+# router stalled on 82 violations next to the added hold buffers. with the balance off, both revisions take run
+# closing-1's repair, whose port-register pulls still take clock gates for port registers.
+set balance_hierarchy 0
 rename repair_timing flow_repair_timing
 proc repair_timing {args} {
   if {"-setup" in $args && $::balance_hierarchy} {
