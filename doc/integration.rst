@@ -489,8 +489,12 @@ misses are open:
        1,031 and 308, widest pair 114.5 ps. The partitions' clock pins land up
        to 29.5 ps (base replay) and 17 ps (final banks) from the hierarchy's
        mean on the extracted wires, and the top's registers facing the
-       partitions are not held near the mean.
-     - ``closing-1``
+       partitions are not held near the mean. A balance of both in the
+       routed repair was tried and is off: it brought the base top to 48
+       and 6 failing checks but moved the core reset synchronizer 55.4 ps
+       from the mean, over sign-off's 50 ps, and stalled the final top's
+       router.
+     - ``closing-1``, ``closing-2``
    * - partition views against flat timing
      - optimistic on the interface paths by up to 74.3 ps (setup, SS) and
        10.2 ps (hold, FF) in the base revision, 77.9 ps and 137.5 ps in the

@@ -353,6 +353,36 @@ A dash means that the stage was not reached or the figure was not measured.
      - 0
      - 0
      - 1,535
+   * - ``closing-2``
+     - 2cf9007
+     - ``spf_top`` (final), hierarchy balance
+     - routed repair, router stalled at 82 violations
+     - +48.9 (before routing)
+     - 0
+     - +15.0 (before routing)
+     - 0
+     - 82
+     - --
+   * - ``closing-2``
+     - 00f4e60
+     - ``spf_top``, hierarchy balance
+     - sign-off (SIGNOFF FAIL: ``clocks``, run stopped after ``drc``)
+     - +91.3 (routed repair)
+     - 0
+     - +6.6 (routed repair)
+     - 0
+     - 0
+     - --
+   * - ``closing-2``
+     - d1f4e5b
+     - ``spf_top``, balance off
+     - sign-off (SIGNOFF PASS)
+     - +89.3
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 1,328
 
 Records
 -------
@@ -393,3 +423,4 @@ Records
    final-5
    top-7
    closing-1
+   closing-2

@@ -95,7 +95,9 @@ Closed:
   commit 67d84f0). The base revision came out figure for figure as in runs
   signoff-4 and top-7, and the final partitions as in final-2 and final-3, so
   the flow repeats exactly at its pinned thread counts. The final top is now
-  what make builds from the committed scripts.
+  what make builds from the committed scripts. Run closing-2 built the base
+  top again from its detailed route with the committed routed repair and
+  signed it off: SIGNOFF PASS with the same figures.
 - Partitions, base: the bank with setup +25.9 ps and hold +5.6 ps, the
   replay with +16.7 ps and +7.4 ps, both with 0.49% of drop. The replay's
   setup miss into its slot clock gates was closed by giving the late-enabled
@@ -117,7 +119,9 @@ Closed:
   on the extracted wires, port registers that the tree stage judged on
   estimates, repairs hold behind the inputs with 15 ps more margin, where its
   reference register differs from sign-off's, and buffers partition outputs
-  with slow edges (run final-5).
+  with slow edges (run final-5). A router that stalls in that stage gets two
+  more attempts with the nets around its violations taken off their wires
+  (run closing-2).
 - The release runs (`signoff run --release`) of all six configurations are
   SIGNOFF PASS (run closing-1).
 - Flat timing of the whole hierarchy, both partitions' netlists and
@@ -138,8 +142,18 @@ Open:
   29.5 ps (base replay) and 17 ps (final banks) from the hierarchy's mean
   once extracted; the partitions' port registers span 24.7 to 47.8 ps inside;
   and the top's registers facing the partitions are not held near the mean.
-  Next: balance the pins and those registers in the routed repair, on the
-  extracted wires. Listed in signoff/pending.
+  Run closing-2 tried the balance of the pins and of those registers in the
+  routed repair, on the extracted wires (flow/balance_top.tcl): on the base
+  top it took the check to 48 failing checks at SS and 6 at FF, with flat
+  timing passing, but sign-off then failed the top's port-register skew by
+  5.4 ps at the core reset synchronizer, whose clock the balance had judged
+  on estimates some 40 ps early; on the final top the router stalled on 82
+  violations beside the added hold buffers. The balance is off in both
+  revisions and both tops stand as built in closing-1. Next: judge the
+  balance's feeds on estimated wires (no more than one new load on a net),
+  give the reset synchronizer the window of the partitions' whole register
+  range, and look at the final top's stalled cells. Listed in
+  signoff/pending.
 - The partitions' views are optimistic against flat timing on the interface
   paths, by up to 74.3 ps in setup at SS and 10.2 ps in hold at FF on the
   base top, and 77.9 ps and 137.5 ps on the final top (run closing-1): their
