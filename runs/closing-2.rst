@@ -103,9 +103,8 @@ revisions: the port-register pulls and delays take clock gates for port
 registers, as there, the extra hold uncertainty has no register to act on,
 and the router wrapper stops after a clean first route. The final top's
 databases and figures stay those of run ``closing-1`` (commit 67d84f0); its
-routed repair was not run again with the committed scripts, so that path is
-checked there only by the base top's attempt 7, and make will redo the final
-top's stage and those after it.
+routed repair was run again with the balance off at the end of this run and
+repeated ``closing-1`` (see What was not done).
 
 The final top's stalled routing
 -------------------------------
@@ -275,7 +274,12 @@ What was not done
 - The final top's stalled cells were not looked at (no database is written
   when the router stops).
 - The final top was not signed off again. Its routed repair ran once more
-  with the balance off; see below.
+  with the balance off (``make REVISION=final`` to the GDS, commit d1f4e5b)
+  and came out as in run ``closing-1``: 1,283 cells added, one threshold
+  swap, router violations 1,333, 68, 50, 1, 0, 10,854 nets kept their wires,
+  40 named by the router's violations and 2 within 10 um of one, setup
+  +33.1 ps at SS and hold +15.1 ps at FF on the extracted wires, and a GDS
+  of the same size to the byte. Its sign-off figures are ``closing-1``'s.
 - The views' optimism against flat timing (signoff/pending,
   ``hierarchy:views_against_flat``) was not worked on. A note of the
   sign-off command's help since run ``closing-1`` says that a view written
