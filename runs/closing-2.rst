@@ -131,7 +131,7 @@ registers clocked late, or padding for new cells).
 The base top with the balance (attempt 6)
 -----------------------------------------
 
-The routed repair's own lines (build/flow/spf_top/5_3_eco.log)::
+The routed repair's own lines (from its log, which attempt 7 has since overwritten)::
 
     eco: registers facing partitions, as routed: 674 registers face partitions, 501 outside their windows, worst by +58.8 ps
     eco: partitions' port registers to meet at 489.7 ps (the top's registers' mean 494.7 ps): 532 ps of least shifts on the facing registers' nets
