@@ -4,7 +4,7 @@ backend: $(addprefix backend-,$(FLOW_PARTITIONS))
 
 # a partition is done when its layout and every hand-off view are written
 $(addprefix backend-,$(FLOW_PARTITIONS)): backend-%: $(FLOW_DIR)/%/6_final.gds $$(foreach corner,ss tt ff,$(FLOW_DIR)/$$*/views/$$*_$$(corner).lib) \
-  $$(foreach corner,ss ff,$(FLOW_DIR)/$$*/views/$$*_port_clock_$$(corner).txt)
+  $$(foreach corner,ss ff,$(FLOW_DIR)/$$*/views/$$*_port_clock_$$(corner).txt $(FLOW_DIR)/$$*/views/$$*_reset_clock_$$(corner).txt)
 
 # the top is done with its layout, into which the partitions' layouts are merged
 backend-spf_top: $(FLOW_DIR)/spf_top/6_final.gds
@@ -34,7 +34,9 @@ FLOW_ECO = flow/eco_cells.tcl
 FLOW_ECO_spf_bank = flow/eco.tcl
 FLOW_ECO_spf_top = flow/eco_top.tcl
 FLOW_ECO_SOURCES_spf_top = flow/eco_cells.tcl flow/balance_top.tcl
-$(FLOW_DIR)/%/5_3_eco.odb: $(FLOW_DIR)/%/5_2_detail_route.odb $$(call sum,$$(or $$(FLOW_ECO_$$*),$(FLOW_ECO)) $$(FLOW_ECO_SOURCES_$$*)) $(call sum,flow/open_corners.tcl) $(FLOW_COMMON)
+# the balance across the hierarchy reads the partitions' port-register and reset-register summaries
+FLOW_ECO_INPUTS_spf_top = $(foreach partition,$(FLOW_PARTITIONS),$(foreach kind,port reset,$(FLOW_DIR)/$(partition)/views/$(partition)_$(kind)_clock_ss.txt))
+$(FLOW_DIR)/%/5_3_eco.odb: $(FLOW_DIR)/%/5_2_detail_route.odb $$(call sum,$$(or $$(FLOW_ECO_$$*),$(FLOW_ECO)) $$(FLOW_ECO_SOURCES_$$*)) $(call sum,flow/open_corners.tcl) $(FLOW_COMMON) $$(FLOW_ECO_INPUTS_$$*)
 	$(FLOW_ENV) $(OPENROAD_RUN) $(or $(FLOW_ECO_$*),$(FLOW_ECO)) -log $(@D)/5_3_eco.log
 
 # filler, final database and DEF, then the GDS streamed by KLayout
@@ -61,6 +63,15 @@ $(FLOW_DIR)/$(1)/views/$(1)_port_clock_ss.txt: $(FLOW_DIR)/$(1)/views/$(1).spef 
 
 $(FLOW_DIR)/$(1)/views/$(1)_port_clock_ff.txt: $(FLOW_DIR)/$(1)/views/$(1).spef $(call sum,flow/port_clock.tcl flow/open_corners.tcl)
 	LEVEL=$(1) FLOW_DIR=$(FLOW_DIR) FLOW_OUT=$(FLOW_DIR)/$(1) THREADS=$(FLOW_THREADS) CORNER=FF $(OPENROAD_RUN) flow/port_clock.tcl -log $(FLOW_DIR)/$(1)/port_clock_ff.log
+
+# clock arrival at the registers behind rst_n, which the top's reset synchronizer faces, in a file of its own so that
+# the top's tree stage, which reads the port-register summary by its date, is not redone for it. for the same reason
+# flow/reset_clock.tcl repeats the head of flow/port_clock.tcl instead of sharing it.
+$(FLOW_DIR)/$(1)/views/$(1)_reset_clock_ss.txt: $(FLOW_DIR)/$(1)/views/$(1).spef $(call sum,flow/reset_clock.tcl flow/open_corners.tcl)
+	LEVEL=$(1) FLOW_DIR=$(FLOW_DIR) FLOW_OUT=$(FLOW_DIR)/$(1) THREADS=$(FLOW_THREADS) CORNER=SS $(OPENROAD_RUN) flow/reset_clock.tcl -log $(FLOW_DIR)/$(1)/reset_clock_ss.log
+
+$(FLOW_DIR)/$(1)/views/$(1)_reset_clock_ff.txt: $(FLOW_DIR)/$(1)/views/$(1).spef $(call sum,flow/reset_clock.tcl flow/open_corners.tcl)
+	LEVEL=$(1) FLOW_DIR=$(FLOW_DIR) FLOW_OUT=$(FLOW_DIR)/$(1) THREADS=$(FLOW_THREADS) CORNER=FF $(OPENROAD_RUN) flow/reset_clock.tcl -log $(FLOW_DIR)/$(1)/reset_clock_ff.log
 endef
 $(foreach partition,$(FLOW_PARTITIONS),$(eval $(call flow_views,$(partition))))
 

@@ -8,12 +8,15 @@
 # 118 ps after the mean and 114 ps after the replay registers that launch their data.
 #
 # both steps read a partition's port registers as its clock pin's arrival plus the insertion range that its own routed
-# run measured and carries with its views (flow/port_clock.tcl): port_min_ps to port_max_ps.
+# run measured and carries with its views (flow/port_clock.tcl): port_min_ps to port_max_ps. the registers behind its
+# rst_n, which the top's reset synchronizer faces, take the range of every register that rst_n reaches
+# (flow/reset_clock.tcl): reset_min_ps to reset_max_ps. run closing-2 read the port registers' range for them, and the
+# flat hierarchy then paired the synchronizer with bank registers up to 70 ps away.
 
-# a value of a partition's port-clock summary at one corner
-proc view_port_clock {master corner key} {
+# a value of a partition's port-clock (kind port) or reset-clock (kind reset) summary at one corner
+proc view_port_clock {master corner key {kind port}} {
   global flow_dir
-  set name $flow_dir/$master/views/${master}_port_clock_$corner.txt
+  set name $flow_dir/$master/views/${master}_${kind}_clock_$corner.txt
   set summary [open $name]
   set text [read $summary]
   close $summary
@@ -37,11 +40,12 @@ proc partition_insts {} {
   return $found
 }
 
-# a partition's port registers at SS: first, mean and last arrival, ps
-proc partition_port_range {inst} {
+# a partition's port registers (kind port) or registers behind rst_n (kind reset) at SS: first, mean and last
+# arrival, ps
+proc partition_port_range {inst {kind port}} {
   set master [[$inst getMaster] getName]
   set pin [slow_arrival [sta::find_pin [$inst getName]/clk]]
-  return [lmap key {port_min_ps port_mean_ps port_max_ps} {expr {$pin + [view_port_clock $master ss $key]}}]
+  return [lmap key {min mean max} {expr {$pin + [view_port_clock $master ss ${kind}_${key}_ps $kind]}}]
 }
 
 # the clock pin of a register or memory, or NULL for clock gates, ports and partitions
@@ -67,7 +71,8 @@ proc register_clock_pin {pin} {
   return NULL
 }
 
-# the top's registers on either side of every functional partition pin: register clock pin -> partition names
+# the top's registers on either side of every functional partition pin: register clock pin -> the partitions it faces,
+# each as {name kind}, kind reset for the registers that reach its rst_n, port for the others
 proc partition_facing_registers {} {
   set facing [dict create]
   foreach inst [partition_insts] {
@@ -77,6 +82,7 @@ proc partition_facing_registers {} {
       set port [[$iterm getMTerm] getName]
       if {[regexp {^(clk|scan_in|scan_out|scan_en|test_mode)} $port]} continue
       set pin [sta::find_pin $name/$port]
+      set faced [list $name [expr {$port eq "rst_n" ? "reset" : "port"}]]
       if {[get_property $pin direction] eq "output"} {
         set found [get_fanout -from $pin -flat -endpoints_only -trace_arcs enabled]
       } else {
@@ -86,9 +92,14 @@ proc partition_facing_registers {} {
         set clock [register_clock_pin $end]
         if {$clock eq "NULL"} continue
         set key [get_full_name $clock]
-        if {![dict exists $facing $key] || $name ni [dict get $facing $key partitions]} {
-          dict set facing $key clock $clock
-          dict lappend facing $key partitions $name
+        # run closing-2 kept the last partition alone here (dict lappend appended to the entry, not to its list),
+        # so a register facing several partitions took the window of one
+        if {![dict exists $facing $key]} {
+          dict set facing $key [dict create clock $clock partitions {}]
+        }
+        set faced_list [dict get $facing $key partitions]
+        if {$faced ni $faced_list} {
+          dict set facing $key partitions [linsert $faced_list end $faced]
         }
       }
     }
@@ -101,7 +112,9 @@ proc partition_facing_registers {} {
 proc facing_windows {facing limit} {
   set ranges [dict create]
   foreach inst [partition_insts] {
-    dict set ranges [$inst getName] [partition_port_range $inst]
+    foreach kind {port reset} {
+      dict set ranges [list [$inst getName] $kind] [partition_port_range $inst $kind]
+    }
   }
   set windows [dict create]
   dict for {key entry} $facing {
@@ -137,11 +150,13 @@ proc report_facing {facing windows label} {
   puts [format "eco: %s: %d registers face partitions, %d outside their windows, worst by %+.1f ps" $label \
     [dict size $facing] $outside $worst]
   foreach line [lrange [lsort -real -index 0 $lines] 0 9] {
-    puts [format "eco:   %+7.1f ps  %-50s at %6.1f ps, window %6.1f to %6.1f ps, faces %s" {*}$line]
+    puts [format "eco:   %+7.1f ps  %-50s at %6.1f ps, window %6.1f to %6.1f ps, faces %s" {*}[lrange $line 0 4] \
+      [join [lmap faced [lindex $line 5] {join $faced /}] ", "]]
   }
   foreach line [lrange [lsort -real -decreasing -index 0 $lines] 0 9] {
     if {[lindex $line 0] > 0} {
-      puts [format "eco:   %+7.1f ps  %-50s at %6.1f ps, window %6.1f to %6.1f ps, faces %s" {*}$line]
+      puts [format "eco:   %+7.1f ps  %-50s at %6.1f ps, window %6.1f to %6.1f ps, faces %s" {*}[lrange $line 0 4] \
+        [join [lmap faced [lindex $line 5] {join $faced /}] ", "]]
     }
   }
   return $outside
@@ -211,6 +226,9 @@ proc remove_unloaded_clock_buffers {net} {
       }
     }
     puts "eco: [$buffer getName] ([[$buffer getMaster] getName]) and [$net getName] removed, left without loads"
+    if {[info exists ::ungated_clock_nets]} {
+      set ::ungated_clock_nets [lsearch -all -inline -not -exact $::ungated_clock_nets $net]
+    }
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $net
     incr removed
@@ -298,10 +316,10 @@ proc net_source_arrival {net} {
 # moves the clock of the given input until the arrival at the reference register's clock is within 5 ps of the
 # desired time, at most the given number of steps. a later clock takes a delay buffer ahead of the input (BUFx4, or
 # BUFx2 for less than 21 ps); an earlier one a feed from the net above its net's buffer or from a net of the ungated
-# tree with a pin within 40 um, chosen by the arrival at that net's driver. a move that leaves the reference further
-# from the desired time, or more than 45 ps of slew at the input (sign-off allows 60 at a register; the new
-# connection's wire is not yet extracted), is taken back and ends the tuning. a net left
-# without loads loses its buffer. returns the arrival reached.
+# tree with a pin within 80 um, ranked by the arrival at that net's driver and judged on the estimated wire of the new
+# connection; no net takes more than two new loads. a move that leaves the reference further from the desired time,
+# or more than 45 ps of slew at the input (sign-off allows 60 at a register), is taken back and ends the tuning. a net
+# left without loads loses its buffer. returns the arrival reached.
 proc tune_clock_input {iterm reference desired steps} {
   set now [slow_arrival $reference]
   set below [downstream_clock_nets [$iterm getInst]]
@@ -318,30 +336,449 @@ proc tune_clock_input {iterm reference desired steps} {
       }
     } else {
       set own [net_source_arrival $was]
-      set best ""
-      set best_time $now
-      foreach net [feed_candidates $iterm 40.0] {
+      set ranked {}
+      foreach net [feed_candidates $iterm 80.0] {
         if {$net in $below} continue
+        # a net takes at most two new loads, so that the estimate of its new wire stays small against its own
+        if {[dict exists $::feed_loads [$net getName]] && [dict get $::feed_loads [$net getName]] >= 2} continue
         set estimate [expr {$now + [net_source_arrival $net] - $own}]
-        if {$estimate < $now - 3.0 && abs($desired - $estimate) < abs($desired - $best_time)} {
-          set best $net
-          set best_time $estimate
+        if {$estimate < $now - 3.0} {
+          lappend ranked [list [expr {abs($desired - $estimate)}] $net]
         }
       }
-      if {$best eq ""} break
-      $iterm connect $best
-      set time [slow_arrival $reference]
-      set slew [get_property [sta_pin $iterm] slew_max]
-      if {$slew > 45.0 || abs($desired - $time) >= abs($desired - $now)} {
+      # the three best by the arrival at their drivers, each judged with the new connection's wire estimated
+      # (spef_estimate_moves): unwired, such a move read up to 48 ps early. the first that brings the reference nearer
+      # the desired time, within the slew limit, stays.
+      set best ""
+      foreach candidate [lrange [lsort -real -index 0 $ranked] 0 2] {
+        set net [lindex $candidate 1]
+        $iterm connect $net
+        spef_estimate_moves func_slow
+        set time [slow_arrival $reference]
+        set slew [get_property [sta_pin $iterm] slew_max]
+        if {$slew <= 45.0 && abs($desired - $time) < abs($desired - $now)} {
+          set best $net
+          break
+        }
         $iterm connect $was
+      }
+      if {$best eq ""} {
+        spef_estimate_moves func_slow
         slow_arrival $reference
         break
       }
+      dict incr ::feed_loads [$best getName]
       incr ::hierarchy_clock_removed [remove_unloaded_clock_buffers $was]
     }
     set now $time
   }
   return $now
+}
+
+# ---- the moved clock connections on estimated wires ----
+#
+# the stage times on the extracted wires of the routed database. a move connects a clock input to a net whose
+# extracted network has no node for it, so the timer sees the new load without its wire: in run closing-2 seven leaf
+# buffers fed from one net at the end of a 74 um reach read some 40 ps earlier than the flat hierarchy found them once
+# routed. after each round of moves, every clock net whose pins differ from the extracted file's keeps its extracted
+# network, with each new pin joined by a branch from the nearest pin that the net had as extracted, at the resistance
+# and capacitance per micron of the top's extracted clock nets; a pin that left the net stays as an inner node with its
+# wire, and a new net is a branch from its driver. the timer then reads the whole file again in every scene.
+
+# unescaped SPEF or database name
+proc spef_plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+# the extracted file, read once: its head up to the name map, the map both ways, and each net's block by plain name
+proc spef_read {file} {
+  set handle [open $file]
+  set lines [split [read $handle] \n]
+  close $handle
+  set head {}
+  set map [dict create]
+  set names [dict create]
+  set blocks [dict create]
+  set order {}
+  set section head
+  set tail {}
+  set block {}
+  foreach line $lines {
+    if {$section eq "head"} {
+      if {$line eq "*NAME_MAP"} {
+        set section map
+        continue
+      }
+      lappend head $line
+    } elseif {$section eq "map"} {
+      if {[regexp {^\*([0-9]+) (.*)$} $line -> index name]} {
+        dict set map $index $name
+        dict set names [spef_plain $name] $index
+      } elseif {[string match {\*D_NET *} $line]} {
+        set section nets
+        set block [list $line]
+      } else {
+        lappend tail $line
+      }
+    } else {
+      if {[string match {\*D_NET *} $line]} {
+        set block [list $line]
+      } elseif {$line eq "*END"} {
+        lappend block $line
+        regexp {^\*D_NET (\S+)} [lindex $block 0] -> token
+        set net [spef_plain [spef_name $map $token]]
+        dict set blocks $net [join $block \n]
+        lappend order $net
+        set block {}
+      } elseif {[llength $block]} {
+        lappend block $line
+      }
+    }
+  }
+  if {![dict size $blocks]} {
+    error "$file holds no net"
+  }
+  return [dict create head $head map $map names $names tail $tail blocks $blocks order $order]
+}
+
+# the name behind a token: *12 or *12:A, or a plain name
+proc spef_name {map token} {
+  if {[regexp {^\*([0-9]+)(:.*)?$} $token -> index pin]} {
+    if {![dict exists $map $index]} {
+      error "name map has no *$index"
+    }
+    return [dict get $map $index]$pin
+  }
+  return $token
+}
+
+# the pins that a block connects, plain instance:pin or port name -> token
+proc spef_block_pins {spef block} {
+  set pins [dict create]
+  set map [dict get $spef map]
+  set in 0
+  foreach line $block {
+    if {$line eq "*CONN"} {
+      set in 1
+    } elseif {[string match {\*CAP*} $line]} {
+      break
+    } elseif {$in && [regexp {^\*[IP] (\S+)} $line -> token]} {
+      dict set pins [spef_plain [spef_name $map $token]] $token
+    }
+  }
+  return $pins
+}
+
+# a database net's pins, plain instance:pin or port name -> iterm or bterm
+proc db_net_pins {net} {
+  set pins [dict create]
+  foreach iterm [$net getITerms] {
+    dict set pins [spef_plain [[$iterm getInst] getName]]:[[$iterm getMTerm] getName] $iterm
+  }
+  foreach bterm [$net getBTerms] {
+    dict set pins [spef_plain [$bterm getName]] $bterm
+  }
+  return $pins
+}
+
+proc db_pin_xy {object} {
+  if {[string match *dbBTerm* $object]} {
+    set box [$object getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  lassign [$object getAvgXY] ok x y
+  if {!$ok} {
+    lassign [[$object getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+# a routed wire's length, dbu: the distance between consecutive points of each path
+proc wire_length {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set length 0
+  set last ""
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set last ""
+    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$last ne ""} {
+        incr length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+      }
+      set last $point
+    }
+  }
+  return $length
+}
+
+# resistance (ohm) and capacitance (pF) per micron of the extracted clock nets: their summed resistance and capacitance
+# over their summed routed length
+proc spef_clock_rc {spef} {
+  global block
+  set length 0
+  set resistance 0.0
+  set capacitance 0.0
+  dict for {name text} [dict get $spef blocks] {
+    set lines [split $text \n]
+    set net [find_db_net $name]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    incr length [wire_length [$net getWire]]
+    set section ""
+    foreach line $lines {
+      if {[string match {\*CAP*} $line]} {
+        set section cap
+      } elseif {[string match {\*RES*} $line]} {
+        set section res
+      } elseif {$section eq "cap" && [llength $line] >= 3} {
+        set capacitance [expr {$capacitance + [lindex $line end]}]
+      } elseif {$section eq "res" && [llength $line] == 4} {
+        set resistance [expr {$resistance + [lindex $line 3]}]
+      }
+    }
+  }
+  set microns [ord::dbu_to_microns $length]
+  if {$microns <= 0} {
+    error "no routed clock net in the extracted file"
+  }
+  return [list [expr {$resistance / $microns}] [expr {$capacitance / $microns}]]
+}
+
+# the database's nets and instances by plain name, indexed again before each use, since the moves add and remove both
+proc index_db_names {} {
+  global block db_net_index db_inst_index
+  array unset db_net_index
+  array unset db_inst_index
+  foreach net [$block getNets] {
+    set db_net_index([spef_plain [$net getName]]) $net
+  }
+  foreach inst [$block getInsts] {
+    set db_inst_index([spef_plain [$inst getName]]) $inst
+  }
+}
+
+proc find_db_net {plain} {
+  global db_net_index
+  if {[info exists db_net_index($plain)]} {
+    return $db_net_index($plain)
+  }
+  return NULL
+}
+
+proc find_db_inst {plain} {
+  global db_inst_index
+  if {[info exists db_inst_index($plain)]} {
+    return $db_inst_index($plain)
+  }
+  return NULL
+}
+
+# a name map token for a plain instance or net name, new names taking new indices
+proc spef_token {name} {
+  global spef_state
+  set names [dict get $spef_state names]
+  if {[dict exists $names $name]} {
+    return *[dict get $names $name]
+  }
+  set index [expr {[dict get $spef_state next] + 1}]
+  dict set spef_state next $index
+  dict set spef_state names $name $index
+  dict set spef_state map $index [string map {. \\. [ \\[ ] \\]} $name]
+  return *$index
+}
+
+proc spef_pin_token {pin} {
+  if {[regexp {^(.*):([^:]+)$} $pin -> inst term]} {
+    return [spef_token $inst]:$term
+  }
+  return $pin
+}
+
+# the block of a database net on its extracted network, or from its driver when it had none
+proc spef_estimated_block {net old} {
+  global spef_state
+  lassign [dict get $spef_state rc] r c
+  set pins [db_net_pins $net]
+  set name [spef_plain [$net getName]]
+  set net_token [spef_token $name]
+  set conn {}
+  set caps {}
+  set ress {}
+  set total 0.0
+  set anchors {}
+  if {[llength $old]} {
+    set old_pins [spef_block_pins $spef_state $old]
+    set renamed [dict create]
+    set inner 0
+    dict for {pin token} $old_pins {
+      if {![dict exists $pins $pin]} {
+        dict set renamed $token $net_token:[expr {90000 + [incr inner]}]
+      }
+    }
+    set section ""
+    foreach line [lrange $old 1 end-1] {
+      if {$line eq "*CONN"} {
+        set section conn
+        continue
+      } elseif {[string match {\*CAP*} $line]} {
+        set section cap
+        continue
+      } elseif {[string match {\*RES*} $line]} {
+        set section res
+        continue
+      }
+      if {$section eq "conn"} {
+        if {[regexp {^\*[IP] (\S+)} $line -> token] && ![dict exists $renamed $token]} {
+          lappend conn $line
+        }
+      } elseif {$section eq "cap" && [llength $line] >= 3} {
+        lappend caps [string map $renamed [lrange $line 1 end]]
+        set total [expr {$total + [lindex $line end]}]
+      } elseif {$section eq "res" && [llength $line] == 4} {
+        lappend ress [string map $renamed [lrange $line 1 end]]
+      }
+    }
+    # anchors: the extracted pins whose instance still stands, kept or left
+    dict for {pin token} $old_pins {
+      set object ""
+      if {[dict exists $pins $pin]} {
+        set object [dict get $pins $pin]
+      } elseif {[regexp {^(.*):([^:]+)$} $pin -> inst_name term]} {
+        set inst [find_db_inst $inst_name]
+        if {$inst ne "NULL" && [$inst findITerm $term] ne "NULL"} {
+          set object [$inst findITerm $term]
+        }
+      }
+      if {$object ne ""} {
+        set node [expr {[dict exists $renamed $token] ? [dict get $renamed $token] : $token}]
+        lappend anchors [list $node {*}[db_pin_xy $object]]
+      }
+    }
+  }
+  set branch 0
+  dict for {pin object} $pins {
+    if {[llength $old] && [dict exists $old_pins $pin]} continue
+    set token [spef_pin_token $pin]
+    if {[string match *dbBTerm* $object]} {
+      lappend conn "*P $token [expr {[$object getIoType] eq "INPUT" ? "I" : "O"}]"
+    } else {
+      set master [[[$object getInst] getMaster] getName]
+      lappend conn "*I $token [expr {[$object isOutputSignal] ? "O" : "I"}] *D $master"
+    }
+    lassign [db_pin_xy $object] x y
+    if {![llength $anchors]} {
+      # the first pin of a net without wires (a new net: its driver) stands alone
+      lappend anchors [list $token $x $y]
+      lappend caps [list $token 0]
+      continue
+    }
+    set best ""
+    foreach anchor $anchors {
+      lassign $anchor node ax ay
+      set distance [expr {abs($ax - $x) + abs($ay - $y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $node $distance]
+      }
+    }
+    lassign $best node distance
+    set microns [expr {max([ord::dbu_to_microns $distance], 0.5)}]
+    set middle $net_token:[expr {95000 + [incr branch]}]
+    set half [expr {$r * $microns / 2.0}]
+    set cap [expr {$c * $microns}]
+    lappend ress [list $node $middle $half] [list $middle $token $half]
+    lappend caps [list $middle $cap] [list $token 0]
+    set total [expr {$total + $cap}]
+    lappend anchors [list $token $x $y]
+  }
+  set lines [list "*D_NET $net_token $total" *CONN {*}$conn *CAP]
+  set index 0
+  foreach cap $caps {
+    lappend lines "[incr index] [join $cap { }]"
+  }
+  lappend lines *RES
+  set index 0
+  foreach res $ress {
+    lappend lines "[incr index] [join $res { }]"
+  }
+  lappend lines *END
+  return $lines
+}
+
+# the extracted file with every clock net that the moves changed on estimated wires, read again in every scene.
+# returns the number of nets estimated.
+proc spef_estimate_moves {{read_scenes {}}} {
+  global spef_state block out scenes
+  if {![llength $read_scenes]} {
+    set read_scenes [dict keys $scenes]
+  }
+  index_db_names
+  if {![info exists spef_state]} {
+    set spef_state [spef_read $out/5_3_eco_input.spef]
+    dict set spef_state next [tcl::mathfunc::max {*}[dict keys [dict get $spef_state map]]]
+    dict set spef_state rc [spef_clock_rc $spef_state]
+    puts [format "eco: extracted clock nets: %.2f ohm and %.4f fF per um" [lindex [dict get $spef_state rc] 0] \
+      [expr {[lindex [dict get $spef_state rc] 1] * 1000.0}]]
+  }
+  set blocks [dict get $spef_state blocks]
+  set estimated [dict create]
+  set present [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set name [spef_plain [$net getName]]
+    dict set present $name 1
+    set old [expr {[dict exists $blocks $name] ? [split [dict get $blocks $name] \n] : {}}]
+    set pins [db_net_pins $net]
+    if {[llength $old]} {
+      set old_pins [spef_block_pins $spef_state $old]
+      if {[lsort [dict keys $old_pins]] eq [lsort [dict keys $pins]]} continue
+    } elseif {[dict size $pins] < 2} {
+      continue
+    }
+    dict set estimated $name [spef_estimated_block $net $old]
+  }
+  set file $out/5_3_eco_balanced.spef
+  set handle [open $file w]
+  puts $handle [join [dict get $spef_state head] \n]
+  puts $handle *NAME_MAP
+  dict for {index name} [dict get $spef_state map] {
+    puts $handle "*$index $name"
+  }
+  puts $handle [join [dict get $spef_state tail] \n]
+  # the nets and buffers that the moves removed, whose nodes and pins other nets' coupling capacitances name
+  set removed {}
+  dict for {index name} [dict get $spef_state map] {
+    set plain [spef_plain $name]
+    if {[find_db_net $plain] eq "NULL" && [find_db_inst $plain] eq "NULL"} {
+      lappend removed $index
+    }
+  }
+  set pattern [expr {[llength $removed] ? "\\*([join $removed |]):" : ""}]
+  foreach name [dict get $spef_state order] {
+    if {[dict exists $estimated $name]} {
+      set text [join [dict get $estimated $name] \n]
+      dict unset estimated $name
+    } elseif {[find_db_net $name] ne "NULL"} {
+      set text [dict get $blocks $name]
+    } else {
+      continue
+    }
+    if {$pattern ne "" && [regexp $pattern $text]} {
+      set text [join [lsearch -all -inline -not -regexp [split $text \n] "^\[0-9\]+ .*$pattern"] \n]
+    }
+    puts $handle $text
+    puts $handle ""
+  }
+  set count [llength [dict keys $estimated]]
+  dict for {name lines} $estimated {
+    puts $handle [join $lines \n]
+    puts $handle ""
+  }
+  close $handle
+  foreach scene $read_scenes {
+    read_spef -corner $scene $file
+  }
+  return $count
 }
 
 # ---- the steps ----
@@ -353,8 +790,11 @@ proc tune_clock_input {iterm reference desired steps} {
 proc hierarchy_target {facing limit} {
   set offsets [dict create]
   foreach inst [partition_insts] {
-    lassign [partition_port_range $inst] first mean last
-    dict set offsets [$inst getName] [list [expr {$first - $mean}] [expr {$last - $mean}]]
+    set mean [lindex [partition_port_range $inst] 1]
+    foreach kind {port reset} {
+      lassign [partition_port_range $inst $kind] first - last
+      dict set offsets [list [$inst getName] $kind] [list [expr {$first - $mean}] [expr {$last - $mean}]]
+    }
   }
   set times [dict create]
   dict for {key entry} $facing {
@@ -487,11 +927,51 @@ proc balance_facing_registers {facing limit} {
     if {abs($reached - $start) > 0.5} {
       lappend ::balanced_units [$input getInst]
     }
+    if {$shift < 0 && $reached - $start > $high && ![string match *(gate) $label]} {
+      set reached [tune_ancestors $input $reference $windows]
+    }
     incr moved
     puts [format "eco: %-48s %2d facing registers, window %+6.1f to %+6.1f ps, moved %+6.1f ps" $label [llength $members] \
       $low $high [expr {$reached - $start}]]
   }
   puts "eco: $moved clock nets or gates moved for the registers facing partitions"
+}
+
+# a clock net that no feed near its own buffer brings early enough moves by a buffer above it: the first of up to
+# three levels up whose facing registers below all allow a common earlier shift takes it, by the same moves
+# (tune_clock_input), aiming at the middle. in the base top of run closing-2 the south edge's leaf nets hung from
+# 70 ps reach buffers, and no net within reach of a leaf buffer was early enough once its new wire was estimated.
+proc tune_ancestors {input reference windows} {
+  set driver [[$input getNet] getFirstOutput]
+  for {set level 0} {$level < 3 && $driver ne "NULL"} {incr level} {
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    set low -1e9
+    set high 1e9
+    set count 0
+    foreach pin [clocked_registers [list $inst]] {
+      set key [get_full_name $pin]
+      if {![dict exists $windows $key]} continue
+      lassign [dict get $windows $key] window_low window_high
+      set time [slow_arrival $pin]
+      set low [expr {max($low, $window_low - $time)}]
+      set high [expr {min($high, $window_high - $time)}]
+      incr count
+    }
+    if {!$count || $low > $high} break
+    if {$high < 0} {
+      set now [slow_arrival $reference]
+      set reached [tune_clock_input [$inst findITerm A] $reference [expr {$now + ($low + $high) / 2.0}] 4]
+      puts [format "eco:   %s, %d facing registers below, window %+6.1f to %+6.1f ps, moved %+6.1f ps" [$inst getName] \
+        $count $low $high [expr {$reached - $now}]]
+      if {$reached < $now - 0.5} {
+        lappend ::balanced_units $inst
+        return $reached
+      }
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  }
+  return [slow_arrival $reference]
 }
 
 # the registers clocked below the given instances, through buffers and clock gates
@@ -509,9 +989,10 @@ proc clocked_registers {insts} {
   return [dict values $found]
 }
 
-# the moved clocks' new connections have no extracted wire yet, so the hold repair reads them early. in the base top's
-# first repair of run closing-2 the worst hold at FF was +15.0 ps before routing and -1.1 ps after it, at
-# u_crossbar_request.bank_acc_key[1], whose clock net had taken four new delay buffers. the registers below a moved
+# the moved clocks' new connections are timed on estimated wires (spef_estimate_moves), not on routed ones. in the
+# base top's first repair of run closing-2, with those connections unwired, the worst hold at FF was +15.0 ps before
+# routing and -1.1 ps after it, at u_crossbar_request.bank_acc_key[1], whose clock net had taken four new delay
+# buffers. the registers below a moved
 # net or gate take the given extra hold uncertainty for the hold repair alone, on top of the constraints' 8 ps and of
 # the inputs' extra where they have it, and lose it again before the stage's final timing. a pin's uncertainty
 # replaces its clock's, so they take the constraints' 30 ps of setup uncertainty too.
@@ -562,22 +1043,53 @@ proc restore_balanced_hold {} {
     [register_hold_slack $::widened_balanced_clocks]]
 }
 
-# the whole step, ahead of the routed repair's setup repair
+# the changed clock nets on estimated wires, read again in every scene, and the functional slow scene made current
+# the facing registers' arrivals before and after are compared: the widest change shows what the unwired connections
+# had hidden
+proc estimate_moved_clocks {label {facing {}}} {
+  set before [dict create]
+  dict for {key entry} $facing {
+    dict set before $key [slow_arrival [dict get $entry clock]]
+  }
+  set started [clock milliseconds]
+  set count [spef_estimate_moves]
+  sta::set_cmd_scene [sta::find_scene func_slow]
+  set widest {0.0 none}
+  dict for {key entry} $facing {
+    set change [expr {[slow_arrival [dict get $entry clock]] - [dict get $before $key]}]
+    if {abs($change) > abs([lindex $widest 0])} {
+      set widest [list $change $key]
+    }
+  }
+  puts [format "eco: %s: %d changed clock nets on estimated wires, timing read again in %.0f s; widest change at a facing register %+.1f ps (%s)" \
+    $label $count [expr {([clock milliseconds] - $started) / 1000.0}] {*}$widest]
+}
+
+# the whole step, ahead of the routed repair's setup repair. each round of moves is judged again on estimated wires
+# (estimate_moved_clocks), and the next round corrects what the estimates moved: the partition pins twice, then the
+# facing registers in three passes.
 proc balance_hierarchy_clocks {limit} {
   set ::balanced_units {}
+  set ::feed_loads [dict create]
   set scene [sta::cmd_scene]
   sta::set_cmd_scene [sta::find_scene func_slow]
   set ::hierarchy_clock_removed 0
   set ::ungated_clock_nets [ungated_clock_nets]
   set facing [partition_facing_registers]
   report_facing $facing [facing_windows $facing $limit] "registers facing partitions, as routed"
-  balance_partition_pins [hierarchy_target $facing $limit]
+  set target [hierarchy_target $facing $limit]
+  foreach round {1 2} {
+    balance_partition_pins $target
+    estimate_moved_clocks "partition pins, round $round" $facing
+    set ::ungated_clock_nets [ungated_clock_nets]
+  }
   report_facing $facing [facing_windows $facing $limit] "partition pins balanced"
-  # a second pass for the registers that later moves on the same nets took out of their windows again
-  balance_facing_registers $facing $limit
-  report_facing $facing [facing_windows $facing $limit] "facing registers balanced, first pass"
-  balance_facing_registers $facing $limit
-  set outside [report_facing $facing [facing_windows $facing $limit] "facing registers balanced"]
+  foreach round {1 2 3} {
+    balance_facing_registers $facing $limit
+    estimate_moved_clocks "facing registers, round $round" $facing
+    set ::ungated_clock_nets [ungated_clock_nets]
+    set outside [report_facing $facing [facing_windows $facing $limit] "facing registers balanced, round $round"]
+  }
   puts "eco: $::hierarchy_clock_delays clock delay buffers added and $::hierarchy_clock_removed unloaded clock buffers removed"
   sta::set_cmd_scene $scene
 }

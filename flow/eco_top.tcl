@@ -419,6 +419,12 @@ proc detailed_route {args} {
       error "the router wrote no $report"
     }
     lassign [router_report $report] left nets markers
+    if {$left && $attempt > [llength $reaches]} {
+      # kept for a look at the cells beside the markers: run closing-2 wrote none, and the final top's stalled
+      # markers could not be read against the cells that stood there
+      write_db $::out/5_3_eco_stalled.odb
+      puts "eco: the router left $left violations after its last attempt; the database is in $::out/5_3_eco_stalled.odb"
+    }
     if {!$left || $attempt > [llength $reaches]} break
     foreach file [glob $report*] {
       file rename -force $file $report-attempt$attempt[string range $file [string length $report] end]
@@ -439,13 +445,15 @@ proc detailed_route {args} {
 # registers, come ahead of the stage's setup repair and the buffers after its hold repair, inside its
 # window of incremental global routing
 source flow/balance_top.tcl
-# the balance across the hierarchy is off in both revisions. run closing-2 tried it: on the base top it took the
+# the balance across the hierarchy is on in both revisions. run closing-2 tried it first: on the base top it took the
 # project's port-clock check from 408 failing checks at SS and 106 at FF to 48 and 6, but sign-off then read the
-# core reset synchronizer's second stage 55.4 ps after the mean at SS (limit 50): the balance had fed its leaf net
-# from an earlier net that took six more leaves, and judged that on estimates some 40 ps early. on the final top the
-# router stalled on 82 violations next to the added hold buffers. with the balance off, both revisions take run
-# closing-1's repair, whose port-register pulls still take clock gates for port registers.
-set balance_hierarchy 0
+# core reset synchronizer's second stage 55.4 ps after the mean at SS (limit 50), since the balance had judged its
+# feeds with the new connections unwired (some 40 ps early), kept one partition alone for each register that faces
+# several, and gave the synchronizer the port registers' window instead of the reset registers'; on the final top the
+# router stalled on 82 violations next to 1,639 hold buffers. all three causes are fixed in flow/balance_top.tcl. the
+# moved clock nets are timed on estimated wires from then on, so the registers below them take 8 ps of extra hold
+# uncertainty in the hold repair (15 ps in closing-2, where the repair read them unwired).
+set balance_hierarchy 1
 rename repair_timing flow_repair_timing
 proc repair_timing {args} {
   if {"-setup" in $args && $::balance_hierarchy} {
@@ -454,10 +462,13 @@ proc repair_timing {args} {
   if {"-setup" in $args} {
     pull_late_port_registers 40.0
     delay_early_port_registers 40.0
+    if {$::balance_hierarchy} {
+      estimate_moved_clocks "port registers"
+    }
   }
   if {"-hold" in $args} {
     widen_input_hold 15.0
-    widen_balanced_hold 15.0 15.0
+    widen_balanced_hold 8.0 15.0
   }
   flow_repair_timing {*}$args
   if {"-hold" in $args} {
