@@ -445,15 +445,19 @@ proc detailed_route {args} {
 # registers, come ahead of the stage's setup repair and the buffers after its hold repair, inside its
 # window of incremental global routing
 source flow/balance_top.tcl
-# the balance across the hierarchy is on in both revisions. run closing-2 tried it first: on the base top it took the
-# project's port-clock check from 408 failing checks at SS and 106 at FF to 48 and 6, but sign-off then read the
+# the balance across the hierarchy runs in the base revision. run closing-2 tried it first: on the base top it took
+# the project's port-clock check from 408 failing checks at SS and 106 at FF to 48 and 6, but sign-off then read the
 # core reset synchronizer's second stage 55.4 ps after the mean at SS (limit 50), since the balance had judged its
 # feeds with the new connections unwired (some 40 ps early), kept one partition alone for each register that faces
-# several, and gave the synchronizer the port registers' window instead of the reset registers'; on the final top the
-# router stalled on 82 violations next to 1,639 hold buffers. all three causes are fixed in flow/balance_top.tcl. the
-# moved clock nets are timed on estimated wires from then on, so the registers below them take 8 ps of extra hold
-# uncertainty in the hold repair (15 ps in closing-2, where the repair read them unwired).
-set balance_hierarchy 1
+# several, and gave the synchronizer the port registers' window instead of the reset registers'. all three causes are
+# fixed in flow/balance_top.tcl, and run closing-3 closed the check on the base top. the moved clock nets are timed on
+# estimated wires from then on, so the registers below them take 8 ps of extra hold uncertainty in the hold repair
+# (15 ps in closing-2, where the repair read them unwired).
+# the final revision's top takes the repair without the balance, as in run closing-1: in closing-2 and again in
+# closing-3 its router stalled (82, then 104 violations through three attempts) where the hold repair had stacked
+# buffers after the balance's moves, at the feedback pins in the north-west corner (243 hold buffers behind fb_data)
+# and among the register block's counters at the south edge, whose neighbouring leaf nets the balance had moved apart.
+set balance_hierarchy [expr {!([info exists ::env(FLOW_DIR)] && [string match *_final $::env(FLOW_DIR)])}]
 rename repair_timing flow_repair_timing
 proc repair_timing {args} {
   if {"-setup" in $args && $::balance_hierarchy} {
