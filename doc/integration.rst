@@ -13,7 +13,10 @@ in the specification.
 The base revision is handed over first. The final revision uses the same
 outline, pins and layers, which the hand-off checks on the routed databases
 (see Hand-off views). Every level of both revisions passed sign-off in run
-``closing-1`` (commit 67d84f0), built by make from an empty build folder.
+``closing-1`` (commit 67d84f0), built by make from an empty build folder; the
+base top was built again from its detailed route in run ``closing-3``
+(commit aa0998d), with its clock balanced across the hierarchy, and passed
+sign-off again.
 
 Figures below name the run that produced them; figures from earlier runs are
 named as such.
@@ -169,7 +172,7 @@ The two clocks are asynchronous in every mode. The block's timing includes
 30 ps of setup and 8 ps of hold uncertainty. Each clock has its own tree
 inside the block, and the top's tree also feeds the partitions' clock pins.
 
-.. list-table:: Clock insertion from the top's pins, ps, midway between early and late arrival (run ``closing-1``)
+.. list-table:: Clock insertion from the top's pins, ps, midway between early and late arrival (base: run ``closing-3``; final: run ``closing-1``)
    :header-rows: 1
 
    * - sinks
@@ -178,8 +181,8 @@ inside the block, and the top's tree also feeds the partitions' clock pins.
      - final, SS
      - final, FF
    * - ``clk``, the top's own registers (mean)
-     - 491.6
-     - 294.4
+     - 496.7
+     - 297.6
      - 497.2
      - 300.1
    * - ``cfg_clk``, the register port's port registers (mean)
@@ -188,23 +191,23 @@ inside the block, and the top's tree also feeds the partitions' clock pins.
      - 122.6
      - 72.2
    * - ``clk`` pin of ``u_bank0`` to ``u_bank3``
-     - 248.3 to 274.9
-     - 154.9 to 175.5
+     - 248.1 to 257.0
+     - 154.8 to 162.5
      - 255.9 to 288.5
      - 161.7 to 181.5
    * - ``clk`` pin of ``u_replay``
-     - 331.6
-     - 200.3
+     - 306.8
+     - 185.9
      - 309.0
      - 188.5
    * - port registers of ``u_bank0`` to ``u_bank3`` (mean)
-     - 467.7 to 494.3
-     - 287.6 to 308.1
+     - 467.6 to 476.5
+     - 287.5 to 295.3
      - 473.6 to 506.2
      - 293.7 to 313.5
    * - port registers of ``u_replay`` (mean)
-     - 515.5
-     - 310.6
+     - 490.8
+     - 296.2
      - 493.8
      - 298.9
 
@@ -213,13 +216,16 @@ Inside a partition its port registers are clocked 219.5 ps (bank) and
 in the base revision, and 217.7 ps and 184.8 ps at SS, 132.0 ps and 110.4 ps
 at FF, in the final one, as measured in the partition's own routed run and
 carried with its views. The top's tree drives every partition clock pin from
-a buffer of the same size placed at the pin. The registers on the two sides
-of a partition pin are not yet clocked within 50 ps of each other everywhere
-(see Open items).
+a buffer of the same size placed at the pin. In the base revision the top's
+routed repair then balances, on the extracted wires, the partitions' clock
+pins and the top's registers that face them, so that the registers on the two
+sides of every partition pin are clocked within 50 ps of each other and of
+the hierarchy's mean (44.7 ps at most at SS, 39.4 ps at FF, run
+``closing-3``). In the final revision they are not yet (see Open items).
 
 The budgets of the top's ports are measured from the mean arrival at the top's
 own registers of each clock. The chip's tree must therefore treat ``clk`` as a
-sink with an insertion of 491.6 ps at SS and 294.4 ps at FF (final revision
+sink with an insertion of 496.7 ps at SS and 297.6 ps at FF (final revision
 497.2 ps and 300.1 ps), and deliver it so
 that the top's registers are clocked together with the L2 registers that face
 the access, prefetch and feedback ports. An earlier or later arrival at the
@@ -471,8 +477,9 @@ of their 0.75% share, which real memory models may take.
 Open items
 ----------
 
-Every level of both revisions passes sign-off (run ``closing-1``): the base
-top with setup +89.3 ps and hold +12.0 ps, the final top with +67.8 ps and
+Every level of both revisions passes sign-off (run ``closing-1``; the base top
+again in run ``closing-3``): the base top with setup +86.8 ps and hold +14.5 ps
+(``closing-3``), the final top with +67.8 ps and
 +15.1 ps, port registers within 41.7 ps of the mean at SS, drop 1.37% at
 most. Flat timing of the whole hierarchy passes in every mode at SS and FF in
 both revisions (setup +33.2 ps and +25.4 ps, hold +5.9 ps and +5.0 ps). These
@@ -484,17 +491,16 @@ misses are open:
    * - item
      - figure
      - run
-   * - port registers across the hierarchy
-     - base: 408 checks at SS and 106 at FF fail, widest pair 109.2 ps; final:
-       1,031 and 308, widest pair 114.5 ps. The partitions' clock pins land up
-       to 29.5 ps (base replay) and 17 ps (final banks) from the hierarchy's
-       mean on the extracted wires, and the top's registers facing the
-       partitions are not held near the mean. A balance of both in the
-       routed repair was tried and is off: it brought the base top to 48
-       and 6 failing checks but moved the core reset synchronizer 55.4 ps
-       from the mean, over sign-off's 50 ps, and stalled the final top's
-       router.
-     - ``closing-1``, ``closing-2``
+   * - port registers across the hierarchy, final revision
+     - 1,031 checks at SS and 308 at FF fail, widest pair 114.5 ps: the
+       partitions' clock pins land up to 17 ps from the hierarchy's mean on
+       the extracted wires, and the top's registers facing the partitions are
+       not held near the mean. The base revision passes (0 failing checks,
+       run ``closing-3``) with a balance of both in the top's routed repair;
+       on the final top that balance left the hold repair's buffers stacked
+       where the router could not finish (104 violations), so the final top
+       is built without it.
+     - ``closing-1``, ``closing-3``
    * - partition views against flat timing
      - optimistic on the interface paths by up to 74.3 ps (setup, SS) and
        10.2 ps (hold, FF) in the base revision, 77.9 ps and 137.5 ps in the

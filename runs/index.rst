@@ -383,6 +383,36 @@ A dash means that the stage was not reached or the figure was not measured.
      - 0
      - 0
      - 1,328
+   * - ``closing-3``
+     - aa0998d
+     - ``spf_top``, hierarchy balance corrected
+     - sign-off (SIGNOFF PASS)
+     - +86.8
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - 1,354
+   * - ``closing-3``
+     - aa0998d
+     - ``spf_top`` (final), hierarchy balance corrected
+     - routed repair, router stalled at 104 violations
+     - +37.3 (before routing)
+     - 0
+     - +15.0 (before routing)
+     - 0
+     - 104
+     - --
+   * - ``closing-3``
+     - 3eb9a60
+     - ``spf_top`` (final), balance off
+     - routed repair, as in ``closing-1`` (not signed off again)
+     - +33.1 (routed repair)
+     - 0
+     - +15.1 (routed repair)
+     - 0
+     - 0
+     - --
 
 Records
 -------
@@ -424,3 +454,4 @@ Records
    top-7
    closing-1
    closing-2
+   closing-3
