@@ -16,7 +16,9 @@ outline, pins and layers, which the hand-off checks on the routed databases
 ``closing-1`` (commit 67d84f0), built by make from an empty build folder; the
 base top was built again from its detailed route in run ``closing-3``
 (commit aa0998d), with its clock balanced across the hierarchy, and passed
-sign-off again.
+sign-off again. Run ``closing-4`` (commit c88b427) rebuilt the base revision
+and the final partitions from an empty build folder with the same figures,
+and passed sign-off in plain and release runs at those five levels.
 
 Figures below name the run that produced them; figures from earlier runs are
 named as such.
@@ -478,7 +480,7 @@ Open items
 ----------
 
 Every level of both revisions passes sign-off (run ``closing-1``; the base top
-again in run ``closing-3``): the base top with setup +86.8 ps and hold +14.5 ps
+again in runs ``closing-3`` and ``closing-4``): the base top with setup +86.8 ps and hold +14.5 ps
 (``closing-3``), the final top with +67.8 ps and
 +15.1 ps, port registers within 41.7 ps of the mean at SS, drop 1.37% at
 most. Flat timing of the whole hierarchy passes in every mode at SS and FF in
@@ -502,8 +504,9 @@ misses are open:
        is built without it.
      - ``closing-1``, ``closing-3``
    * - partition views against flat timing
-     - optimistic on the interface paths by up to 74.3 ps (setup, SS) and
-       10.2 ps (hold, FF) in the base revision, 77.9 ps and 137.5 ps in the
-       final (the replay's ``log_rd_addr[4]``, 5.3 ps of hold flat); flat
-       timing, which passes, stands for those paths
-     - ``closing-1``
+     - optimistic on the interface paths by up to 83.1 ps (setup, SS) and
+       96.2 ps (hold, FF; the replay's ``log_rd_addr[0]``, 18.9 ps of hold
+       flat) in the base revision, 77.9 ps and 137.5 ps in the final (the
+       replay's ``log_rd_addr[4]``, 5.3 ps of hold flat); flat timing, which
+       passes, stands for those paths
+     - ``closing-4`` (base), ``closing-1`` (final)

@@ -37,23 +37,23 @@ abstract memory models and are estimates.
 | scan shift through every chain, flop order checked against the handed-over definition | 24 chains | 24 pass on the routed netlists of both revisions (20,039 and 21,387 flops at the top), with the check's two faults fixed | closing-1 | 67d84f0 (databases), 7c55fa4 (check) |
 | starting utilization, base, frozen outlines | bank 49%, replay 50% | 48.77%, 50.04% | final-1 | d72b83f |
 | starting utilization, final revision, same outlines | at most 53%, 54% | 51.18%, 53.14% | final-1 | d72b83f |
-| SLVT share per level, routed | at most 28% | base 1.26%, 1.05%, 2.36%; final 1.03%, 1.56%, 0.77% | closing-1 | 67d84f0 |
-| every level built by make from an empty build folder and signed off, both revisions | SIGNOFF PASS | PASS at all six: bank, replay and top of each revision | closing-1 | 67d84f0 |
-| release runs (`signoff run --release`) | SIGNOFF PASS | PASS at all six configurations (the base top's rebuilt database of closing-3 not yet put through a release run); release 1.0 not named while the project's own port-clock check (final revision) and view checks fail | closing-1 | 67d84f0 |
+| SLVT share per level, routed | at most 28% | base 1.26%, 1.05%, 2.25% (closing-4, c88b427); final 1.03%, 1.56%, 0.77% (closing-1, 67d84f0) | closing-4, closing-1 | c88b427, 67d84f0 |
+| every level built by make from an empty build folder and signed off, both revisions | SIGNOFF PASS | PASS at all six: bank, replay and top of each revision (closing-1, 67d84f0); again at the base bank, replay and top and the final bank and replay, with the base top's clock balance across the hierarchy (closing-4, c88b427; the final top not rebuilt there) | closing-1, closing-4 | 67d84f0, c88b427 |
+| release runs (`signoff run --release`) | SIGNOFF PASS | PASS at all six configurations (closing-1, 67d84f0); PASS again on the five levels rebuilt in closing-4 (c88b427), the base top among them; release 1.0 not named while the project's own port-clock check (final revision) and view checks fail | closing-1, closing-4 | 67d84f0, c88b427 |
 | setup at SS / hold at FF, partitions, base | not negative | bank +25.9 / +5.6 ps, replay +16.7 / +7.4 ps (as in signoff-4) | closing-1 | 67d84f0 |
 | setup at SS / hold at FF, final partitions | not negative | bank +15.9 / +3.7 ps, replay +9.9 / +5.1 ps (as in final-3, final-2) | closing-1 | 67d84f0 |
 | static IR drop inside a partition (estimate) | at most 0.75% | bank 0.49%, replay 0.49% (0.82% in signoff-4 before its memory clock buffers moved onto straps); final bank 0.47%, final replay 0.49% | closing-1 | 67d84f0 |
 | DRC and LVS, every level | clean | clean at all six | closing-1 | 67d84f0 |
 | pins, base against final, routed databases | identical | bank: 319 pins, replay: 349 pins, top: 306 pins, outlines identical | closing-1 | 67d84f0 |
 | top sign-off, final revision | SIGNOFF PASS | PASS, 29 checks: setup +67.8 ps, hold +15.1 ps, port registers 41.7 ps at SS, built from its tree stage by the committed scripts (final-5 was a repair on an older tree) | closing-1 | 67d84f0 |
-| top sign-off, base | SIGNOFF PASS | PASS, 29 checks (`record` not applicable with `--record`), built again from its detailed route with the clock balance across the hierarchy | closing-3 | aa0998d |
+| top sign-off, base | SIGNOFF PASS | PASS, 30 checks, rebuilt from an empty build folder with the clock balance across the hierarchy, figures as in closing-3 (aa0998d) | closing-4 | c88b427 |
 | static IR drop at the top (estimate) | at most 2.25% | base 1.35%, final 1.37% (3.95% / 4.30% in top-1) | closing-1 | 67d84f0 |
-| partitions' port registers against the hierarchy's mean, SS / FF | within 50 ps | base passes: 0 of 3,877 registers over at SS and FF (closing-3, aa0998d); final fails: 188 of 4,237 at SS, 48 at FF (closing-1, 67d84f0) | closing-3, closing-1 | aa0998d, 67d84f0 |
-| setup at SS / hold at FF, top with partition views | not negative | base +86.8 / +14.5 ps (closing-3, aa0998d), final +67.8 / +15.1 ps (closing-1, 67d84f0) in every mode; removal +35.4 / +35.1 ps (closing-1) | closing-3, closing-1 | aa0998d, 67d84f0 |
-| top's own port registers against their mean | within 50 ps | base 39.8 / 35.4 / 34.1 ps at SS / TT / FF (closing-3, aa0998d), final 41.7 / 34.3 / 30.1 ps (closing-1, 67d84f0; 125.0 ps at SS in top-4) | closing-3, closing-1 | aa0998d, 67d84f0 |
-| flat timing, whole hierarchy, every mode | not negative | passes at SS and FF in every mode, both revisions: base setup +33.2 ps, hold +5.9 ps (closing-3, aa0998d, as in closing-1); final setup +25.4 ps, hold +5.0 ps (closing-1, 67d84f0) | closing-3, closing-1 | aa0998d, 67d84f0 |
-| port registers across levels | pairs within 50 ps | base passes: 0 of 1,333 checks fail at SS and at FF, widest pair 44.7 ps at SS and 39.4 ps at FF (408 and 106 failing in closing-1); final fails: 1,031 (114.5 ps) and 308 (76.0 ps) (closing-1, 67d84f0) | closing-3, closing-1 | aa0998d, 67d84f0 |
-| interface paths, views against flat | within 5 ps | fails: views optimistic by up to 74.3 ps (setup, SS) and 10.2 ps (hold, FF) on the base top, 77.9 and 137.5 ps on the final (the replay's `log_rd_addr[4]`: one clock arc per output in a view, its latest path); flat timing stands for them | closing-1 | 67d84f0 |
+| partitions' port registers against the hierarchy's mean, SS / FF | within 50 ps | base passes: 0 of 3,877 registers over at SS and FF (closing-4, c88b427, as in closing-3); final fails: 188 of 4,237 at SS, 48 at FF (closing-1, 67d84f0) | closing-4, closing-3, closing-1 | c88b427, aa0998d, 67d84f0 |
+| setup at SS / hold at FF, top with partition views | not negative | base +86.8 / +14.5 ps (closing-4, c88b427, as in closing-3), final +67.8 / +15.1 ps (closing-1, 67d84f0) in every mode; removal +35.4 / +35.1 ps (closing-1) | closing-4, closing-3, closing-1 | c88b427, aa0998d, 67d84f0 |
+| top's own port registers against their mean | within 50 ps | base 39.8 / 35.4 / 34.1 ps at SS / TT / FF (closing-3, aa0998d; 39.8 ps at SS again in closing-4, c88b427), final 41.7 / 34.3 / 30.1 ps (closing-1, 67d84f0; 125.0 ps at SS in top-4) | closing-4, closing-3, closing-1 | c88b427, aa0998d, 67d84f0 |
+| flat timing, whole hierarchy, every mode | not negative | passes at SS and FF in every mode, both revisions: base setup +33.2 ps, hold +5.9 ps (closing-4, c88b427, as in closing-3 and closing-1); final setup +25.4 ps, hold +5.0 ps (closing-1, 67d84f0) | closing-4, closing-3, closing-1 | c88b427, aa0998d, 67d84f0 |
+| port registers across levels | pairs within 50 ps | base passes: 0 of 1,333 checks fail at SS and at FF, widest pair 44.7 ps at SS and 39.4 ps at FF (closing-4, c88b427, as in closing-3; 408 and 106 failing in closing-1); final fails: 1,031 (114.5 ps) and 308 (76.0 ps) (closing-1, 67d84f0) | closing-4, closing-3, closing-1 | c88b427, aa0998d, 67d84f0 |
+| interface paths, views against flat | within 5 ps | fails: views optimistic by up to 83.1 ps (setup, SS) and 96.2 ps (hold, FF, the replay's `log_rd_addr[0]`) on the base top (closing-4, c88b427), 77.9 and 137.5 ps on the final (closing-1, 67d84f0; the replay's `log_rd_addr[4]`: one clock arc per output in a view, its latest path); flat timing stands for them | closing-4, closing-1 | c88b427, 67d84f0 |
 | cells per level (synthesized, base) | bank 20,000, replay 20,000, top 10,000 planned | 16,874, 12,952, 5,744 | synth-1 | f88f2f0 |
 | final revision growth (scan netlist at the floorplan) | bank 14%, replay 8% of logic | bank +8.9% area, replay +6.9% area | final-1 | d72b83f |
 
@@ -99,7 +99,11 @@ Closed:
   top again from its detailed route with the committed routed repair and
   signed it off: SIGNOFF PASS with the same figures. Run closing-3 built it
   again with the clock balance across the hierarchy (commit aa0998d):
-  SIGNOFF PASS, 29 checks.
+  SIGNOFF PASS, 29 checks. Run closing-4 rebuilt the base revision and the
+  final partitions from an empty build folder on a new machine (commit
+  c88b427): every figure as before, and SIGNOFF PASS at the five levels in
+  plain and release runs, the base top with 30 checks; the final top was not
+  rebuilt there.
 - Partitions, base: the bank with setup +25.9 ps and hold +5.6 ps, the
   replay with +16.7 ps and +7.4 ps, both with 0.49% of drop. The replay's
   setup miss into its slot clock gates was closed by giving the late-enabled
@@ -111,7 +115,7 @@ Closed:
 - Tops: the base top with setup +86.8 ps at SS and hold +14.5 ps at FF in
   every mode, the top's port registers within 39.8 ps of the mean clock
   arrival at SS (limit 50), register clock slews up to 43.4 ps, data slews up
-  to 287.4 ps, drop 1.35% (run closing-3); the final top with +67.8 ps, +15.1 ps, 41.7 ps,
+  to 287.4 ps, drop 1.35% (runs closing-3 and closing-4); the final top with +67.8 ps, +15.1 ps, 41.7 ps,
   45.6 ps, 288.8 ps and 1.37%. DRC, LVS and routing are clean at every level.
   The misses of earlier top runs were closed at their causes: the tree script
   takes back pulls that overshoot or slow a register's clock edge, buffers
@@ -125,15 +129,17 @@ Closed:
   more attempts with the nets around its violations taken off their wires
   (run closing-2).
 - The release runs (`signoff run --release`) of all six configurations are
-  SIGNOFF PASS (run closing-1).
+  SIGNOFF PASS (run closing-1), and again on the five levels rebuilt in run
+  closing-4, the base top with the balance across the hierarchy among them.
 - Flat timing of the whole hierarchy, both partitions' netlists and
   parasitics in the top, passes in every mode at SS and FF in both revisions
   (run closing-1: setup +33.2 ps and +25.4 ps, hold +5.9 ps and +5.0 ps; the
-  base again +33.2 ps and +5.9 ps in run closing-3).
+  base again +33.2 ps and +5.9 ps in runs closing-3 and closing-4).
 - Port-register clocks across the hierarchy, base revision (the project's
   own check): 0 of 1,333 checks fail at SS and at FF, widest pair 44.7 ps and
   39.4 ps, every port register within 50 ps of the hierarchy's mean (run
-  closing-3, commit aa0998d; 408 and 106 failing checks in closing-1). The
+  closing-3, commit aa0998d, and again from an empty build folder in run
+  closing-4, commit c88b427; 408 and 106 failing checks in closing-1). The
   top's routed repair balances, on the extracted wires, the partitions' clock
   pins and the top's registers that face them (flow/balance_top.tcl); the
   clock moves are judged on estimated wires for their new connections, the
@@ -160,15 +166,21 @@ Open:
   holds with fewer, larger delay cells placed with padding. Listed in
   signoff/pending.
 - The partitions' views are optimistic against flat timing on the interface
-  paths, by up to 74.3 ps in setup at SS and 10.2 ps in hold at FF on the
-  base top, and 77.9 ps and 137.5 ps on the final top (run closing-1): their
+  paths, by up to 83.1 ps in setup at SS and 96.2 ps in hold at FF on the
+  base top (run closing-4; the replay's `log_rd_addr[0]`, 115.1 ps of hold on
+  the views, 18.9 ps flat), and 77.9 ps and 137.5 ps on the final top (run
+  closing-1): their
   check arcs are scalars without the derates and blind to the input slew,
   and an output's wire is counted once (run views-2). The final replay's
   view gives 142.7 ps of hold at `log_rd_addr[4]` where flat timing gives
   5.3 ps: a view carries one clock arc per output, the latest path, which the
   top's hold check also reads. Flat timing, which passes, stands for
   those paths. Listed in signoff/pending.
-- Release 1.0 is not named: the project's own port-clock check (final revision) and view checks fail (their two rows in signoff/pending), although the release runs of all six sign-off configurations pass (run closing-1; the base top's database of closing-3 has had the ordinary sign-off run, not the release run).
+- Release 1.0 is not named: the project's own port-clock check (final revision) and view checks fail (their two rows in signoff/pending), although the release runs of all six sign-off configurations pass (run closing-1, and the five levels rebuilt in run closing-4).
+- The final top has not been rebuilt with the current scripts from an empty
+  build folder since run closing-1 (commit 67d84f0); run closing-3 built it
+  again from its detailed route with the same result, and run closing-4
+  stopped it at global route for lack of time.
 - The partitions repair by threshold swaps alone, which keep every wire: the
   routed repair's detailed route stopped on a pin without an access point on
   the bank and the replay (run eco-1). On the top the same stage, with the
