@@ -445,7 +445,7 @@ proc detailed_route {args} {
 # registers, come ahead of the stage's setup repair and the buffers after its hold repair, inside its
 # window of incremental global routing
 source flow/balance_top.tcl
-# the balance across the hierarchy runs in the base revision. run closing-2 tried it first: on the base top it took
+# the balance across the hierarchy runs in both revisions. run closing-2 tried it first: on the base top it took
 # the project's port-clock check from 408 failing checks at SS and 106 at FF to 48 and 6, but sign-off then read the
 # core reset synchronizer's second stage 55.4 ps after the mean at SS (limit 50), since the balance had judged its
 # feeds with the new connections unwired (some 40 ps early), kept one partition alone for each register that faces
@@ -453,11 +453,48 @@ source flow/balance_top.tcl
 # fixed in flow/balance_top.tcl, and run closing-3 closed the check on the base top. the moved clock nets are timed on
 # estimated wires from then on, so the registers below them take 8 ps of extra hold uncertainty in the hold repair
 # (15 ps in closing-2, where the repair read them unwired).
-# the final revision's top takes the repair without the balance, as in run closing-1: in closing-2 and again in
-# closing-3 its router stalled (82, then 104 violations through three attempts) where the hold repair had stacked
-# buffers after the balance's moves, at the feedback pins in the north-west corner (243 hold buffers behind fb_data)
-# and among the register block's counters at the south edge, whose neighbouring leaf nets the balance had moved apart.
-set balance_hierarchy [expr {!([info exists ::env(FLOW_DIR)] && [string match *_final $::env(FLOW_DIR)])}]
+# on the final revision's top the same balance closed the windows, but in closing-2 and again in closing-3 its router
+# stalled (82, then 104 violations through three attempts) where the hold repair had stacked its buffers after the
+# balance's moves: up to 35 BUFx2 within 2 by 1.2 um at the feedback pins in the north-west corner (243 hold buffers
+# behind fb_data) and among the register block's counters at the south edge. so the final top's hold repair takes
+# the kit's hold cells (HB4xp67 gives about twice the delay of a BUFx2 for 1.4 times its area at FF, so the repair,
+# which takes the buffer of the best delay for its area, needs about half as many), and each of them keeps one site
+# free on either side when the new cells are legalized. the hold cells are freed for the hold repair alone: the
+# setup repair and every later step keep the platform's list, which bars them as slow drivers.
+set final_revision [expr {[info exists ::env(FLOW_DIR)] && [string match *_final $::env(FLOW_DIR)]}]
+set balance_hierarchy 1
+proc hold_cells {} {
+  set cells [get_lib_cells -quiet HB*xp67_ASAP7_75t_L]
+  if {![llength $cells]} {
+    error "the hold cells HB*xp67_ASAP7_75t_L are not in the libraries"
+  }
+  return $cells
+}
+proc free_hold_cells {} {
+  if {!$::final_revision} {
+    return
+  }
+  unset_dont_use [hold_cells]
+  set names [lsort -unique [lmap cell [hold_cells] {get_name $cell}]]
+  set_placement_padding -masters $names -left 1 -right 1
+  # the resizer's own report names the buffer that its hold repair takes
+  report_buffers -filtered
+  puts "eco: hold cells [join $names {, }] freed for the hold repair, each padded by one site on either side"
+}
+proc bar_hold_cells {} {
+  if {!$::final_revision} {
+    return
+  }
+  set_dont_use [hold_cells]
+  set counts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match HB*xp67_ASAP7_75t_L $master]} {
+      dict incr counts $master
+    }
+  }
+  puts "eco: hold cells barred again; placed by the hold repair: [expr {[dict size $counts] ? $counts : {none}}]"
+}
 rename repair_timing flow_repair_timing
 proc repair_timing {args} {
   if {"-setup" in $args && $::balance_hierarchy} {
@@ -473,9 +510,11 @@ proc repair_timing {args} {
   if {"-hold" in $args} {
     widen_input_hold 15.0
     widen_balanced_hold 8.0 15.0
+    free_hold_cells
   }
   flow_repair_timing {*}$args
   if {"-hold" in $args} {
+    bar_hold_cells
     restore_balanced_hold
     restore_input_hold
     buffer_slow_partition_outputs 290.0
