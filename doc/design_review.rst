@@ -96,7 +96,8 @@ revision's RTL (run ``function-3``). T1 is fixed in the RTL of both revisions.
        (partitions) and ``top-1`` (top), and on the current netlists in runs
        ``signoff-4`` (partitions), ``top-4`` (top), ``final-2`` and
        ``final-3`` (final partitions), and on every level of both revisions
-       in run ``closing-1``.
+       in run ``closing-1``, and on the rebuilt final top's netlist in run
+       ``closing-5``.
    * - R8
      - serious
      - In a 290 x 316 um top, bank 3 overlaps the northeast keep-out, and moving
@@ -119,9 +120,9 @@ revision's RTL (run ``function-3``). T1 is fixed in the RTL of both revisions.
        pass there too. The partitions' netlists rebuilt from the current
        RTL give 16 from every start in run ``signoff-4``, the base top's
        netlist on them in run ``top-4``, the final revision's partition
-       netlists in runs ``final-2`` and ``final-3``, and every level of both
-       revisions in run ``closing-1``
-       (runs/gatesim_base.csv, runs/gatesim_final.csv).
+       netlists in runs ``final-2`` and ``final-3``, every level of both
+       revisions in run ``closing-1``, and the rebuilt final top in run
+       ``closing-5`` (runs/gatesim_base.csv, runs/gatesim_final.csv).
    * - R10
      - serious
      - The replay's outline left 8.6% growth at 54%, while the final revision
@@ -176,7 +177,8 @@ revision's RTL (run ``function-3``). T1 is fixed in the RTL of both revisions.
        current partitions, 1.35% (9.42 mV on VSS at ``u_bank0``). The final
        bank reads 0.47% in run ``final-3`` and the final replay 0.49% in run
        ``final-2``. Run ``closing-1`` repeats these figures from an empty
-       build folder, and gives the final top 1.37% (9.58 mV).
+       build folder, and gives the final top 1.37% (9.58 mV), as does its rebuild
+       with the clock balance in run ``closing-5``.
    * - R15
      - minor
      - The top's grid of M7 to M9 reaches neither the log memories' M4 stripes

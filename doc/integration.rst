@@ -18,7 +18,11 @@ base top was built again from its detailed route in run ``closing-3``
 (commit aa0998d), with its clock balanced across the hierarchy, and passed
 sign-off again. Run ``closing-4`` (commit c88b427) rebuilt the base revision
 and the final partitions from an empty build folder with the same figures,
-and passed sign-off in plain and release runs at those five levels.
+and passed sign-off in plain and release runs at those five levels. Run
+``closing-5`` rebuilt both revisions from an empty build folder again: the
+partitions with the same figures (commit ad2cf2e), and the final top with
+its clock balanced across the hierarchy (commit afe6420), which passed
+sign-off.
 
 Figures below name the run that produced them; figures from earlier runs are
 named as such.
@@ -174,7 +178,7 @@ The two clocks are asynchronous in every mode. The block's timing includes
 30 ps of setup and 8 ps of hold uncertainty. Each clock has its own tree
 inside the block, and the top's tree also feeds the partitions' clock pins.
 
-.. list-table:: Clock insertion from the top's pins, ps, midway between early and late arrival (base: run ``closing-3``; final: run ``closing-1``)
+.. list-table:: Clock insertion from the top's pins, ps, midway between early and late arrival (base: run ``closing-3``; final: run ``closing-5``)
    :header-rows: 1
 
    * - sinks
@@ -185,8 +189,8 @@ inside the block, and the top's tree also feeds the partitions' clock pins.
    * - ``clk``, the top's own registers (mean)
      - 496.7
      - 297.6
-     - 497.2
-     - 300.1
+     - 500.3
+     - 300.7
    * - ``cfg_clk``, the register port's port registers (mean)
      - 122.4
      - 72.0
@@ -195,40 +199,40 @@ inside the block, and the top's tree also feeds the partitions' clock pins.
    * - ``clk`` pin of ``u_bank0`` to ``u_bank3``
      - 248.1 to 257.0
      - 154.8 to 162.5
-     - 255.9 to 288.5
-     - 161.7 to 181.5
+     - 258.4 to 276.0
+     - 158.4 to 172.5
    * - ``clk`` pin of ``u_replay``
      - 306.8
      - 185.9
-     - 309.0
-     - 188.5
+     - 308.5
+     - 188.2
    * - port registers of ``u_bank0`` to ``u_bank3`` (mean)
      - 467.6 to 476.5
      - 287.5 to 295.3
-     - 473.6 to 506.2
-     - 293.7 to 313.5
+     - 476.2 to 493.8
+     - 290.4 to 304.5
    * - port registers of ``u_replay`` (mean)
      - 490.8
      - 296.2
-     - 493.8
-     - 298.9
+     - 493.3
+     - 298.6
 
 Inside a partition its port registers are clocked 219.5 ps (bank) and
 184.0 ps (replay) after its clock pin at SS, and 132.7 ps and 110.4 ps at FF,
 in the base revision, and 217.7 ps and 184.8 ps at SS, 132.0 ps and 110.4 ps
 at FF, in the final one, as measured in the partition's own routed run and
 carried with its views. The top's tree drives every partition clock pin from
-a buffer of the same size placed at the pin. In the base revision the top's
-routed repair then balances, on the extracted wires, the partitions' clock
-pins and the top's registers that face them, so that the registers on the two
-sides of every partition pin are clocked within 50 ps of each other and of
-the hierarchy's mean (44.7 ps at most at SS, 39.4 ps at FF, run
-``closing-3``). In the final revision they are not yet (see Open items).
+a buffer of the same size placed at the pin. The top's routed repair then
+balances, on the extracted wires, the partitions' clock pins and the top's
+registers that face them, so that the registers on the two sides of every
+partition pin are clocked within 50 ps of each other and of the hierarchy's
+mean: 44.7 ps at most at SS and 39.4 ps at FF in the base revision (run
+``closing-3``), 42.8 ps and 34.3 ps in the final one (run ``closing-5``).
 
 The budgets of the top's ports are measured from the mean arrival at the top's
 own registers of each clock. The chip's tree must therefore treat ``clk`` as a
 sink with an insertion of 496.7 ps at SS and 297.6 ps at FF (final revision
-497.2 ps and 300.1 ps), and deliver it so
+500.3 ps and 300.7 ps), and deliver it so
 that the top's registers are clocked together with the L2 registers that face
 the access, prefetch and feedback ports. An earlier or later arrival at the
 pin moves every budget of that clock by the same amount, and the chip's own
@@ -449,12 +453,12 @@ inside a partition. The chip's own drop to the bumps is outside these shares.
      - run
    * - power, all levels, TT
      - --
-     - 117.5 mW (final revision 119.5 mW)
+     - 117.5 mW (final revision 119.6 mW, run ``closing-5``)
      - ``closing-1``
    * - drop at the top, VDD and VSS
      - 2.25%
      - 1.26% and 1.35% (9.42 mV), at ``u_bank0``; final revision 1.28% and
-       1.37% (9.58 mV)
+       1.37% (9.58 mV, run ``closing-5``)
      - ``closing-1``
    * - drop inside ``spf_bank``
      - 0.75%
@@ -480,10 +484,11 @@ Open items
 ----------
 
 Every level of both revisions passes sign-off (run ``closing-1``; the base top
-again in runs ``closing-3`` and ``closing-4``): the base top with setup +86.8 ps and hold +14.5 ps
-(``closing-3``), the final top with +67.8 ps and
-+15.1 ps, port registers within 41.7 ps of the mean at SS, drop 1.37% at
-most. Flat timing of the whole hierarchy passes in every mode at SS and FF in
+again in runs ``closing-3`` and ``closing-4``, the final top in run ``closing-5``): the base top with setup +86.8 ps and hold +14.5 ps
+(``closing-3``), the final top with +63.5 ps and
++10.7 ps, port registers within 25.3 ps of the mean at SS, drop 1.37% at
+most (``closing-5``). Port registers across the hierarchy are clocked within
+50 ps of each other in both revisions. Flat timing of the whole hierarchy passes in every mode at SS and FF in
 both revisions (setup +33.2 ps and +25.4 ps, hold +5.9 ps and +5.0 ps). These
 misses are open:
 
@@ -493,20 +498,14 @@ misses are open:
    * - item
      - figure
      - run
-   * - port registers across the hierarchy, final revision
-     - 1,031 checks at SS and 308 at FF fail, widest pair 114.5 ps: the
-       partitions' clock pins land up to 17 ps from the hierarchy's mean on
-       the extracted wires, and the top's registers facing the partitions are
-       not held near the mean. The base revision passes (0 failing checks,
-       run ``closing-3``) with a balance of both in the top's routed repair;
-       on the final top that balance left the hold repair's buffers stacked
-       where the router could not finish (104 violations), so the final top
-       is built without it.
-     - ``closing-1``, ``closing-3``
    * - partition views against flat timing
      - optimistic on the interface paths by up to 83.1 ps (setup, SS) and
        96.2 ps (hold, FF; the replay's ``log_rd_addr[0]``, 18.9 ps of hold
-       flat) in the base revision, 77.9 ps and 137.5 ps in the final (the
-       replay's ``log_rd_addr[4]``, 5.3 ps of hold flat); flat timing, which
-       passes, stands for those paths
-     - ``closing-4`` (base), ``closing-1`` (final)
+       flat) in the base revision, 89.1 ps and 137.5 ps in the final (the
+       replay's ``log_rd_addr[4]``). A view's clock-to-output arc is the
+       output's latest register path, which the top's hold check also reads,
+       and these outputs have register paths over 100 ps earlier; flat
+       timing, which passes, stands for those paths, and a chip team
+       timing the top on the views should take hold at the replay's
+       ``log_rd_addr`` from flat timing
+     - ``closing-4`` (base), ``closing-5`` (final)

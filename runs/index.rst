@@ -463,6 +463,66 @@ A dash means that the stage was not reached or the figure was not measured.
      - 0
      - 0
      - 2,527
+   * - ``closing-5``
+     - ad2cf2e
+     - ``spf_bank``
+     - sign-off (SIGNOFF PASS, plain and release)
+     - +25.9
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 3,082
+   * - ``closing-5``
+     - ad2cf2e
+     - ``spf_replay``
+     - sign-off (SIGNOFF PASS, plain and release)
+     - +16.7
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 2,320
+   * - ``closing-5``
+     - ad2cf2e
+     - ``spf_bank`` (final)
+     - sign-off (SIGNOFF PASS, plain and release)
+     - +15.9
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 3,380
+   * - ``closing-5``
+     - ad2cf2e
+     - ``spf_replay`` (final)
+     - sign-off (SIGNOFF PASS, plain and release)
+     - +9.9
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 2,527
+   * - ``closing-5``
+     - afe6420
+     - ``spf_top``
+     - sign-off (SIGNOFF PASS, plain and release)
+     - +86.8
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - 1,354
+   * - ``closing-5``
+     - afe6420
+     - ``spf_top`` (final)
+     - sign-off (SIGNOFF PASS, plain with ``--record`` and release)
+     - +63.5
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 1,572
 
 Records
 -------
@@ -506,3 +566,4 @@ Records
    closing-2
    closing-3
    closing-4
+   closing-5

@@ -34,26 +34,26 @@ abstract memory models and are estimates.
 | access records taken, outside reset | 100% | 100%, both revisions | function-4 | 8c7d4b6 |
 | line and branch coverage, every level | 90% | 100%, both revisions | function-4 | 8c7d4b6 |
 | mutants caught, all / control, base | 26 of 30 / 14 of 20 | bank 28 / 20, replay 28 / 19, top 29 / 19 | function-3 | 4d8e923 |
-| scan shift through every chain, flop order checked against the handed-over definition | 24 chains | 24 pass on the routed netlists of both revisions (20,039 and 21,387 flops at the top), with the check's two faults fixed | closing-1 | 67d84f0 (databases), 7c55fa4 (check) |
+| scan shift through every chain, flop order checked against the handed-over definition | 24 chains | 24 pass on the routed netlists of both revisions (20,039 and 21,387 flops at the top), with the check's two faults fixed; the final revision again on its rebuilt netlists (closing-5, afe6420) | closing-1, closing-5 | 67d84f0 (databases), 7c55fa4 (check), afe6420 |
 | starting utilization, base, frozen outlines | bank 49%, replay 50% | 48.77%, 50.04% | final-1 | d72b83f |
 | starting utilization, final revision, same outlines | at most 53%, 54% | 51.18%, 53.14% | final-1 | d72b83f |
-| SLVT share per level, routed | at most 28% | base 1.26%, 1.05%, 2.25% (closing-4, c88b427); final 1.03%, 1.56%, 0.77% (closing-1, 67d84f0) | closing-4, closing-1 | c88b427, 67d84f0 |
-| every level built by make from an empty build folder and signed off, both revisions | SIGNOFF PASS | PASS at all six: bank, replay and top of each revision (closing-1, 67d84f0); again at the base bank, replay and top and the final bank and replay, with the base top's clock balance across the hierarchy (closing-4, c88b427; the final top not rebuilt there) | closing-1, closing-4 | 67d84f0, c88b427 |
-| release runs (`signoff run --release`) | SIGNOFF PASS | PASS at all six configurations (closing-1, 67d84f0); PASS again on the five levels rebuilt in closing-4 (c88b427), the base top among them; release 1.0 not named while the project's own port-clock check (final revision) and view checks fail | closing-1, closing-4 | 67d84f0, c88b427 |
-| setup at SS / hold at FF, partitions, base | not negative | bank +25.9 / +5.6 ps, replay +16.7 / +7.4 ps (as in signoff-4) | closing-1 | 67d84f0 |
-| setup at SS / hold at FF, final partitions | not negative | bank +15.9 / +3.7 ps, replay +9.9 / +5.1 ps (as in final-3, final-2) | closing-1 | 67d84f0 |
+| SLVT share per level, routed | at most 28% | base 1.26%, 1.05%, 2.25% (closing-4, c88b427); final 1.03%, 1.56%, 0.76% (closing-5, afe6420) | closing-4, closing-5 | c88b427, afe6420 |
+| every level built by make from an empty build folder and signed off, both revisions | SIGNOFF PASS | PASS at all six: bank, replay and top of each revision (closing-1, 67d84f0); again at the base bank, replay and top and the final bank and replay, with the base top's clock balance across the hierarchy (closing-4, c88b427); again at all six, the base top figure for figure as in closing-4 and the final top now with the clock balance across the hierarchy (closing-5: partitions at ad2cf2e, the tops' routed repair on at afe6420) | closing-1, closing-4, closing-5 | 67d84f0, c88b427, ad2cf2e, afe6420 |
+| release runs (`signoff run --release`) | SIGNOFF PASS | PASS at all six configurations (closing-1, 67d84f0); PASS again on the five levels rebuilt in closing-4 (c88b427), the base top among them, and at all six levels rebuilt in closing-5 (ad2cf2e, afe6420; both tops with 30 checks); release 1.0 not named while the project's own view comparison fails | closing-1, closing-4, closing-5 | 67d84f0, c88b427, ad2cf2e, afe6420 |
+| setup at SS / hold at FF, partitions, base | not negative | bank +25.9 / +5.6 ps, replay +16.7 / +7.4 ps (as in signoff-4; again in closing-4 and closing-5) | closing-1, closing-5 | 67d84f0, ad2cf2e |
+| setup at SS / hold at FF, final partitions | not negative | bank +15.9 / +3.7 ps, replay +9.9 / +5.1 ps (as in final-3, final-2; again in closing-4 and closing-5) | closing-1, closing-5 | 67d84f0, ad2cf2e |
 | static IR drop inside a partition (estimate) | at most 0.75% | bank 0.49%, replay 0.49% (0.82% in signoff-4 before its memory clock buffers moved onto straps); final bank 0.47%, final replay 0.49% | closing-1 | 67d84f0 |
 | DRC and LVS, every level | clean | clean at all six | closing-1 | 67d84f0 |
 | pins, base against final, routed databases | identical | bank: 319 pins, replay: 349 pins, top: 306 pins, outlines identical | closing-1 | 67d84f0 |
-| top sign-off, final revision | SIGNOFF PASS | PASS, 29 checks: setup +67.8 ps, hold +15.1 ps, port registers 41.7 ps at SS, built from its tree stage by the committed scripts (final-5 was a repair on an older tree) | closing-1 | 67d84f0 |
-| top sign-off, base | SIGNOFF PASS | PASS, 30 checks, rebuilt from an empty build folder with the clock balance across the hierarchy, figures as in closing-3 (aa0998d) | closing-4 | c88b427 |
-| static IR drop at the top (estimate) | at most 2.25% | base 1.35%, final 1.37% (3.95% / 4.30% in top-1) | closing-1 | 67d84f0 |
-| partitions' port registers against the hierarchy's mean, SS / FF | within 50 ps | base passes: 0 of 3,877 registers over at SS and FF (closing-4, c88b427, as in closing-3); final fails: 188 of 4,237 at SS, 48 at FF (closing-1, 67d84f0) | closing-4, closing-3, closing-1 | c88b427, aa0998d, 67d84f0 |
-| setup at SS / hold at FF, top with partition views | not negative | base +86.8 / +14.5 ps (closing-4, c88b427, as in closing-3), final +67.8 / +15.1 ps (closing-1, 67d84f0) in every mode; removal +35.4 / +35.1 ps (closing-1) | closing-4, closing-3, closing-1 | c88b427, aa0998d, 67d84f0 |
-| top's own port registers against their mean | within 50 ps | base 39.8 / 35.4 / 34.1 ps at SS / TT / FF (closing-3, aa0998d; 39.8 ps at SS again in closing-4, c88b427), final 41.7 / 34.3 / 30.1 ps (closing-1, 67d84f0; 125.0 ps at SS in top-4) | closing-4, closing-3, closing-1 | c88b427, aa0998d, 67d84f0 |
-| flat timing, whole hierarchy, every mode | not negative | passes at SS and FF in every mode, both revisions: base setup +33.2 ps, hold +5.9 ps (closing-4, c88b427, as in closing-3 and closing-1); final setup +25.4 ps, hold +5.0 ps (closing-1, 67d84f0) | closing-4, closing-3, closing-1 | c88b427, aa0998d, 67d84f0 |
-| port registers across levels | pairs within 50 ps | base passes: 0 of 1,333 checks fail at SS and at FF, widest pair 44.7 ps at SS and 39.4 ps at FF (closing-4, c88b427, as in closing-3; 408 and 106 failing in closing-1); final fails: 1,031 (114.5 ps) and 308 (76.0 ps) (closing-1, 67d84f0) | closing-4, closing-3, closing-1 | c88b427, aa0998d, 67d84f0 |
-| interface paths, views against flat | within 5 ps | fails: views optimistic by up to 83.1 ps (setup, SS) and 96.2 ps (hold, FF, the replay's `log_rd_addr[0]`) on the base top (closing-4, c88b427), 77.9 and 137.5 ps on the final (closing-1, 67d84f0; the replay's `log_rd_addr[4]`: one clock arc per output in a view, its latest path); flat timing stands for them | closing-4, closing-1 | c88b427, 67d84f0 |
+| top sign-off, final revision | SIGNOFF PASS | PASS, 29 checks: setup +63.5 ps, hold +10.7 ps, port registers 25.3 ps at SS, rebuilt from an empty build folder with the clock balance across the hierarchy and the hold repair by the kit's hold cells (+67.8 / +15.1 ps and 41.7 ps in closing-1 without the balance) | closing-5 | afe6420 |
+| top sign-off, base | SIGNOFF PASS | PASS, 30 checks, rebuilt from an empty build folder with the clock balance across the hierarchy, figures as in closing-3 (aa0998d); again in closing-5 (afe6420), plain and release | closing-4, closing-5 | c88b427, afe6420 |
+| static IR drop at the top (estimate) | at most 2.25% | base 1.35% (closing-4, c88b427), final 1.37% (closing-5, afe6420; 3.95% / 4.30% in top-1) | closing-4, closing-5 | c88b427, afe6420 |
+| partitions' port registers against the hierarchy's mean, SS / FF | within 50 ps | base passes: 0 of 3,877 registers over at SS and FF (closing-4, c88b427, as in closing-3); final passes: 0 of 4,237 registers over at SS and FF (closing-5, afe6420; 188 and 48 in closing-1) | closing-4, closing-3, closing-5 | c88b427, aa0998d, afe6420 |
+| setup at SS / hold at FF, top with partition views | not negative | base +86.8 / +14.5 ps (closing-4, c88b427, as in closing-3), final +63.5 / +10.7 ps (closing-5, afe6420) in every mode; removal, final, +109.7 / +55.8 ps (closing-5) | closing-4, closing-3, closing-5 | c88b427, aa0998d, afe6420 |
+| top's own port registers against their mean | within 50 ps | base 39.8 / 35.4 / 34.1 ps at SS / TT / FF (closing-3, aa0998d; 39.8 ps at SS again in closing-4, c88b427), final 25.3 / 21.3 / 19.6 ps (closing-5, afe6420; 41.7 ps at SS in closing-1, 125.0 ps in top-4) | closing-4, closing-3, closing-5 | c88b427, aa0998d, afe6420 |
+| flat timing, whole hierarchy, every mode | not negative | passes at SS and FF in every mode, both revisions: base setup +33.2 ps, hold +5.9 ps (closing-4, c88b427, as in closing-3 and closing-1); final setup +25.4 ps, hold +5.0 ps (closing-5, afe6420, as in closing-1) | closing-4, closing-3, closing-5 | c88b427, aa0998d, afe6420 |
+| port registers across levels | pairs within 50 ps | base passes: 0 of 1,333 checks fail at SS and at FF, widest pair 44.7 ps at SS and 39.4 ps at FF (closing-4, c88b427, as in closing-3; 408 and 106 failing in closing-1); final passes: 0 of 1,517 checks fail at SS and at FF, widest pair 42.8 ps at SS and 34.3 ps at FF (closing-5, afe6420; 1,031 and 308 failing in closing-1) | closing-4, closing-3, closing-5 | c88b427, aa0998d, afe6420 |
+| interface paths, views against flat | within 5 ps | fails: views optimistic by up to 83.1 ps (setup, SS) and 96.2 ps (hold, FF, the replay's `log_rd_addr[0]`) on the base top (closing-4, c88b427), 89.1 and 137.5 ps on the final (closing-5, afe6420; the replay's `log_rd_addr[4]`, whose earliest and latest register paths lie 157.2 ps apart at FF, while a view's clock arc is the latest); flat timing stands for them | closing-4, closing-5 | c88b427, afe6420 |
 | cells per level (synthesized, base) | bank 20,000, replay 20,000, top 10,000 planned | 16,874, 12,952, 5,744 | synth-1 | f88f2f0 |
 | final revision growth (scan netlist at the floorplan) | bank 14%, replay 8% of logic | bank +8.9% area, replay +6.9% area | final-1 | d72b83f |
 
@@ -103,7 +103,11 @@ Closed:
   final partitions from an empty build folder on a new machine (commit
   c88b427): every figure as before, and SIGNOFF PASS at the five levels in
   plain and release runs, the base top with 30 checks; the final top was not
-  rebuilt there.
+  rebuilt there. Run closing-5 rebuilt both revisions from an empty build
+  folder on another new machine: the four partitions and the base top came
+  out as before, in plain and release runs, and the final top, now with the clock balance
+  across the hierarchy and its hold repair done by the kit's hold cells
+  (commit afe6420), is SIGNOFF PASS with 29 checks.
 - Partitions, base: the bank with setup +25.9 ps and hold +5.6 ps, the
   replay with +16.7 ps and +7.4 ps, both with 0.49% of drop. The replay's
   setup miss into its slot clock gates was closed by giving the late-enabled
@@ -115,8 +119,8 @@ Closed:
 - Tops: the base top with setup +86.8 ps at SS and hold +14.5 ps at FF in
   every mode, the top's port registers within 39.8 ps of the mean clock
   arrival at SS (limit 50), register clock slews up to 43.4 ps, data slews up
-  to 287.4 ps, drop 1.35% (runs closing-3 and closing-4); the final top with +67.8 ps, +15.1 ps, 41.7 ps,
-  45.6 ps, 288.8 ps and 1.37%. DRC, LVS and routing are clean at every level.
+  to 287.4 ps, drop 1.35% (runs closing-3 and closing-4); the final top with +63.5 ps, +10.7 ps, 25.3 ps,
+  45.8 ps, 292.9 ps and 1.37% (run closing-5). DRC, LVS and routing are clean at every level.
   The misses of earlier top runs were closed at their causes: the tree script
   takes back pulls that overshoot or slow a register's clock edge, buffers
   far clock loads but not on the balanced paths to the partitions' clock
@@ -130,16 +134,25 @@ Closed:
   (run closing-2).
 - The release runs (`signoff run --release`) of all six configurations are
   SIGNOFF PASS (run closing-1), and again on the five levels rebuilt in run
-  closing-4, the base top with the balance across the hierarchy among them.
+  closing-4, the base top with the balance across the hierarchy among them,
+  and at all six levels rebuilt in run closing-5.
 - Flat timing of the whole hierarchy, both partitions' netlists and
   parasitics in the top, passes in every mode at SS and FF in both revisions
   (run closing-1: setup +33.2 ps and +25.4 ps, hold +5.9 ps and +5.0 ps; the
   base again +33.2 ps and +5.9 ps in runs closing-3 and closing-4).
-- Port-register clocks across the hierarchy, base revision (the project's
-  own check): 0 of 1,333 checks fail at SS and at FF, widest pair 44.7 ps and
-  39.4 ps, every port register within 50 ps of the hierarchy's mean (run
-  closing-3, commit aa0998d, and again from an empty build folder in run
-  closing-4, commit c88b427; 408 and 106 failing checks in closing-1). The
+- Port-register clocks across the hierarchy (the project's own check), both
+  revisions. Base: 0 of 1,333 checks fail at SS and at FF, widest pair
+  44.7 ps and 39.4 ps, every port register within 50 ps of the hierarchy's
+  mean (run closing-3, commit aa0998d, and again from an empty build folder
+  in run closing-4, commit c88b427; 408 and 106 failing checks in
+  closing-1). Final: 0 of 1,517 fail at SS and at FF, widest pair 42.8 ps
+  and 34.3 ps, every one of its 4,237 port registers within 50 ps (run
+  closing-5, commit afe6420; 1,031 and 308 failing in closing-1). On the
+  final top the balance's clock moves had closed the windows before, but
+  the hold repair after them stacked small buffers until the router stalled
+  (closing-3); its hold repair now takes the kit's hold cells, which give
+  twice a buffer's delay each, padded by a site on either side, and the
+  router finished clean. The
   top's routed repair balances, on the extracted wires, the partitions' clock
   pins and the top's registers that face them (flow/balance_top.tcl); the
   clock moves are judged on estimated wires for their new connections, the
@@ -154,33 +167,19 @@ Closed:
 
 Open:
 
-- Port-register clocks across the hierarchy, final revision (the project's
-  own check) fail: 1,031 checks at SS and 308 at FF, widest pair 114.5 ps
-  (run closing-1). The balance that closed the base top (run closing-3)
-  closed the final top's windows as well, but its hold repair then stacked
-  buffers at the feedback pins and among the register block's counters,
-  whose neighbouring leaf nets the balance had moved apart, and the router
-  stalled on 104 violations through three attempts; the final top is built
-  without the balance. Three attempts have not closed it. Next: keep the
-  balance from splitting a cluster of neighbouring leaves, and repair those
-  holds with fewer, larger delay cells placed with padding. Listed in
-  signoff/pending.
 - The partitions' views are optimistic against flat timing on the interface
   paths, by up to 83.1 ps in setup at SS and 96.2 ps in hold at FF on the
   base top (run closing-4; the replay's `log_rd_addr[0]`, 115.1 ps of hold on
-  the views, 18.9 ps flat), and 77.9 ps and 137.5 ps on the final top (run
-  closing-1): their
-  check arcs are scalars without the derates and blind to the input slew,
-  and an output's wire is counted once (run views-2). The final replay's
-  view gives 142.7 ps of hold at `log_rd_addr[4]` where flat timing gives
-  5.3 ps: a view carries one clock arc per output, the latest path, which the
-  top's hold check also reads. Flat timing, which passes, stands for
-  those paths. Listed in signoff/pending.
-- Release 1.0 is not named: the project's own port-clock check (final revision) and view checks fail (their two rows in signoff/pending), although the release runs of all six sign-off configurations pass (run closing-1, and the five levels rebuilt in run closing-4).
-- The final top has not been rebuilt with the current scripts from an empty
-  build folder since run closing-1 (commit 67d84f0); run closing-3 built it
-  again from its detailed route with the same result, and run closing-4
-  stopped it at global route for lack of time.
+  the views, 18.9 ps flat), and 89.1 ps and 137.5 ps on the final top (run
+  closing-5, the final replay's `log_rd_addr[4]`). Setup: their check arcs
+  are scalars without the derates and blind to the input slew, and an
+  output's wire is counted once (run views-2). Hold: the timing-model writer
+  builds each clock-to-output arc from the latest arrival, which the top's
+  hold check also reads, and these outputs have much earlier register paths
+  inside the replay (161.2 against 264.6 ps at FF at `log_rd_addr[0]`, 164.0
+  against 321.2 ps at `log_rd_addr[4]`; run closing-5). Flat timing, which
+  passes, stands for those paths. Listed in signoff/pending.
+- Release 1.0 is not named: the project's own view comparison fails (its row in signoff/pending), although the release runs of all six sign-off configurations pass (run closing-1, the five levels rebuilt in run closing-4, and all six levels rebuilt in run closing-5).
 - The partitions repair by threshold swaps alone, which keep every wire: the
   routed repair's detailed route stopped on a pin without an access point on
   the bank and the replay (run eco-1). On the top the same stage, with the
