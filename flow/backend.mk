@@ -48,13 +48,13 @@ $(FLOW_DIR)/%/6_final.gds: $(FLOW_DIR)/%/6_final.def $(call sum,flow/gds.py flow
 
 # hand-off views, one corner a session; the slow session also writes the abstract, netlist, parasitics and constraints
 define flow_views
-$(FLOW_DIR)/$(1)/views/$(1)_ss.lib $(FLOW_DIR)/$(1)/views/$(1).lef $(FLOW_DIR)/$(1)/views/$(1).v $(FLOW_DIR)/$(1)/views/$(1).spef $(FLOW_DIR)/$(1)/views/$(1).sdc &: $(FLOW_DIR)/$(1)/6_final.odb $(call sum,flow/views.tcl flow/open_corners.tcl constraints/$(1).sdc)
+$(FLOW_DIR)/$(1)/views/$(1)_ss.lib $(FLOW_DIR)/$(1)/views/$(1).lef $(FLOW_DIR)/$(1)/views/$(1).v $(FLOW_DIR)/$(1)/views/$(1).spef $(FLOW_DIR)/$(1)/views/$(1).sdc &: $(FLOW_DIR)/$(1)/6_final.odb $(call sum,flow/views.tcl flow/view_arcs.tcl flow/open_corners.tcl constraints/$(1).sdc)
 	LEVEL=$(1) FLOW_DIR=$(FLOW_DIR) FLOW_OUT=$(FLOW_DIR)/$(1) THREADS=$(FLOW_THREADS) CORNER=SS $(OPENROAD_RUN) flow/views.tcl -log $(FLOW_DIR)/$(1)/views_ss.log
 
-$(FLOW_DIR)/$(1)/views/$(1)_tt.lib: $(FLOW_DIR)/$(1)/6_final.odb $(call sum,flow/views.tcl flow/open_corners.tcl)
+$(FLOW_DIR)/$(1)/views/$(1)_tt.lib: $(FLOW_DIR)/$(1)/6_final.odb $(call sum,flow/views.tcl flow/view_arcs.tcl flow/open_corners.tcl constraints/$(1).sdc)
 	LEVEL=$(1) FLOW_DIR=$(FLOW_DIR) FLOW_OUT=$(FLOW_DIR)/$(1) THREADS=$(FLOW_THREADS) CORNER=TT $(OPENROAD_RUN) flow/views.tcl -log $(FLOW_DIR)/$(1)/views_tt.log
 
-$(FLOW_DIR)/$(1)/views/$(1)_ff.lib: $(FLOW_DIR)/$(1)/6_final.odb $(call sum,flow/views.tcl flow/open_corners.tcl)
+$(FLOW_DIR)/$(1)/views/$(1)_ff.lib: $(FLOW_DIR)/$(1)/6_final.odb $(call sum,flow/views.tcl flow/view_arcs.tcl flow/open_corners.tcl constraints/$(1).sdc)
 	LEVEL=$(1) FLOW_DIR=$(FLOW_DIR) FLOW_OUT=$(FLOW_DIR)/$(1) THREADS=$(FLOW_THREADS) CORNER=FF $(OPENROAD_RUN) flow/views.tcl -log $(FLOW_DIR)/$(1)/views_ff.log
 
 # clock arrival at the port registers after the clock pin, one corner a session, carried with the views

@@ -54,7 +54,7 @@ $(HANDOFF_DIR)/spf_top/work/6_final.odb: $(HANDOFF_FLOW_DIR)/spf_top/6_final.odb
 	ln -sf $(realpath $<) $@
 
 HANDOFF_TOP_VIEWS = LEVEL=spf_top FLOW_DIR=$(HANDOFF_FLOW_DIR) FLOW_OUT=$(HANDOFF_DIR)/spf_top/work THREADS=$(HANDOFF_THREADS)
-HANDOFF_TOP_INPUTS = $(HANDOFF_DIR)/spf_top/work/6_final.odb $(FLOW_BLOCKS_spf_top) $(call sum,flow/views.tcl flow/open_corners.tcl)
+HANDOFF_TOP_INPUTS = $(HANDOFF_DIR)/spf_top/work/6_final.odb $(FLOW_BLOCKS_spf_top) $(call sum,flow/views.tcl flow/view_arcs.tcl flow/open_corners.tcl constraints/spf_top.sdc)
 
 $(addprefix $(HANDOFF_VIEWS_spf_top)/spf_top,_ss.lib .lef .v .spef) &: $(HANDOFF_TOP_INPUTS)
 	$(HANDOFF_TOP_VIEWS) CORNER=SS $(HANDOFF_OPENROAD) flow/views.tcl -log $(HANDOFF_DIR)/spf_top/work/views_ss.log

@@ -16,6 +16,10 @@ create_clock -name clk -period 1000 [get_ports clk]
 set_propagated_clock [all_clocks]
 write_timing_model -library_name ${level}_$scene -cell_name $level $out/views/${level}_$scene.lib
 
+# the earliest output arcs, output arcs with the partition's wire to the pin, and input margins with its derates
+source flow/view_arcs.tcl
+rewrite_view $out/views/${level}_$scene.lib $level 1000
+
 # views that do not depend on the corner, written once with the slow one
 if {$scene eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $out/views/$level.lef
