@@ -19,8 +19,10 @@ FLOW_CTS_INPUTS_spf_top = $(foreach partition,$(FLOW_PARTITIONS),$(foreach corne
 $(FLOW_DIR)/%/4_cts.odb: $(FLOW_DIR)/%/3_3_place.odb $(call sum,flow/cts.tcl flow/open_corners.tcl) $$(call sum,$$(FLOW_CTS_$$*)) $(FLOW_COMMON) $$(FLOW_CTS_INPUTS_$$*)
 	$(FLOW_ENV) $(OPENROAD_RUN) flow/cts.tcl -log $(@D)/4_cts.log
 
-$(FLOW_DIR)/%/5_1_global_route.odb: $(FLOW_DIR)/%/4_cts.odb $(call sum,flow/global_route.tcl flow/open_corners.tcl) $(FLOW_COMMON)
-	$(FLOW_ENV) $(OPENROAD_RUN) flow/global_route.tcl -log $(@D)/5_1_global_route.log
+# the top's global route leaves the paths into the partitions' resets to the routed repair (flow/global_route_top.tcl)
+FLOW_GR_spf_top = flow/global_route_top.tcl
+$(FLOW_DIR)/%/5_1_global_route.odb: $(FLOW_DIR)/%/4_cts.odb $(call sum,flow/global_route.tcl flow/open_corners.tcl) $$(call sum,$$(FLOW_GR_$$*)) $(FLOW_COMMON)
+	$(FLOW_ENV) $(OPENROAD_RUN) $(or $(FLOW_GR_$*),flow/global_route.tcl) -log $(@D)/5_1_global_route.log
 
 $(FLOW_DIR)/%/5_2_detail_route.odb: $(FLOW_DIR)/%/5_1_global_route.odb $(call sum,flow/detail_route.tcl) $(FLOW_COMMON)
 	$(FLOW_ENV) $(OPENROAD_RUN) flow/detail_route.tcl -log $(@D)/5_2_detail_route.log

@@ -12,13 +12,6 @@ set_global_routing_layer_adjustment $routing_layers 0.25
 
 global_route -congestion_report_file $out/5_1_global_route_congestion.rpt -verbose
 
-# the paths into the partitions' rst_n pins are left out of this stage's timing repair, by a false path that holds
-# only while it runs: the routed repair times and balances them against the partitions' reset registers
-# (flow/balance_top.tcl). On the final top of run closing-6 their rebuffering here stopped the incremental router on
-# an edge usage that had underflowed (GRT-0228, usage 65535 on one edge); with the reset trees set dont_touch instead,
-# the resizer stopped on a pin swap at a gate on such a net (ODB-0372). repair_design still fixes their slew and long
-# wires above, and the timing report below includes them.
-
 # repair with the routed wires' parasitics, rerouting only the nets that change. setup keeps 10 ps in hand for the
 # extracted wires.
 estimate_parasitics -global_routing
@@ -26,11 +19,8 @@ report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_design {*}$repair_design_args
-set partition_resets [get_pins {u_bank*/rst_n u_replay/rst_n}]
-set_false_path -to $partition_resets
 repair_timing -setup -setup_margin 10 -skip_last_gasp -max_utilization 70
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70
-unset_path_exceptions -to $partition_resets
 insert_port_buffers
 estimate_parasitics -global_routing
 repair_design {*}$repair_design_args
