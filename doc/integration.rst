@@ -22,7 +22,10 @@ and passed sign-off in plain and release runs at those five levels. Run
 ``closing-5`` rebuilt both revisions from an empty build folder again: the
 partitions with the same figures (commit ad2cf2e), and the final top with
 its clock balanced across the hierarchy (commit afe6420), which passed
-sign-off.
+sign-off. Run ``closing-6`` rewrote the partitions' timing views (earliest
+output arcs, derated input checks; commit 9a50474) and rebuilt both tops on
+them (commit 6e4ff6a): the base top passes sign-off, the final top does not
+(see Open items).
 
 Figures below name the run that produced them; figures from earlier runs are
 named as such.
@@ -78,6 +81,30 @@ level with its parasitics. Port budgets in the project's constraints refer to
 the register nearest the mean clock arrival, so the written files name that
 register's clock pin as the reference pin of each port delay. Times are in
 ps, the unit of the kit's libraries.
+
+Each timing model is written by OpenSTA's ``write_timing_model`` with the
+level's clock alone (no port driver, load or derate), one corner a session,
+and rewritten in the same session by flow/view_arcs.tcl:
+
+- Every clock-to-output and input-to-output arc stands twice: the latest
+  arrival as written, without a condition, and the earliest as a second
+  timing group under ``when : "clk"`` (the written table less the latest
+  less the earliest arrival at the pin). A timer keeps both while ``clk`` is
+  not held constant, and takes the later for setup and the earlier for hold;
+  OpenSTA does so, and the sign-off command reads them so. An always-true
+  condition would not serve: under any case analysis OpenSTA evaluates it to
+  one and drops the unconditioned arc, as it drops a default arc. A timer
+  that drops conditioned arcs would read the latest arc for hold, which is
+  optimistic by up to 292 ps at SS (the replay's read address).
+- Every setup and hold check of an input is a table on the constrained
+  pin's transition (10 to 320 ps, template ``view_check_transition``),
+  measured with the level's own derates (5% on cells and wires, 10% on the
+  memories). The arcs above are underated: the top's constraints derate
+  them as cell delays.
+- An output's load dependence is the written one, that of the cell driving
+  the partition's net, without the partition's wire between that cell and
+  the pin; where such a wire is long the views read setup early at the top
+  (see Open misses).
 
 The register map is part of the interface specification. ``make pin-tables``
 writes the pin table of every level, with each side in order, from the routed
@@ -483,11 +510,13 @@ of their 0.75% share, which real memory models may take.
 Open items
 ----------
 
-Every level of both revisions passes sign-off (run ``closing-1``; the base top
+Every level of both revisions passed sign-off (run ``closing-1``; the base top
 again in runs ``closing-3`` and ``closing-4``, the final top in run ``closing-5``): the base top with setup +86.8 ps and hold +14.5 ps
 (``closing-3``), the final top with +63.5 ps and
 +10.7 ps, port registers within 25.3 ps of the mean at SS, drop 1.37% at
-most (``closing-5``). Port registers across the hierarchy are clocked within
+most (``closing-5``). On the views of commit 9a50474 (run ``closing-6``,
+tops rebuilt at 6e4ff6a) the base top passes with +43.9 ps and +9.8 ps; the
+final top fails ``clocks`` (below). Port registers across the hierarchy are clocked within
 50 ps of each other in both revisions. Flat timing of the whole hierarchy passes in every mode at SS and FF in
 both revisions (setup +33.2 ps and +25.4 ps, hold +5.9 ps and +5.0 ps). These
 misses are open:
@@ -498,14 +527,24 @@ misses are open:
    * - item
      - figure
      - run
+   * - final top, sign-off ``clocks``
+     - the top rebuilt on the new views: a long clock leaf at the end of a
+       reach chain of the tree stage (``clock_reach_6_2``, 42 sinks) gives
+       the feedback port's registers a 92.1 ps clock transition at TT (limit 60) and
+       puts them 56.9 ps from the port registers' mean at SS (limit 50).
+       The layout of ``closing-5`` had neither and signed off on the new
+       views as well
+     - ``closing-6``
    * - partition views against flat timing
-     - optimistic on the interface paths by up to 83.1 ps (setup, SS) and
-       96.2 ps (hold, FF; the replay's ``log_rd_addr[0]``, 18.9 ps of hold
-       flat) in the base revision, 89.1 ps and 137.5 ps in the final (the
-       replay's ``log_rd_addr[4]``). A view's clock-to-output arc is the
-       output's latest register path, which the top's hold check also reads,
-       and these outputs have register paths over 100 ps earlier; flat
-       timing, which passes, stands for those paths, and a chip team
-       timing the top on the views should take hold at the replay's
-       ``log_rd_addr`` from flat timing
-     - ``closing-4`` (base), ``closing-5`` (final)
+     - with the views' earliest arcs and derated input checks, hold at FF
+       agrees within 5 ps on all but 13 (base) and 2 (final) of 119
+       interface paths, the views mostly the stricter (at most 6.2 ps less
+       strict, on scan inputs in ``func`` mode). Setup at SS differs on 65
+       and 67 paths: the views are less strict by up to 84.8 ps at a
+       partition output behind a long partition wire (the banks'
+       ``scan_out``), since an output arc takes its driving cell's load
+       dependence without that wire, and by about 11 ps on the replay's
+       input-to-output arcs. Before, hold was up to 96.2 ps (base) and
+       137.5 ps (final) less strict at the replay's ``log_rd_addr``. Flat
+       timing, which passes, stands for these paths
+     - ``closing-4``, ``closing-5``, ``closing-6``

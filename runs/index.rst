@@ -523,6 +523,26 @@ A dash means that the stage was not reached or the figure was not measured.
      - 0
      - 0
      - 1,572
+   * - ``closing-6``
+     - 6e4ff6a
+     - ``spf_top``
+     - sign-off (SIGNOFF PASS with ``--record``)
+     - +43.9
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 1,328
+   * - ``closing-6``
+     - 6e4ff6a
+     - ``spf_top`` (final)
+     - sign-off (SIGNOFF FAIL: ``clocks``, ``record``)
+     - +34.0
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 1,516
 
 Records
 -------
@@ -567,3 +587,4 @@ Records
    closing-3
    closing-4
    closing-5
+   closing-6

@@ -64,19 +64,19 @@ spf_replay_final,wire_length_um,92090.8
 spf_top,bench_accept_rate_pct,100
 spf_top,bench_drain_cycles,32
 spf_top,bench_trigger_latency,16
-spf_top,cell_area_um2,1354.03
+spf_top,cell_area_um2,1328.34
 spf_top,core_area_um2,100505
 spf_top,die_area_um2,101879
 spf_top,excepted_endpoints,564
 spf_top,exceptions,8
-spf_top,hold_slack_ns,0.014454
+spf_top,hold_slack_ns,0.009839
 spf_top,max_delays_ns,1
 spf_top,period_ns,1
-spf_top,power_mw,117.495
-spf_top,setup_slack_ns,0.086822
+spf_top,power_mw,117.367
+spf_top,setup_slack_ns,0.043861
 spf_top,synth_cells,5549
 spf_top,timed_endpoints,9852
-spf_top,wire_length_um,180788
+spf_top,wire_length_um,179379
 spf_top_final,bench_accept_rate_pct,100
 spf_top_final,bench_conf_drop_pct,3.04
 spf_top_final,bench_drain_cycles,32

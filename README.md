@@ -34,26 +34,26 @@ abstract memory models and are estimates.
 | access records taken, outside reset | 100% | 100%, both revisions | function-4 | 8c7d4b6 |
 | line and branch coverage, every level | 90% | 100%, both revisions | function-4 | 8c7d4b6 |
 | mutants caught, all / control, base | 26 of 30 / 14 of 20 | bank 28 / 20, replay 28 / 19, top 29 / 19 | function-3 | 4d8e923 |
-| scan shift through every chain, flop order checked against the handed-over definition | 24 chains | 24 pass on the routed netlists of both revisions (20,039 and 21,387 flops at the top), with the check's two faults fixed; the final revision again on its rebuilt netlists (closing-5, afe6420) | closing-1, closing-5 | 67d84f0 (databases), 7c55fa4 (check), afe6420 |
+| scan shift through every chain, flop order checked against the handed-over definition | 24 chains | 24 pass on the routed netlists of both revisions (20,039 and 21,387 flops at the top), with the check's two faults fixed; again on the tops rebuilt in closing-5 (afe6420) and closing-6 (6e4ff6a) | closing-1, closing-5, closing-6 | 67d84f0 (databases), 7c55fa4 (check), afe6420, 6e4ff6a |
 | starting utilization, base, frozen outlines | bank 49%, replay 50% | 48.77%, 50.04% | final-1 | d72b83f |
 | starting utilization, final revision, same outlines | at most 53%, 54% | 51.18%, 53.14% | final-1 | d72b83f |
-| SLVT share per level, routed | at most 28% | base 1.26%, 1.05%, 2.25% (closing-4, c88b427); final 1.03%, 1.56%, 0.76% (closing-5, afe6420) | closing-4, closing-5 | c88b427, afe6420 |
-| every level built by make from an empty build folder and signed off, both revisions | SIGNOFF PASS | PASS at all six: bank, replay and top of each revision (closing-1, 67d84f0); again at the base bank, replay and top and the final bank and replay, with the base top's clock balance across the hierarchy (closing-4, c88b427); again at all six, the base top figure for figure as in closing-4 and the final top now with the clock balance across the hierarchy (closing-5: partitions at ad2cf2e, the tops' routed repair on at afe6420) | closing-1, closing-4, closing-5 | 67d84f0, c88b427, ad2cf2e, afe6420 |
-| release runs (`signoff run --release`) | SIGNOFF PASS | PASS at all six configurations (closing-1, 67d84f0); PASS again on the five levels rebuilt in closing-4 (c88b427), the base top among them, and at all six levels rebuilt in closing-5 (ad2cf2e, afe6420; both tops with 30 checks); release 1.0 not named while the project's own view comparison fails | closing-1, closing-4, closing-5 | 67d84f0, c88b427, ad2cf2e, afe6420 |
+| SLVT share per level, routed | at most 28% | base 1.26%, 1.05%, 0.61% (closing-6, tops at 6e4ff6a; 2.25% at the top in closing-4); final 1.03%, 1.56%, 0.74% (closing-6; 0.76% at the top in closing-5) | closing-4, closing-5, closing-6 | c88b427, afe6420, 6e4ff6a |
+| every level built by make from an empty build folder and signed off, both revisions | SIGNOFF PASS | PASS at all six: bank, replay and top of each revision (closing-1, 67d84f0); again at the base bank, replay and top and the final bank and replay (closing-4, c88b427); again at all six (closing-5: partitions at ad2cf2e, the tops' routed repair on at afe6420). Since the partitions' views gained earliest arcs and derated input checks (closing-6, 9a50474), both tops were rebuilt on them at 6e4ff6a: the base top passes every check, with its figures renewed by `--record` (SIGNOFF PASS, 29 checks, setup +43.9 ps, hold +9.8 ps); the final top fails `clocks` (one long clock leaf of the tree stage) and is open | closing-1, closing-4, closing-5, closing-6 | 67d84f0, c88b427, ad2cf2e, afe6420, 6e4ff6a |
+| release runs (`signoff run --release`) | SIGNOFF PASS | PASS at all six configurations (closing-1, 67d84f0); PASS again on the five levels rebuilt in closing-4 (c88b427), and at all six levels rebuilt in closing-5 (ad2cf2e, afe6420; both tops with 30 checks); not run on the tops rebuilt in closing-6; release 1.0 not named | closing-1, closing-4, closing-5 | 67d84f0, c88b427, ad2cf2e, afe6420 |
 | setup at SS / hold at FF, partitions, base | not negative | bank +25.9 / +5.6 ps, replay +16.7 / +7.4 ps (as in signoff-4; again in closing-4 and closing-5) | closing-1, closing-5 | 67d84f0, ad2cf2e |
 | setup at SS / hold at FF, final partitions | not negative | bank +15.9 / +3.7 ps, replay +9.9 / +5.1 ps (as in final-3, final-2; again in closing-4 and closing-5) | closing-1, closing-5 | 67d84f0, ad2cf2e |
 | static IR drop inside a partition (estimate) | at most 0.75% | bank 0.49%, replay 0.49% (0.82% in signoff-4 before its memory clock buffers moved onto straps); final bank 0.47%, final replay 0.49% | closing-1 | 67d84f0 |
 | DRC and LVS, every level | clean | clean at all six | closing-1 | 67d84f0 |
-| pins, base against final, routed databases | identical | bank: 319 pins, replay: 349 pins, top: 306 pins, outlines identical | closing-1 | 67d84f0 |
-| top sign-off, final revision | SIGNOFF PASS | PASS, 29 checks: setup +63.5 ps, hold +10.7 ps, port registers 25.3 ps at SS, rebuilt from an empty build folder with the clock balance across the hierarchy and the hold repair by the kit's hold cells (+67.8 / +15.1 ps and 41.7 ps in closing-1 without the balance) | closing-5 | afe6420 |
-| top sign-off, base | SIGNOFF PASS | PASS, 30 checks, rebuilt from an empty build folder with the clock balance across the hierarchy, figures as in closing-3 (aa0998d); again in closing-5 (afe6420), plain and release | closing-4, closing-5 | c88b427, afe6420 |
-| static IR drop at the top (estimate) | at most 2.25% | base 1.35% (closing-4, c88b427), final 1.37% (closing-5, afe6420; 3.95% / 4.30% in top-1) | closing-4, closing-5 | c88b427, afe6420 |
-| partitions' port registers against the hierarchy's mean, SS / FF | within 50 ps | base passes: 0 of 3,877 registers over at SS and FF (closing-4, c88b427, as in closing-3); final passes: 0 of 4,237 registers over at SS and FF (closing-5, afe6420; 188 and 48 in closing-1) | closing-4, closing-3, closing-5 | c88b427, aa0998d, afe6420 |
-| setup at SS / hold at FF, top with partition views | not negative | base +86.8 / +14.5 ps (closing-4, c88b427, as in closing-3), final +63.5 / +10.7 ps (closing-5, afe6420) in every mode; removal, final, +109.7 / +55.8 ps (closing-5) | closing-4, closing-3, closing-5 | c88b427, aa0998d, afe6420 |
-| top's own port registers against their mean | within 50 ps | base 39.8 / 35.4 / 34.1 ps at SS / TT / FF (closing-3, aa0998d; 39.8 ps at SS again in closing-4, c88b427), final 25.3 / 21.3 / 19.6 ps (closing-5, afe6420; 41.7 ps at SS in closing-1, 125.0 ps in top-4) | closing-4, closing-3, closing-5 | c88b427, aa0998d, afe6420 |
-| flat timing, whole hierarchy, every mode | not negative | passes at SS and FF in every mode, both revisions: base setup +33.2 ps, hold +5.9 ps (closing-4, c88b427, as in closing-3 and closing-1); final setup +25.4 ps, hold +5.0 ps (closing-5, afe6420, as in closing-1) | closing-4, closing-3, closing-5 | c88b427, aa0998d, afe6420 |
-| port registers across levels | pairs within 50 ps | base passes: 0 of 1,333 checks fail at SS and at FF, widest pair 44.7 ps at SS and 39.4 ps at FF (closing-4, c88b427, as in closing-3; 408 and 106 failing in closing-1); final passes: 0 of 1,517 checks fail at SS and at FF, widest pair 42.8 ps at SS and 34.3 ps at FF (closing-5, afe6420; 1,031 and 308 failing in closing-1) | closing-4, closing-3, closing-5 | c88b427, aa0998d, afe6420 |
-| interface paths, views against flat | within 5 ps | fails: views optimistic by up to 83.1 ps (setup, SS) and 96.2 ps (hold, FF, the replay's `log_rd_addr[0]`) on the base top (closing-4, c88b427), 89.1 and 137.5 ps on the final (closing-5, afe6420; the replay's `log_rd_addr[4]`, whose earliest and latest register paths lie 157.2 ps apart at FF, while a view's clock arc is the latest); flat timing stands for them | closing-4, closing-5 | c88b427, afe6420 |
+| pins, base against final, routed databases | identical | bank: 319 pins, replay: 349 pins, top: 306 pins, outlines identical (closing-1; again on the tops rebuilt in closing-6) | closing-1, closing-6 | 67d84f0, 6e4ff6a |
+| top sign-off, final revision | SIGNOFF PASS | open at 6e4ff6a: rebuilt on the new views, the final top fails `clocks` (clock transition 92.1 ps at TT, limit 60, on the leaf `clock_reach_6_2` with 42 sinks; port registers 56.9 ps from their mean at SS, limit 50) and `record`; setup +34.0 ps, hold +10.9 ps (closing-6). Its layout of closing-5 (afe6420) passed, 30 checks, on the old views (+63.5 / +10.7 ps) and again on the new ones (+52.3 / +10.7 ps, closing-6) | closing-5, closing-6 | afe6420, 6e4ff6a |
+| top sign-off, base | SIGNOFF PASS | rebuilt on the new views: every check passes but `record`, whose setup figure fell from +86.8 to +43.9 ps as intended; renewed with `--record`: SIGNOFF PASS, 29 checks, setup +43.9 ps, hold +9.8 ps (closing-6); PASS with 30 checks in closing-4 and closing-5 on the old views | closing-4, closing-5, closing-6 | c88b427, afe6420, 6e4ff6a |
+| static IR drop at the top (estimate) | at most 2.25% | base 1.35% (closing-4, c88b427), final 1.37% (closing-5, afe6420; again 1.37% in closing-6, 6e4ff6a; 3.95% / 4.30% in top-1) | closing-4, closing-5, closing-6 | c88b427, afe6420, 6e4ff6a |
+| partitions' port registers against the hierarchy's mean, SS / FF | within 50 ps | base passes: 0 of 3,877 registers over at SS and FF (closing-4, c88b427; again in closing-6, 6e4ff6a); final passes: 0 of 4,237 registers over at SS and FF (closing-5, afe6420; again in closing-6, 6e4ff6a; 188 and 48 in closing-1) | closing-4, closing-5, closing-6 | c88b427, afe6420, 6e4ff6a |
+| setup at SS / hold at FF, top with partition views | not negative | on the views with earliest arcs and derated input checks (closing-6, 6e4ff6a): base +43.9 / +9.8 ps, final +34.0 / +10.9 ps in every mode (final removal +109.6 / +55.5 ps); on the old views base +86.8 / +14.5 ps (closing-4, closing-5), final +63.5 / +10.7 ps (closing-5) | closing-4, closing-5, closing-6 | c88b427, afe6420, 6e4ff6a |
+| top's own port registers against their mean | within 50 ps | base 39.8 / 35.4 / 34.1 ps at SS / TT / FF (closing-3, aa0998d; 39.8 ps at SS again in closing-4, c88b427); final fails at 6e4ff6a: 56.9 / 50.4 / 48.4 ps (closing-6; 37 of 167 port registers over at SS, on one long clock leaf), where closing-5 (afe6420) had 25.3 / 21.3 / 19.6 ps | closing-4, closing-3, closing-5, closing-6 | c88b427, aa0998d, afe6420, 6e4ff6a |
+| flat timing, whole hierarchy, every mode | not negative | passes at SS and FF in every mode, both revisions: base setup +33.2 ps, hold +5.9 ps (closing-6, 6e4ff6a, as in closing-4 and closing-1); final setup +25.4 ps, hold +5.0 ps (closing-6, 6e4ff6a, as in closing-5 and closing-1) | closing-4, closing-5, closing-6 | c88b427, afe6420, 6e4ff6a |
+| port registers across levels | pairs within 50 ps | base passes: 0 of 1,333 checks fail at SS and at FF (closing-6, 6e4ff6a; widest pair 44.7 / 39.4 ps in closing-4; 408 and 106 failing in closing-1); final passes: 0 of 1,517 checks fail at SS and at FF (closing-6, 6e4ff6a; widest pair 42.8 / 34.3 ps in closing-5; 1,031 and 308 failing in closing-1) | closing-4, closing-5, closing-6 | c88b427, afe6420, 6e4ff6a |
+| interface paths, views against flat | within 5 ps | fails, narrowed: with the views' earliest arcs and derated input checks (closing-6, 9a50474 and 6e4ff6a), hold at FF differs on 13 (base) and 2 (final) of 119 paths, the views mostly the stricter (at most 6.2 ps less strict, on scan inputs in `func` mode); setup at SS on 65 of 119 and 67 of 122, the views less strict by up to 84.8 ps at partition outputs behind a long partition wire (the banks' `scan_out`). Before: 54 and 49 hold paths, up to 96.2 and 137.5 ps less strict (closing-4, closing-5). Flat timing stands for them | closing-5, closing-6 | afe6420, 6e4ff6a |
 | cells per level (synthesized, base) | bank 20,000, replay 20,000, top 10,000 planned | 16,874, 12,952, 5,744 | synth-1 | f88f2f0 |
 | final revision growth (scan netlist at the floorplan) | bank 14%, replay 8% of logic | bank +8.9% area, replay +6.9% area | final-1 | d72b83f |
 
@@ -107,7 +107,11 @@ Closed:
   folder on another new machine: the four partitions and the base top came
   out as before, in plain and release runs, and the final top, now with the clock balance
   across the hierarchy and its hold repair done by the kit's hold cells
-  (commit afe6420), is SIGNOFF PASS with 29 checks.
+  (commit afe6420), is SIGNOFF PASS with 29 checks. Run closing-6 gave the
+  partitions' timing views earliest output arcs and derated input checks
+  (commit 9a50474) and rebuilt both tops on them (commit 6e4ff6a): the base
+  top passes every check (its figures renewed with `--record`); the final
+  top does not (see Open).
 - Partitions, base: the bank with setup +25.9 ps and hold +5.6 ps, the
   replay with +16.7 ps and +7.4 ps, both with 0.49% of drop. The replay's
   setup miss into its slot clock gates was closed by giving the late-enabled
@@ -116,11 +120,15 @@ Closed:
   Final: the replay with +9.9 ps, +5.1 ps and 0.49%, the bank with +15.9 ps,
   +3.7 ps and 0.47%. The routed pins and outline of every level are
   identical between the revisions.
-- Tops: the base top with setup +86.8 ps at SS and hold +14.5 ps at FF in
+- Tops: the base top, rebuilt on the new views (run closing-6, commit
+  6e4ff6a), with setup +43.9 ps at SS and hold +9.8 ps at FF on the views
+  (flat timing +33.2 ps and +5.9 ps); before them, with setup +86.8 ps at SS
+  and hold +14.5 ps at FF in
   every mode, the top's port registers within 39.8 ps of the mean clock
   arrival at SS (limit 50), register clock slews up to 43.4 ps, data slews up
   to 287.4 ps, drop 1.35% (runs closing-3 and closing-4); the final top with +63.5 ps, +10.7 ps, 25.3 ps,
-  45.8 ps, 292.9 ps and 1.37% (run closing-5). DRC, LVS and routing are clean at every level.
+  45.8 ps, 292.9 ps and 1.37% (run closing-5, whose layout is no longer what
+  make builds: see Open). DRC, LVS and routing are clean at every level.
   The misses of earlier top runs were closed at their causes: the tree script
   takes back pulls that overshoot or slow a register's clock edge, buffers
   far clock loads but not on the balanced paths to the partitions' clock
@@ -167,19 +175,33 @@ Closed:
 
 Open:
 
-- The partitions' views are optimistic against flat timing on the interface
-  paths, by up to 83.1 ps in setup at SS and 96.2 ps in hold at FF on the
-  base top (run closing-4; the replay's `log_rd_addr[0]`, 115.1 ps of hold on
-  the views, 18.9 ps flat), and 89.1 ps and 137.5 ps on the final top (run
-  closing-5, the final replay's `log_rd_addr[4]`). Setup: their check arcs
-  are scalars without the derates and blind to the input slew, and an
-  output's wire is counted once (run views-2). Hold: the timing-model writer
-  builds each clock-to-output arc from the latest arrival, which the top's
-  hold check also reads, and these outputs have much earlier register paths
-  inside the replay (161.2 against 264.6 ps at FF at `log_rd_addr[0]`, 164.0
-  against 321.2 ps at `log_rd_addr[4]`; run closing-5). Flat timing, which
-  passes, stands for those paths. Listed in signoff/pending.
-- Release 1.0 is not named: the project's own view comparison fails (its row in signoff/pending), although the release runs of all six sign-off configurations pass (run closing-1, the five levels rebuilt in run closing-4, and all six levels rebuilt in run closing-5).
+- The final top, rebuilt on the new views at commit 6e4ff6a, fails
+  sign-off in `clocks` (run closing-6): 33 of the feedback port's registers
+  hang on one clock leaf at the end of a reach chain of the tree stage
+  (`clock_reach_6_2`, 42 sinks, 30.9 fF), whose far registers see a 92.1 ps
+  clock transition at TT (limit 60; 56 pins over) and sit 56.9 ps from the
+  port registers' mean at SS (limit 50). Its `record` check fails with it
+  (cell area 1,516.3 against 1,572.5 um2, setup +34.0 against +63.5 ps). All
+  its own checks pass (flat timing +25.4 / +5.0 ps, port clocks across
+  levels 0 of 1,517 failing). The tree stage's reach chains need a bound on
+  their leaf's load and wire, or the routed repair a split of such a leaf. Its layout of closing-5 (afe6420)
+  signed off on the new views too (30 checks, setup +52.3 ps), but make no
+  longer builds it. Listed in signoff/pending.
+- The partitions' views still differ from flat timing on the interface
+  paths by more than 5 ps (run closing-6). Hold at FF is now close: 13 of
+  119 paths over 5 ps apart on the base top and 2 of 119 on the final, the
+  views the stricter but for scan inputs in `func` mode (at most 6.2 ps less
+  strict); before the views' earliest arcs, 54 and 49 paths, up to 96.2 and
+  137.5 ps less strict. Setup at SS: 65 of 119 and 67 of 122 paths, the
+  views less strict by up to 84.8 ps at partition outputs behind a long
+  partition wire (the banks' scan outputs: a view's output arc has the
+  driving cell's load dependence, without that wire), and by about 11 ps on
+  the replay's input-to-output arcs, which have no input-transition axis.
+  Flat timing, which passes, stands for those paths. Listed in
+  signoff/pending.
+- Release 1.0 is not named: the final top's sign-off and the project's own
+  view comparison fail. The release runs were not repeated on the tops
+  rebuilt in closing-6; they passed at all six levels in closing-5.
 - The partitions repair by threshold swaps alone, which keep every wire: the
   routed repair's detailed route stopped on a pin without an access point on
   the bank and the replay (run eco-1). On the top the same stage, with the
