@@ -262,7 +262,10 @@ runs/signoff.csv, the base top's rows (cell area 1,328.3 um2, wire
 
     SIGNOFF PASS spf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The release run of the base top was started after it (see below).
+The release run after it, ``signoff run signoff/spf_top.toml --release
+--out build/signoff/release_spf_top``, passes with the renewed record::
+
+    SIGNOFF PASS spf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 ``make -k REVISION=base own-checks`` passes: flat timing in every mode at SS
 and FF (setup +33.2 ps, hold +5.9 ps, as before), port clocks across levels
@@ -315,7 +318,6 @@ What was not done
   each partition output pin, a partition layout change; for the second, an
   arc table on the input transition. The comparison's check
   (``hierarchy:views_against_flat``) stays open.
-- The release runs were not repeated on the rebuilt tops (the final top's
-  would fail as its plain run did); their last passes are those of
-  ``closing-5``.
+- The final top's release run was not repeated (it would fail as its plain
+  run did); its last pass is that of ``closing-5``.
 - Release 1.0 is not named.

@@ -526,7 +526,7 @@ A dash means that the stage was not reached or the figure was not measured.
    * - ``closing-6``
      - 6e4ff6a
      - ``spf_top``
-     - sign-off (SIGNOFF PASS with ``--record``)
+     - sign-off (SIGNOFF PASS, ``--record`` and release)
      - +43.9
      - 0
      - +9.8

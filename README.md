@@ -39,7 +39,7 @@ abstract memory models and are estimates.
 | starting utilization, final revision, same outlines | at most 53%, 54% | 51.18%, 53.14% | final-1 | d72b83f |
 | SLVT share per level, routed | at most 28% | base 1.26%, 1.05%, 0.61% (closing-6, tops at 6e4ff6a; 2.25% at the top in closing-4); final 1.03%, 1.56%, 0.74% (closing-6; 0.76% at the top in closing-5) | closing-4, closing-5, closing-6 | c88b427, afe6420, 6e4ff6a |
 | every level built by make from an empty build folder and signed off, both revisions | SIGNOFF PASS | PASS at all six: bank, replay and top of each revision (closing-1, 67d84f0); again at the base bank, replay and top and the final bank and replay (closing-4, c88b427); again at all six (closing-5: partitions at ad2cf2e, the tops' routed repair on at afe6420). Since the partitions' views gained earliest arcs and derated input checks (closing-6, 9a50474), both tops were rebuilt on them at 6e4ff6a: the base top passes every check, with its figures renewed by `--record` (SIGNOFF PASS, 29 checks, setup +43.9 ps, hold +9.8 ps); the final top fails `clocks` (one long clock leaf of the tree stage) and is open | closing-1, closing-4, closing-5, closing-6 | 67d84f0, c88b427, ad2cf2e, afe6420, 6e4ff6a |
-| release runs (`signoff run --release`) | SIGNOFF PASS | PASS at all six configurations (closing-1, 67d84f0); PASS again on the five levels rebuilt in closing-4 (c88b427), and at all six levels rebuilt in closing-5 (ad2cf2e, afe6420; both tops with 30 checks); not run on the tops rebuilt in closing-6; release 1.0 not named | closing-1, closing-4, closing-5 | 67d84f0, c88b427, ad2cf2e, afe6420 |
+| release runs (`signoff run --release`) | SIGNOFF PASS | PASS at all six configurations (closing-1, 67d84f0); PASS again on the five levels rebuilt in closing-4 (c88b427), and at all six levels rebuilt in closing-5 (ad2cf2e, afe6420; both tops with 30 checks); the base top rebuilt in closing-6 passes again (30 checks, 6e4ff6a), the final top's not repeated; release 1.0 not named | closing-1, closing-4, closing-5, closing-6 | 67d84f0, c88b427, ad2cf2e, afe6420, 6e4ff6a |
 | setup at SS / hold at FF, partitions, base | not negative | bank +25.9 / +5.6 ps, replay +16.7 / +7.4 ps (as in signoff-4; again in closing-4 and closing-5) | closing-1, closing-5 | 67d84f0, ad2cf2e |
 | setup at SS / hold at FF, final partitions | not negative | bank +15.9 / +3.7 ps, replay +9.9 / +5.1 ps (as in final-3, final-2; again in closing-4 and closing-5) | closing-1, closing-5 | 67d84f0, ad2cf2e |
 | static IR drop inside a partition (estimate) | at most 0.75% | bank 0.49%, replay 0.49% (0.82% in signoff-4 before its memory clock buffers moved onto straps); final bank 0.47%, final replay 0.49% | closing-1 | 67d84f0 |
@@ -200,8 +200,9 @@ Open:
   Flat timing, which passes, stands for those paths. Listed in
   signoff/pending.
 - Release 1.0 is not named: the final top's sign-off and the project's own
-  view comparison fail. The release runs were not repeated on the tops
-  rebuilt in closing-6; they passed at all six levels in closing-5.
+  view comparison fail. The base top rebuilt in closing-6 passes its
+  release run (30 checks); the final top's was not repeated (its plain run
+  fails); all six passed in closing-5.
 - The partitions repair by threshold swaps alone, which keep every wire: the
   routed repair's detailed route stopped on a pin without an access point on
   the bank and the replay (run eco-1). On the top the same stage, with the
