@@ -64,6 +64,7 @@ module spf_replay
   logic [7:0]                  stream_valid;
   logic [7:0][2:0]             stream_epoch;
   logic [7:0]                  stream_checked;
+  logic [7:0]                  stream_allocated;
   logic [7:0][REGION_BITS-1:0] stream_region;
   logic                        first_read_used;
   logic [2:0]                  first_read_stream;
@@ -116,6 +117,7 @@ module spf_replay
     .stream_valid      (stream_valid),
     .stream_epoch      (stream_epoch),
     .stream_checked    (stream_checked),
+    .stream_allocated  (stream_allocated),
     .stream_region     (stream_region),
     .first_read_used   (first_read_used),
     .first_read_stream (first_read_stream),
@@ -188,6 +190,7 @@ module spf_replay
   logic [2:0]                head_stream;
   logic [2:0]                head_epoch;
   logic [1:0]                head_check;
+  logic                      staged_valid;
 
   spf_replay_staging u_staging (
     .clk              (clk),
@@ -204,6 +207,7 @@ module spf_replay
     .pat_rsp_footprint(pat_rsp_footprint),
     .stream_valid     (stream_valid),
     .stream_epoch     (stream_epoch),
+    .staged_valid     (staged_valid),
     .reserve_first    (first_read_used),
     .reserve_read     (grant_valid && !grant_check),
     .first_read_room  (first_read_room),
@@ -223,22 +227,24 @@ module spf_replay
   logic [47:0] block_data;
 
   spf_replay_expander u_expander (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .stream_valid  (stream_valid),
-    .stream_epoch  (stream_epoch),
-    .stream_checked(stream_checked),
-    .head_valid    (head_valid),
-    .head_region   (head_region),
-    .head_footprint(head_footprint),
-    .head_stream   (head_stream),
-    .head_epoch    (head_epoch),
-    .head_check    (head_check),
-    .head_pop      (head_pop),
-    .queue_room    (queue_room),
-    .block_valid   (block_valid),
-    .block_data    (block_data)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .stream_valid    (stream_valid),
+    .stream_allocated(stream_allocated),
+    .stream_checked  (stream_checked),
+    .staged_valid    (staged_valid),
+    .staged_stream   (response_stream),
+    .head_valid      (head_valid),
+    .head_region     (head_region),
+    .head_footprint  (head_footprint),
+    .head_stream     (head_stream),
+    .head_epoch      (head_epoch),
+    .head_check      (head_check),
+    .head_pop        (head_pop),
+    .queue_room      (queue_room),
+    .block_valid     (block_valid),
+    .block_data      (block_data)
   );
 
   spf_replay_issue_queue u_issue_queue (

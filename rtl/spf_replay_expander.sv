@@ -5,8 +5,10 @@ module spf_replay_expander
   input  logic                        rst_n,
   input  logic                        scan_en,
   input  logic [7:0]                  stream_valid,
-  input  logic [7:0][2:0]             stream_epoch,
+  input  logic [7:0]                  stream_allocated,
   input  logic [7:0]                  stream_checked,
+  input  logic                        staged_valid,
+  input  logic [2:0]                  staged_stream,
   input  logic                        head_valid,
   input  logic [REGION_BITS-1:0]      head_region,
   input  logic [FOOTPRINT_BITS-1:0]   head_footprint,
@@ -26,11 +28,18 @@ module spf_replay_expander
   logic [2:0]                current_epoch;
   logic [1:0]                current_check;
 
-  // stream state of the entry in hand
-  logic current_live;
-  logic current_drop;
+  // stream state of the entry in hand. an entry can wait in the staging store and here for any number of
+  // allocations of its stream, so its epoch cannot tell whether it belongs to the stream's latest allocation. each
+  // stream counts its entries from the staging store's input to the end of the entry in hand, and at each allocation
+  // marks all of them stale. the store and this register keep them in order, so a stream's stale entries are its
+  // oldest ones, and the entry in hand is stale while its stream's stale count is not zero.
+  logic [7:0][5:0] held_count;
+  logic [7:0][5:0] stale_count;
+  logic            current_live;
+  logic            current_drop;
+  logic            current_release;
 
-  assign current_live = stream_valid[current_stream] && stream_epoch[current_stream] == current_epoch;
+  assign current_live = stream_valid[current_stream] && stale_count[current_stream] == '0;
   assign current_drop = current_valid && !current_live;
   assign block_valid = current_valid && current_live && stream_checked[current_stream] && queue_room;
 
@@ -60,8 +69,36 @@ module spf_replay_expander
   logic footprint_clk;
 
   assign current_free = !current_valid || current_drop || (block_valid && last_block);
+  assign current_release = current_valid && current_free;
   assign head_pop = current_free && head_valid;
   assign footprint_load = head_pop || block_valid;
+
+  // at most 32 staging rows, the word read from them, the staging head register and the entry in hand
+  logic [7:0]      released;
+  logic [7:0][5:0] held_next;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      released[i] = current_release && current_stream == 3'(i);
+      held_next[i] = held_count[i] + 6'(staged_valid && staged_stream == 3'(i)) - 6'(released[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_count <= '0;
+      stale_count <= '0;
+    end else begin
+      held_count <= held_next;
+      for (int i = 0; i < 8; i++) begin
+        if (stream_allocated[i]) begin
+          stale_count[i] <= held_next[i];
+        end else if (released[i] && stale_count[i] != '0) begin
+          stale_count[i] <= stale_count[i] - 6'd1;
+        end
+      end
+    end
+  end
 
   spf_clock_gate u_entry_gate (
     .clk      (clk),

@@ -15,6 +15,7 @@ module spf_replay_staging
   input  logic [FOOTPRINT_BITS-1:0]   pat_rsp_footprint,
   input  logic [7:0]                  stream_valid,
   input  logic [7:0][2:0]             stream_epoch,
+  output logic                        staged_valid,
   input  logic                        reserve_first,
   input  logic                        reserve_read,
   output logic                        first_read_room,
@@ -32,13 +33,17 @@ module spf_replay_staging
   localparam int WORD_BITS = 46;
   localparam int ROWS = 32;
 
-  // response to stage
+  // response to stage. a response is judged by its epoch only here: it left the log with a live epoch one edge
+  // before its pattern read, and returns five edges after that read, so at most six allocations of its stream can
+  // pass in its flight and the 3-bit epoch cannot come round again. once staged, an entry can wait for any number
+  // of allocations, and the expander judges it by its stream's stale count instead.
   logic                  response_live;
   logic                  staged;
   logic [ENTRY_BITS-1:0] response_entry;
 
   assign response_live = stream_valid[response_stream] && stream_epoch[response_stream] == response_epoch;
   assign staged = response_valid && pat_rsp_valid && pat_rsp_hit && pat_rsp_footprint != '0 && response_live;
+  assign staged_valid = staged;
   assign response_entry = {response_region, pat_rsp_footprint, response_stream, response_epoch, response_check};
 
   // fifo state

@@ -31,6 +31,7 @@ module spf_replay_streams
   output logic [7:0]                  stream_valid,
   output logic [7:0][2:0]             stream_epoch,
   output logic [7:0]                  stream_checked,
+  output logic [7:0]                  stream_allocated,
   output logic [7:0][REGION_BITS-1:0] stream_region,
   output logic                        first_read_used,
   output logic [2:0]                  first_read_stream,
@@ -177,6 +178,7 @@ module spf_replay_streams
   assign allocated = allocate ? target : '0;
   assign extended = trigger_valid ? in_window : '0;
   assign touched = allocated | extended;
+  assign stream_allocated = allocated;
 
   assign first_read_used = allocate && first_read_room && trigger_pos != newest_pos;
   assign first_read_stream = target_index;
