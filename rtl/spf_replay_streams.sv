@@ -99,7 +99,10 @@ module spf_replay_streams
     end
   end
 
-  // old position extended with the lap that puts it 1 to 2048 behind W
+  // old position extended with the lap that puts it 1 to 2048 entries before the trigger's own entry, at W - 1.
+  // an old position equal to the trigger's own is the entry that the trigger's append overwrote, a lap before it,
+  // and fails the own-entry check on its lap bit.
+  logic [PTR_BITS-1:0] own_pos;
   logic                old_lap;
   logic [PTR_BITS-1:0] old_pos;
   logic [PTR_BITS-1:0] start_pos;
@@ -107,12 +110,13 @@ module spf_replay_streams
   logic [PTR_BITS-1:0] new_end;
   logic [POS_BITS-1:0] newest_pos;
 
-  assign old_lap = (trigger_pos < write_pointer[POS_BITS-1:0]) ? write_pointer[PTR_BITS-1] : !write_pointer[PTR_BITS-1];
+  assign own_pos = write_pointer - 12'd1;
+  assign old_lap = (trigger_pos < own_pos[POS_BITS-1:0]) ? own_pos[PTR_BITS-1] : !own_pos[PTR_BITS-1];
   assign old_pos = {old_lap, trigger_pos};
   assign start_pos = old_pos + 12'd1;
   assign second_pos = old_pos + 12'd2;
   assign new_end = old_pos + {6'd0, window_size};
-  assign newest_pos = write_pointer[POS_BITS-1:0] - 11'd1;
+  assign newest_pos = own_pos[POS_BITS-1:0];
 
   // window check, evaluated for both laps so that it does not wait for the lap
   logic [STREAMS-1:0] window_wrapped;
