@@ -81,16 +81,18 @@ module spf_top_registers (
     .q  (request_sync)
   );
 
-  // the acknowledge stays low through a core reset, so a request waiting then is served afterwards
+  // no request is performed during a core reset, so one waiting then is served afterwards. an acknowledge already
+  // raised stands through the reset until the port drops its request, and the read data stays as it was read, since
+  // the port may be capturing it: a read across a core reset returns the value from before the reset, whole.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ack_level <= 1'b0;
+      ack_level <= ack_level && request_sync;
     end else begin
       ack_level <= request_sync;
     end
   end
 
-  assign access = request_sync && !ack_level;
+  assign access = rst_n && request_sync && !ack_level;
   assign in_map = request_word[13:5] == '0;
   assign word = request_word[4:0];
 
