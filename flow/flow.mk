@@ -49,7 +49,7 @@ flow-check: $(addprefix $(FLOW_DIR)/,$(addsuffix /3_3_place.odb,$(FLOW_LEVELS)))
 
 # synthesis
 FLOW_RTL = $(shell sed -n '1,/\]/s/^ *"\(rtl\/[^"]*\)".*/\1/p' designs/$*$(REVISION_SUFFIX).json)
-$(FLOW_DIR)/%/1_synth.v: $(SUM_DIR)/designs/%$(REVISION_SUFFIX).json.sum $$(call sum,$$(FLOW_RTL)) $(call sum,flow/synth.tcl flow/platform.tcl)
+$(FLOW_DIR)/%/1_synth.v: $(SUM_DIR)/designs/%$(REVISION_SUFFIX).json.synth.sum $$(call sum,$$(FLOW_RTL)) $(call sum,flow/synth.tcl flow/platform.tcl)
 	mkdir -p $(@D)
 	$(FLOW_ENV) DESIGN_JSON=designs/$*$(REVISION_SUFFIX).json yosys -q -l $(@D)/1_synth.log -c flow/synth.tcl
 

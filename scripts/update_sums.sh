@@ -15,4 +15,17 @@ find flow constraints designs rtl scripts tests -type f | while read -r file; do
     mv "$sum.$$" "$sum"
   fi
 done
+
+# synthesis reads only a design description's top, files and include folders, so the bench's part of it has a
+# checksum of its own
+for file in designs/*.json; do
+  sum="$dir/$file.synth.sum"
+  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(json.dumps([d["top"], d["files"], d.get("inc", [])]))' "$file" \
+    > "$sum.$$"
+  if cmp -s "$sum.$$" "$sum" 2>/dev/null; then
+    rm "$sum.$$"
+  else
+    mv "$sum.$$" "$sum"
+  fi
+done
 echo ok
