@@ -1,19 +1,20 @@
 EQUIVALENCE_DIR := build/equivalence
-# the last commit before the final revision's logic was added
-BASE_COMMIT := 7cf612969938c3e772d925229009d6f728825744
+# the base revision's RTL with its last repairs: staged entries of a replaced allocation, the lap of an old position
+# and a register read across a core reset
+BASE_COMMIT := 4d3bbf6874a6ae06b5169b1e3c0d419bd51e4290
 EQUIVALENCE_RUN = BASE_COMMIT=$(BASE_COMMIT) scripts/base_equivalence.sh
 EQUIVALENCE_BAD := $(EQUIVALENCE_DIR)/bad
 
 .PHONY: base-equivalence check-base-equivalence $(addprefix base-equivalence-,$(FLOW_LEVELS))
 
-# every level, built as the base revision, against the frozen base RTL
+# every level, built as the base revision, against the base revision's reference RTL
 base-equivalence: $(addprefix base-equivalence-,$(FLOW_LEVELS))
 
 $(addprefix base-equivalence-,$(FLOW_LEVELS)): base-equivalence-%:
 	$(EQUIVALENCE_RUN) $*
 
 # the check must fail on an issue queue that reports no room one entry early, on an expander register moved to
-# another clock gate, and without the frozen commit
+# another clock gate, and without the reference commit
 check-base-equivalence:
 	rm -rf $(EQUIVALENCE_BAD)
 	mkdir -p $(EQUIVALENCE_BAD)/queue_room $(EQUIVALENCE_BAD)/expander_clock
