@@ -81,8 +81,13 @@ load_ff = 5.0
 # feedback record and unused log bits
 [[allow]]
 what = "unread_input"
-names = ["fb_data"]
-reason = "the replay reads only the stream and epoch fields of a feedback record; the rest of the record serves the banks' confidence update"
+names = ["fb_data[0]", "fb_data[1]", "fb_data[8]", "fb_data[9]", "fb_data[10]", "fb_data[11]", "fb_data[12]",
+  "fb_data[13]", "fb_data[14]", "fb_data[15]", "fb_data[16]", "fb_data[17]", "fb_data[18]", "fb_data[19]",
+  "fb_data[20]", "fb_data[21]", "fb_data[22]", "fb_data[23]", "fb_data[24]", "fb_data[25]", "fb_data[26]",
+  "fb_data[27]", "fb_data[28]", "fb_data[29]", "fb_data[30]", "fb_data[31]", "fb_data[32]", "fb_data[33]",
+  "fb_data[34]", "fb_data[35]", "fb_data[36]", "fb_data[37]", "fb_data[38]", "fb_data[39]", "fb_data[40]",
+  "fb_data[41]", "fb_data[42]", "fb_data[43]", "fb_data[44]", "fb_data[45]", "fb_data[46]", "fb_data[47]"]
+reason = "the replay reads only the stream and epoch fields of a feedback record, fb_data[7:5] and fb_data[4:2]; the rest of the record serves the banks' confidence update"
 
 [[allow]]
 what = "unread_input"
