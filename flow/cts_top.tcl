@@ -543,6 +543,9 @@ proc relieve_long_clock_nets {reach_um} {
   global block
   set reach [ord::microns_to_dbu $reach_um]
   set near [ord::microns_to_dbu 30.0]
+  # a chain's last buffer drives at most 16 loads. with no bound, 42 port registers on one chain end saw a clock
+  # transition of 92 ps at the typical corner (run closing-6).
+  set most 16
   set chains 0
   if {![info exists ::clock_reach_chains]} {
     set ::clock_reach_chains 0
@@ -566,8 +569,8 @@ proc relieve_long_clock_nets {reach_um} {
       if {!$found || abs($x - $from_x) + abs($y - $from_y) <= $reach} continue
       set found -1
       for {set i 0} {$i < [llength $groups]} {incr i} {
-        lassign [lindex $groups $i] group_x group_y
-        if {abs($x - $group_x) + abs($y - $group_y) <= $near} {
+        lassign [lindex $groups $i] group_x group_y members
+        if {[llength $members] < $most && abs($x - $group_x) + abs($y - $group_y) <= $near} {
           set found $i
           break
         }
