@@ -1,7 +1,7 @@
 LEVELS := spf_bank spf_replay spf_top
 SIGNOFF_DIR := build/signoff
 
-.PHONY: all ci cases check-cases fourstate function early scan vt vt-ci signoff signoff-base signoff-final signoff-revision gatesim-figures check-gatesim-figures $(addprefix signoff-,$(LEVELS)) clean
+.PHONY: all ci cases check-cases fourstate fourstate-base fourstate-final compare-pins-base function early scan vt vt-ci signoff signoff-base signoff-final signoff-revision gatesim-figures check-gatesim-figures $(addprefix signoff-,$(LEVELS)) clean
 .DEFAULT_GOAL := all
 
 include flow/flow.mk
@@ -19,9 +19,10 @@ cases:
 check-cases:
 	python3 model/gen_cases.py --check
 
-fourstate:
-	DESIGN=designs/spf_top.json scripts/fourstate.sh
-	DESIGN=designs/spf_top_final.json scripts/fourstate.sh
+fourstate: fourstate-base fourstate-final
+
+fourstate-base fourstate-final: fourstate-%:
+	DESIGN=designs/spf_top$(if $(filter final,$*),_final).json scripts/fourstate.sh
 
 # bench, coverage and mutants on every level of both revisions
 function: $(addprefix function-,$(LEVELS) $(addsuffix _final,$(LEVELS)))
@@ -77,14 +78,18 @@ signoff: signoff-base signoff-final
 signoff-base signoff-final: signoff-%:
 	$(MAKE) REVISION=$* signoff-revision
 
-signoff-revision: signoff-spf_top own-checks
+signoff-revision: signoff-spf_top own-checks handoff-scan fourstate-$(REVISION) $(if $(REVISION_SUFFIX),compare-pins-base)
+
+# the final revision's pins and outlines against the base revision's routed databases, which make signoff builds first
+compare-pins-base:
+	$(MAKE) REVISION=$(REVISION) compare-pins PIN_REFERENCE='build/flow/%/6_final.odb'
 
 signoff-spf_top: signoff-spf_bank signoff-spf_replay
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: backend-%
 	signoff run signoff/$*$(REVISION_SUFFIX).toml
 
-ci: check-cases fourstate function flow-ci vt-ci early base-equivalence check-base-equivalence check-gatesim-figures
+ci: check-cases fourstate function flow-ci vt-ci early base-equivalence check-base-equivalence check-gatesim-figures check-compare-pins
 
 clean:
 	rm -rf build/*

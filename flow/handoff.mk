@@ -106,11 +106,21 @@ pin-tables: $(foreach level,$(FLOW_LEVELS),doc/pins/$(level).rst)
 doc/pins/%.rst: $(FLOW_DIR)/%/6_final.odb $(call sum,scripts/pin_table.py)
 	$(HANDOFF_PYTHON) scripts/pin_table.py $* $< $@
 
-# pins and outline of every level against a reference, by default the level's own routed database. for the final
-# revision, PIN_REFERENCE=build/handoff/base/%/%.odb compares against the base revision's hand-off.
-PIN_REFERENCE ?= $(FLOW_DIR)/%/6_final.odb
+# pins and outline of every level against a reference, such as the base revision's routed databases for the final
+# revision (PIN_REFERENCE=build/flow/%/6_final.odb). a reference left unset, or the database itself, fails.
+PIN_REFERENCE ?=
 
 compare-pins: $(addprefix compare-pins-,$(FLOW_LEVELS))
 
 $(addprefix compare-pins-,$(FLOW_LEVELS)): compare-pins-%: $(FLOW_DIR)/%/6_final.odb $(call sum,scripts/compare_pins.py)
-	$(HANDOFF_PYTHON) scripts/compare_pins.py compare $(subst %,$*,$(PIN_REFERENCE)) $<
+	$(HANDOFF_PYTHON) scripts/compare_pins.py compare "$(subst %,$*,$(PIN_REFERENCE))" $<
+
+# the comparison must fail without a reference and against the database itself
+.PHONY: check-compare-pins
+check-compare-pins:
+	mkdir -p $(SIGNOFF_DIR)
+	! $(HANDOFF_PYTHON) scripts/compare_pins.py compare "" $(FLOW_DIR)/spf_bank/6_final.odb > $(SIGNOFF_DIR)/compare_pins_unset.log 2>&1
+	grep "^PIN COMPARISON FAIL: no reference database given" $(SIGNOFF_DIR)/compare_pins_unset.log
+	! $(HANDOFF_PYTHON) scripts/compare_pins.py compare $(FLOW_DIR)/spf_bank/6_final.odb ./$(FLOW_DIR)/spf_bank/6_final.odb \
+	  > $(SIGNOFF_DIR)/compare_pins_itself.log 2>&1
+	grep "^PIN COMPARISON FAIL: the reference .* is the database under comparison" $(SIGNOFF_DIR)/compare_pins_itself.log

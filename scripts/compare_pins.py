@@ -47,6 +47,10 @@ def describe(pin):
 
 
 def compare(first_path, second_path):
+    if not first_path:
+        raise PinError("no reference database given")
+    if os.path.realpath(first_path) == os.path.realpath(second_path):
+        raise PinError(f"the reference {first_path} is the database under comparison")
     _, first = open_block(first_path)
     _, second = open_block(second_path)
     failures = []
