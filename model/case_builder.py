@@ -34,6 +34,7 @@ OP_REVISIONS = 0x1A
 OP_FEEDBACK_SEND = 0x1B
 OP_FEEDBACK_RESET = 0x1C
 OP_DROP_SHARE = 0x1D
+OP_CORE_RESET_READ = 0x1E
 OP_END = 0xFF
 
 MODE_EXACT = 0
@@ -412,16 +413,19 @@ class Builder:
         last = max(m.issue_free for m in self.models)
         return max(MIN_GAP, last + 40 - self.time)
 
-    def check(self, flags=0, drain=True, allow_drops=(), minimum=0):
+    def check(self, flags=0, drain=True, allow_drops=(), minimum=0, expect=None):
+        # expect gives the blocks of each stream where the models cannot, as after a stall
         if drain:
             self.idle(self.drain_gap())
         self.sync()
         results = self.each(lambda m: m.take_blocks())
         first = results[0]
         for other in results[1:]:
-            if other != first:
+            if expect is None and other != first:
                 raise HazardError("%s: result depends on the model variant at edge %d"
                                   % (self.name, self.time))
+        if expect is not None:
+            first = {stream: [list(words), None] for stream, words in expect.items() if words}
         if allow_drops is True:
             allow_drops = ("log", "index", "gen")
         triggers = self.model.counters["triggers"]

@@ -16,7 +16,7 @@ from case_builder import (Builder, Spec, OP_PF_READY, OP_LATENCY, OP_MODE, OP_AL
                           OP_CORE_RESET_HOLD, OP_CFG_RESET_WRITE, OP_CFG_STALE_READ,
                           OP_CORE_RESET_WRITE, OP_CFG_RESET_PULSE, OP_DUP_WINDOW, OP_READ_EITHER,
                           OP_READ_LIVE, OP_WRITE_IN_RESET, OP_TEST_MODE_RESETS, OP_REVISIONS,
-                          OP_FEEDBACK_RESET, OP_DROP_SHARE, MODE_EXACT,
+                          OP_FEEDBACK_RESET, OP_DROP_SHARE, OP_CORE_RESET_READ, MODE_EXACT,
                           MODE_ALLOWED, MODE_PREFIX, CHECK_DRAIN, COUNT_ACCESSES, COUNT_PREFETCHES,
                           COUNT_FEEDBACK, COUNT_EPOCHS, REG_TIME)
 
@@ -1657,6 +1657,9 @@ def case_logwrap(revision):
     b.counters()
     if revision:
         degree_wrap(b)
+
+    # the own entry one lap back, from a fresh log
+    lap_edges(b)
     return b.end()
 
 
@@ -1685,6 +1688,39 @@ def degree_wrap(b):
     b.write(REG_USEFUL_THRESHOLD, 0)
     b.flush()
     b.check()
+
+
+def lap_repeat(b, between):
+    # R takes position p and triggers again after between others. At 2047 its own append takes
+    # p + 2048 and overwrites p, and a stream allocated anyway would replay S with K's pattern.
+    learned = b.names.spec(2, 9)
+    b.learn([learned])
+    region = b.names.spec(1, 1)
+    b.trigger(region)
+    b.noise(between, gap_every=3)
+    mark = b.events_mark()
+    b.trigger(region)
+    b.idle(29)
+    b.trigger(same_key(b, learned))
+    result = b.check()
+    b.read(0x4C)
+    b.read(0x50)
+    return [event[1] for event in b.model.events[mark:] if event[1] in ("allocate", "cancel")], result
+
+
+def lap_edges(b):
+    b.reset()
+    b.write(REG_AGE_LIMIT, 1)
+    b.write(REG_LOOKAHEAD, 4)
+    events, result = lap_repeat(b, LOG_ENTRIES - 1)
+    assert events == ["allocate", "cancel"] and not result
+    events, result = lap_repeat(b, LOG_ENTRIES - 2)
+    assert events == ["allocate"] and len(blocks_for(result)) == 4
+    events, result = lap_repeat(b, LOG_ENTRIES)
+    assert events == ["allocate", "cancel"] and not result
+    b.flush()
+    b.check()
+    b.counters()
 
 
 def case_stall(revision):
@@ -1763,7 +1799,64 @@ def case_stall(revision):
     assert len(allocations(b, mark)) == 4
     assert all(block_set(seq[1]) <= blocks_for(result) for seq in late)
     b.counters()
+
+    # stream 0 replaced eleven times while the L2 holds off
+    replaced_allocations(b)
     return b.end()
+
+
+# the 32-entry issue queue, the replay's registered pf_ outputs and the top's two-entry skid buffer
+ISSUE_PLACES = 35
+CHAIN_FOOTPRINT = 0x0FFFF000
+
+
+def issued_words(spec, stream, epoch):
+    check = key_check(spec.key)
+    return [prefetch_word(spec.region, o, stream, epoch, check) for o in offsets(spec.footprint)]
+
+
+def replaced_allocations(b):
+    # The L2 holds off while stream 0 is replaced eleven times behind stream 1. The entries of
+    # replaced allocations wait in the staging store past eight allocations, so the epoch of a
+    # staged entry comes round to the newest allocation's again. Of stream 0 only the blocks
+    # that filled the issue path before the first replacement and the newest allocation's leave.
+    b.reset()
+    b.write(REG_AGE_LIMIT, 1)
+    b.write(REG_LOOKAHEAD, 8)
+    chain = []
+    for number in range(160):
+        bank = number % 4
+        pc, offset = b.names.key(bank, offset=b.random.choice(list(range(12)) + [28, 29, 30, 31]))
+        chain.append(Spec(b.names.region(bank), offset, pc, CHAIN_FOOTPRINT | (1 << offset)))
+    b.learn(chain)
+    b.flush()
+    b.check()
+
+    for model in b.models:
+        model.strict = False
+    b.command(OP_PF_READY, arg=0)
+    mark = b.events_mark()
+    b.trigger(chain[0])
+    b.idle(60)
+    b.trigger(chain[10])
+    b.idle(60)
+    b.write(REG_STREAMS, 1)
+    b.write(REG_LOOKAHEAD, 3)
+    for number in range(20, 130, 10):
+        b.trigger(chain[number])
+        b.idle(50)
+    b.command(OP_PF_READY, arg=1)
+    b.idle(400)
+    made = [event[2:] for event in allocations(b, mark)]
+    assert [stream for stream, _ in made] == [0, 1] + [0] * 11
+    assert made[4][1] == made[-1][1]
+    held = [w for spec in chain[1:9] for w in issued_words(spec, 0, made[0][1])]
+    newest = [w for spec in chain[121:124] for w in issued_words(spec, 0, made[-1][1])]
+    following = [w for spec in chain[11:19] for w in issued_words(spec, 1, made[1][1])]
+    b.check(expect={0: held[:ISSUE_PLACES] + newest, 1: following})
+    for model in b.models:
+        model.strict = True
+    b.counters()
 
 
 def case_drops(revision):
@@ -2027,6 +2120,21 @@ def case_core_reset(revision):
     b.counters()
     if revision:
         feedback_resets(b)
+
+    # A core reset falls at each half cycle from the request of a read to past its acknowledge.
+    # The read returns the value from before the reset or the reset value, and the former wherever
+    # cfg_ack rises in the reset.
+    for half_cycles in range(2, 41):
+        b.write(REG_AGE_LIMIT, 0x5A)
+        b.command(OP_CORE_RESET_READ, arg=half_cycles, count=REG_AGE_LIMIT,
+                  data=(CONTROL_RESET[REG_AGE_LIMIT] << 32) | 0x5A)
+        b.time += half_cycles // 2 + 60
+        b.each(lambda m: m.reset(b.time))
+    b.names.clear()
+    b.spare_key = {}
+    b.phase_triggers = 0
+    b.idle(320)
+    b.read(REG_AGE_LIMIT)
     return b.end()
 
 

@@ -13,6 +13,8 @@ BANK_EDGE = 4
 LOG_EDGE = 5
 HIT_EDGE = 7
 OWN_CHECK_DELAY = 3
+# an append and a log read of its position this close are not ordered by the model
+OVERWRITE_SLACK = 4
 WINDOW_ENTRIES = 64
 PATTERN_DELAY = 4
 FIRST_BLOCK_DELAY = 9
@@ -709,6 +711,7 @@ class Model:
             stream.full = True
         self.write_pointer = 0
         self.entry_time = {}
+        self.read_time = {}
         self.appends = []
         self.port = set()
         self.issue_free = time
@@ -826,6 +829,9 @@ class Model:
         for stream in self.streams:
             if stream.valid and position - stream.read >= LOG_ENTRIES:
                 self.end(stream, time + LOG_EDGE, "lapped")
+        overwritten = position - LOG_ENTRIES
+        if self.read_time.pop(overwritten, -LOG_ENTRIES) + OVERWRITE_SLACK >= time + LOG_EDGE:
+            self.hazard("an append overwrites log entry %d as it is read" % overwritten)
         self.memory[position % LOG_ENTRIES] = (position, region, key)
         self.entry_time[position] = time + LOG_EDGE + 1
         self.appends.append(time + LOG_EDGE)
@@ -835,10 +841,10 @@ class Model:
 
     def repeat_trigger(self, time, stored_position, region, miss):
         edge = time + HIT_EDGE
+        # The old position lies 1 to 2048 entries before the trigger's own entry. At 2048 the own
+        # append has overwritten it, so the own-entry check fails on the lap bit.
         pointer = self.write_pointer
-        distance = (pointer - 1 - stored_position) % LOG_ENTRIES
-        if distance > LOG_ENTRIES - 8:
-            self.hazard("repeat trigger with its old position at the edge of the log")
+        distance = (pointer - 2 - stored_position) % LOG_ENTRIES + 1
         old = pointer - 1 - distance
         in_use = min(self.registers[REG_STREAMS], STREAMS)
         enabled = self.registers[REG_CTRL] & 1
@@ -886,6 +892,7 @@ class Model:
         self.recency += 1
         self.counters["allocated"] += 1
         self.events.append((edge, "allocate", chosen.number, chosen.epoch))
+        self.read_time[old] = edge + OWN_CHECK_DELAY
         stored = self.memory[old % LOG_ENTRIES]
         if stored is None:
             self.hazard("own-entry check reads a log entry never written")
@@ -949,6 +956,7 @@ class Model:
         cycle = desired if first else self.port_take(desired)
         stream.next_time = cycle + self.read_interval
         stream.read = position + 1
+        self.read_time[position] = max(cycle, self.read_time.get(position, cycle))
         stored = self.memory[position % LOG_ENTRIES]
         if stored is None:
             self.hazard("stream reads a log entry never written")

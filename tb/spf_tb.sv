@@ -36,6 +36,7 @@ module spf_tb;
   localparam logic [7:0] OP_FEEDBACK_SEND = 8'h1B;
   localparam logic [7:0] OP_FEEDBACK_RESET = 8'h1C;
   localparam logic [7:0] OP_DROP_SHARE = 8'h1D;
+  localparam logic [7:0] OP_CORE_RESET_READ = 8'h1E;
   localparam logic [7:0] OP_END = 8'hFF;
 
   localparam int MODE_EXACT = 0;
@@ -481,6 +482,18 @@ module spf_tb;
 
   bit cfg_busy = 1'b0;
 
+  // the port captures the read data at the edge at which cfg_ack rises. a read acknowledged while
+  // rst_n is low was performed before the reset, so it must return the value from before the
+  // reset, which only the task that crossed the reset knows.
+  logic rst_n_at_cfg_edge = 1'b1;
+  bit before_reset_known = 1'b0;
+  logic [31:0] before_reset_value = '0;
+  int reads_across_reset = 0;
+  int reads_in_reset = 0;
+
+  always @(posedge cfg_clk)
+    rst_n_at_cfg_edge <= rst_n;
+
   task automatic cfg_wait_idle();
     while (cfg_busy)
       @(negedge cfg_clk);
@@ -512,6 +525,15 @@ module spf_tb;
       end
     end
     result = cfg_rdata;
+    if (!write && rst_n_at_cfg_edge === 1'b0) begin
+      reads_in_reset++;
+      if (!before_reset_known)
+        fail($sformatf("read of %h acknowledged in a core reset, with no earlier value to compare",
+                       address));
+      else if (result !== before_reset_value)
+        fail($sformatf("read of %h acknowledged in a core reset gave %h, not %h from before it",
+                       address, result, before_reset_value));
+    end
     cfg_req = 1'b0;
     waited = 0;
     while (cfg_ack !== 1'b0) begin
@@ -706,6 +728,41 @@ module spf_tb;
     cfg_busy = 1'b0;
     if (!done)
       fail("register write across a core reset did not complete");
+    step();
+  endtask
+
+  // rst_n falls the given number of half cycles after the read request, and the core acknowledge
+  // crosses to the port before, during or after it
+  task automatic core_reset_read(input logic [15:0] address, input logic [31:0] earlier_value,
+                                 input logic [31:0] reset_value, input int half_cycles);
+    logic [31:0] result;
+    bit done;
+    quiet();
+    cfg_wait_idle();
+    cfg_busy = 1'b1;
+    before_reset_known = 1'b1;
+    before_reset_value = earlier_value;
+    fork
+      cfg_access(1'b0, address, '0, result, done);
+      begin
+        @(posedge cfg_req);
+        repeat (half_cycles)
+          @(clk);
+        assert_resets(1'b1, 1'b0);
+        repeat (20)
+          @(negedge clk);
+        release_resets(1'b1, 1'b0);
+      end
+    join
+    before_reset_known = 1'b0;
+    cfg_busy = 1'b0;
+    reads_across_reset++;
+    if (!done)
+      fail($sformatf("read of %h across a core reset at half cycle %0d did not complete", address,
+                     half_cycles));
+    else if (result !== earlier_value && result !== reset_value)
+      fail($sformatf("read of %h across a core reset at half cycle %0d gave %h, not %h or %h",
+                     address, half_cycles, result, earlier_value, reset_value));
     step();
   endtask
 
@@ -1155,6 +1212,7 @@ module spf_tb;
         OP_RESET: do_reset(arg, count);
         OP_CORE_RESET_HOLD: core_reset_hold(count, data, arg);
         OP_CORE_RESET_WRITE: core_reset_write(count[15:0], data[31:0], arg);
+        OP_CORE_RESET_READ: core_reset_read(count[15:0], data[31:0], data[63:32], arg);
         OP_CFG_RESET_WRITE: cfg_reset_write(count[15:0], data[31:0], arg);
         OP_CFG_STALE_READ: cfg_stale_read(count[15:0], data[47:32], data[31:0], arg);
         OP_TEST_MODE_RESETS: test_mode_resets(arg, count[15:0], data[31:0]);
@@ -1252,6 +1310,12 @@ module spf_tb;
     run_commands();
     repeat (4)
       step();
+    if (reads_across_reset > 0) begin
+      $display("%0d reads across a core reset, %0d of them acknowledged in the reset",
+               reads_across_reset, reads_in_reset);
+      if (reads_in_reset == 0)
+        fail("no read across a core reset was acknowledged in the reset");
+    end
     if (errors == 0)
       $display("BENCH PASS");
     else
