@@ -7,8 +7,9 @@ Each row gives the failing case, its severity, the fix in the specification or
 the reason for none, and the test or run that covers it. Rows R1 to R16 come
 from the first review, S1 to S5 from the second, and T1 to T10 from a review of
 the final revision's specification, made by reading only the requirements and
-the specification. Every bench run named in rows R1 to S5 passes on the base
-revision's RTL (run ``function-3``). T1 is fixed in the RTL of both revisions.
+the specification. Every base-revision bench run named in rows R1 to S5
+passes on the base revision's RTL (run ``function-3``). T1 is fixed in the RTL
+of both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +34,10 @@ revision's RTL (run ``function-3``). T1 is fixed in the RTL of both revisions.
        reused, so unused-block feedback is lost and confidence only rises.
      - The tag carries stream, epoch and key check. The pattern entry is found
        through the region's index entry (final revision).
-     - Final revision, not built yet. Planned bench case: feedback 5,000 cycles
-       after issue lowers the pattern's confidence and masks it.
+     - Final revision, built to GDS at every level, with its sign-off runs in
+       the run records. Bench run ``directed`` of the final revision: unused
+       feedback 5,000 cycles after issue lowers the pattern's confidence until
+       it is masked. It passes on RTL in run ``function-4``.
    * - R3
      - serious
      - A generation write and a pattern read reach one bank's single-port
@@ -46,7 +49,8 @@ revision's RTL (run ``function-3``). T1 is fixed in the RTL of both revisions.
        row, both outcomes allowed) and ``memories`` (forwarding into reads at
        every distance), against the model, passing on RTL in run
        ``function-3`` and on the netlists of every level in runs ``signoff-2``
-       and ``top-1``. The feedback race is a final-revision case, not run yet.
+       and ``top-1``. The feedback race is in the final revision's bench run
+       ``sweep``, passing on RTL in run ``function-4``.
    * - R4
      - serious
      - Two triggers to one bank a few cycles apart put a position write and an
@@ -110,7 +114,7 @@ revision's RTL (run ``function-3``). T1 is fixed in the RTL of both revisions.
      - serious
      - The 17-cycle table had no counting rule and no room for the own-entry
        check, a second read of the single-port log.
-     - Latency is counted in edges, 16 in the table. The check reads at edge 9
+     - Latency is counted in edges, 16 in the table. The check reads at edge 10
        and cancels without adding a stage.
      - Bench figure ``trigger_latency`` (run ``latency``, which fails above 17
        cycles): 16 on RTL in run ``function-3``. On the base revision's
@@ -211,7 +215,11 @@ revision's RTL (run ``function-3``). T1 is fixed in the RTL of both revisions.
        the block, in place of two epoch bits. A confidence update is made only
        when the check matches the key in the index entry, and is otherwise
        dropped and counted.
-     - Final revision, not built yet. The tag format ships in the base
+     - Final revision, built to GDS at every level, with its sign-off runs in
+       the run records. Bench run ``directed`` of the final revision: after a
+       demand trigger rewrites the region's index entry with a key of another
+       key check, records fail the lookup, are counted and move no pattern. It
+       passes on RTL in run ``function-4``. The tag format ships in the base
        revision and is checked by every bench run that compares ``pf_data``,
        on RTL in run ``function-3`` and on the netlists of every level in runs
        ``signoff-2`` and ``top-1``.
@@ -221,8 +229,10 @@ revision's RTL (run ``function-3``). T1 is fixed in the RTL of both revisions.
        feedback and stays masked even when it is accurate again.
      - A generation write that finds its key stored with an equal footprint
        raises the confidence by one.
-     - Final revision, not built yet. Planned bench case: a masked pattern
-       recovers after repeated equal generations.
+     - Final revision, built to GDS at every level, with its sign-off runs in
+       the run records. Bench run ``directed`` of the final revision: a
+       pattern taken to confidence 0 recovers through an equal generation and
+       keeps 0 after an unequal one. It passes on RTL in run ``function-4``.
    * - S3
      - serious
      - The plan did not say what a stream does at its lookahead limit. Staying
@@ -273,10 +283,13 @@ revision's RTL (run ``function-3``). T1 is fixed in the RTL of both revisions.
        ``cfg_ack`` needs no gate, because it rises only on the core's
        acknowledge. Specification, Clocks, resets and modes, and interface
        specification, Resets.
-     - Planned: bench case ``core_reset`` on both revisions, with ``rst_n``
-       falling between edges while ``acc_valid`` and ``fb_valid`` are offered
-       and ``pf_valid`` is high, and no transfer allowed at any edge with
-       ``rst_n`` low.
+     - Bench run ``core_reset`` of both revisions: ``rst_n`` falls 0.01 ns
+       before an edge while ``acc_valid`` and ``fb_valid`` are offered and
+       ``pf_valid`` is high, and in the final revision again with a feedback
+       record held through the reset. Every bench run of both revisions
+       requires the three outputs to be low at the ``clk`` edges, rising and
+       falling, at which ``rst_n`` is low outside test mode. They pass on RTL
+       in run ``function-4``.
    * - T2
      - serious
      - A bank serves one confidence update per five cycles, but feedback
@@ -292,10 +305,12 @@ revision's RTL (run ``function-3``). T1 is fixed in the RTL of both revisions.
        queue, and the sustained run records ``CONF_DROPS`` against
        ``FEEDBACK``. Specification, Confidence updates in the bank and Service
        rate, and interface specification, Drop counter.
-     - Planned: final-revision bench case ``feedback_burst`` (32 mixed
-       records give eight updates and end at confidence 2, and bursts of one,
-       two and three interleaved regions drop nothing at the queue), and the
-       ``workload`` run on the final revision.
+     - Bench run ``drops`` of the final revision: 32 alternating records of
+       one region make eight updates that end at confidence 2 with no drop,
+       and bursts of one, two and three interleaved regions of one bank drop
+       nothing. It passes on RTL in run ``function-4``. The final revision's
+       bench run ``workload`` prints ``CONF_DROPS`` against ``FEEDBACK`` as
+       the figure ``conf_drop_pct``, 3.04 in that run.
    * - T3
      - serious
      - Row 0xA2 holds two valid keys. A confidence write to way 0 followed by
@@ -306,9 +321,10 @@ revision's RTL (run ``function-3``). T1 is fixed in the RTL of both revisions.
        write leaves it unchanged. Specification, Pattern table and Confidence
        updates in the bank, and a new row under Collisions in the final
        revision.
-     - Planned: final-revision bench case ``feedback_ways`` on the row 0xA2
-       case, with both thresholds at 0 against the base revision's
-       prefetches.
+     - Bench run ``directed`` of the final revision: a confidence write to
+       way 0 of a row whose way 1 was written last leaves the third key to
+       replace way 0. The case uses a fresh row of bank 3, because row 0xA2 was
+       in use. It passes on RTL in run ``function-4``.
    * - T4
      - serious
      - A closing was placed at bank edge 4 in the specification and its
@@ -320,9 +336,12 @@ revision's RTL (run ``function-3``). T1 is fixed in the RTL of both revisions.
        evict, so at most one generation write is queued per edge. Both
        documents use these edges. Specification, Active-region table, and
        interface specification, Collisions.
-     - Planned: final-revision bench case ``feedback_closing`` (the race ends
-       at 3 and the pattern is issued), and consecutive closings and an
-       eviction in the cycle after a closing in the bench case ``regions``.
+     - Bench run ``sweep`` of the final revision: an unused record at edge F
+       meets the generation write of a closing of the same key by an access
+       from F - 3 to F + 5, at confidence 3 and threshold 3. The pattern ends
+       at 2 and is masked up to F + 1, and at 3 and is issued later. It
+       passes on RTL in run ``function-4``. The race is run with closings
+       only, not with evictions.
    * - T5
      - serious
      - With ``STREAMS`` at 0 a repeat trigger could still replace the least
@@ -332,9 +351,10 @@ revision's RTL (run ``function-3``). T1 is fixed in the RTL of both revisions.
        streams are taken only below ``STREAMS``. Streams at or above a lowered
        value run on until they end and are never replaced. Specification,
        Streams, and interface specification, Register map and Collisions.
-     - Planned: bench case ``streams_config`` on both revisions, with a
-       repeat trigger at ``STREAMS`` 0 and a lowering from 8 to 2 with
-       streams 5 to 7 active.
+     - Bench run ``directed`` of both revisions: ``STREAMS`` is lowered from
+       8 to 2 with all streams active and stream 5 the least recently used. A
+       new stream replaces stream 0, and stream 5 reads on when a trigger
+       extends it. It passes on RTL in run ``function-4``.
    * - T6
      - minor
      - A core reset clears the epochs, so a pre-reset record for stream 3 in
@@ -346,9 +366,10 @@ revision's RTL (run ``function-3``). T1 is fixed in the RTL of both revisions.
        allocation and the confidence of a pattern rewritten after the reset.
        Specification, Limits of the tag, and interface specification, Resets
        in the final revision.
-     - Planned: final-revision bench case ``feedback_reset``, with used
-       records for a pre-reset block of stream 3, epoch 1 after one
-       allocation.
+     - Bench run ``core_reset`` of the final revision: a record for a block
+       that stream 3 issued in epoch 1 before the reset takes the first
+       stream 3 after the reset to full degree. It passes on RTL in run
+       ``function-4``.
    * - T7
      - minor
      - The walk was not tied to the rise of ``fb_ready``, so a record taken
@@ -358,9 +379,10 @@ revision's RTL (run ``function-3``). T1 is fixed in the RTL of both revisions.
        accesses taken at the first 251 edges at which the ports are ready
        reach the banks during the walk. Specification, Initialization walk,
        and interface specification, Resets.
-     - Planned: bench case ``feedback_reset``, with a record offered at every
-       edge after the reset and ``CONF_DROPS`` read against records from the
-       252nd edge on.
+     - Bench run ``core_reset`` of the final revision: a record is offered
+       through a reset and taken at each of the next 262 edges. The first 251
+       are discarded, the rest make five updates that fail their lookup, and
+       ``FEEDBACK`` reads 262. It passes on RTL in run ``function-4``.
    * - T8
      - minor
      - The register access section bounded the effect of a write at three
@@ -371,8 +393,11 @@ revision's RTL (run ``function-3``). T1 is fixed in the RTL of both revisions.
        value up to the edge W at which the write takes effect and the new
        value from W+3 on, and the final collision row refers to it. Interface
        specification, Register access.
-     - Planned: final-revision bench case ``threshold_write``, with pattern
-       responses and log reads around writes of both thresholds.
+     - In part. In bench runs ``directed``, ``sweep`` and ``drops`` of the
+       final revision, every threshold write is followed by replays that take
+       the new value. They pass on RTL in run ``function-4``. No case places
+       a pattern response or a log read in edges W to W + 3, because the bench
+       cannot place W, so the bound itself is not covered.
    * - T9
      - minor
      - Pointer comparisons were not stated as modular. At reduced degree with
@@ -381,8 +406,12 @@ revision's RTL (run ``function-3``). T1 is fixed in the RTL of both revisions.
      - Every log pointer comparison is modulo 4096, X at most Y when Y - X
        modulo 4096 is 0 to 2047. Specification, Streams and Useful count and
        degree, and a row under Collisions in the final revision.
-     - Planned: final-revision bench case ``degree_wrap``, a reduced-degree
-       stream whose reads cross position 2047 to 0.
+     - Bench run ``logwrap`` of the final revision: a stream at reduced
+       degree with a lookahead of 2 and its trigger at pointer 4093 waits at
+       R = 4095, whose R + 1 wraps, and reads across position 2047 to 0 as two
+       extensions arrive. It passes on RTL in run ``function-4``. Only the
+       wrap of R + L - 1 is covered. No case reaches a limit that has wrapped
+       while R + L - 1 has not.
    * - T10
      - minor
      - A generation write can wait four or more cycles behind pattern reads
@@ -391,5 +420,6 @@ revision's RTL (run ``function-3``). T1 is fixed in the RTL of both revisions.
      - The order is free from the edge at which the write is queued to the
        edge at which it is written, with the queueing edges given for an
        eviction and a closing. Interface specification, Collisions.
-     - Planned: bench case ``memories`` with pattern reads in every cycle
-       that hold a generation write in its queue past three cycles.
+     - Bench run ``memories`` of both revisions: its forwarding case makes
+       pattern reads on consecutive cycles while a generation write waits in
+       its queue. It passes on RTL in run ``function-4``.

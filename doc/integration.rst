@@ -332,7 +332,8 @@ be released in either order.
    power-up contents do not matter.
 #. After ``cfg_rst_n`` rises, ``cfg_ack`` stays low for at least four
    ``cfg_clk`` cycles. A request made while the core is still in reset is
-   acknowledged after the core leaves reset.
+   performed and acknowledged after the core leaves reset. A read that the
+   core performed before a core reset returns the value read before it, whole.
 #. Control registers return to their reset values with every core reset, so
    the registers are written after the last core reset.
 

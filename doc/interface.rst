@@ -323,12 +323,17 @@ be reset alone.
        acknowledge from before the reset has fallen. Then a new request is
        served normally.
    * - ``cfg_req`` during a core reset
-     - The access is performed and acknowledged after the core leaves reset.
-   * - core reset during a write
-     - The write may or may not be performed again after the reset. Both
-       outcomes are allowed. ``cfg_ack`` may rise during the core reset for a
-       write that the core performed just before it. No register has a read
-       side effect, so a repeated access is harmless.
+     - No request is performed while the core is in reset. A request still
+       waiting for the core at the reset is performed after the reset, so a
+       read returns the reset value and a write takes effect after it.
+   * - core reset after the core raised its acknowledge
+     - The access was performed before the reset and is not performed again.
+       A read returns the value read before the reset, whole, and the reset
+       returns a written register to its reset value. ``cfg_ack`` rises for
+       the access as usual, during the reset or after it. The acknowledge
+       stands through the reset until the port drops its request. Whether an
+       access near the reset is performed before or after it is free, and
+       both outcomes are allowed.
 
 Collisions
 ----------
@@ -377,8 +382,11 @@ Where requests meet on one address or resource, the outcome is as follows.
      - No stream is allocated. Each such stream reads one entry further.
    * - a repeat trigger with every stream below ``STREAMS`` in use
      - The stream below ``STREAMS`` that was allocated or extended least
-       recently is replaced. Its blocks not yet in the issue queue are
-       discarded.
+       recently is replaced. Streams extended by the same trigger keep their
+       earlier order among themselves. The replaced stream's blocks not yet in
+       the issue queue are discarded. Up to 35 of its blocks that are already
+       in the issue queue, its output register or the top's skid buffer are
+       still issued.
    * - ``STREAMS`` lowered below an active stream
      - The stream runs on. It keeps reading and issuing, is extended by repeat
        triggers in its window and ends only as any stream ends, but it is
@@ -389,7 +397,10 @@ Where requests meet on one address or resource, the outcome is as follows.
        trigger inside an active stream's window still extends that stream.
    * - a repeat trigger whose old log entry was overwritten
      - The stream is cancelled before it issues anything, and
-       ``STREAMS_CANCELLED`` counts it.
+       ``STREAMS_CANCELLED`` counts it. This includes a repeat trigger exactly
+       2,048 triggers after its region's previous one, whose own append
+       overwrote that entry. A stream replaced before its check completes is
+       not counted.
    * - the same block predicted by two streams
      - Each stream issues it. Requests for one block are not merged.
    * - ``pf_ready`` low

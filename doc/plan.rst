@@ -94,8 +94,7 @@ base revision, where its inputs are unread and its outputs are tied low.
 RTL freeze
 ----------
 
-The base revision's RTL is frozen at commit f88f2f0 (rtl/ is unchanged since).
-The first full pass to GDS called for no RTL change. The outlines are fixed
+The base revision's RTL was frozen at commit f88f2f0. The outlines were fixed
 with it and serve both revisions.
 
 .. list-table::
@@ -114,8 +113,35 @@ with it and serve both revisions.
      - 316.8 x 321.6
      - (partitions, log memories and the top's own cells)
 
-A later RTL change needs a reason from a report, the review table or a failing
-test, and is listed with it in the run records.
+After the freeze the RTL changed for review finding T1 (ports taking records
+during a core reset) at commit 7cf6129, and the final revision's logic was
+added in the same modules under the revision package. Three repairs then
+changed the RTL of both revisions. Each has a testbench case that fails
+without it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault repaired
+     - modules
+     - failing case
+   * - Staged entries of a replaced allocation were issued once the stream's
+       epoch came round again.
+     - ``spf_replay_expander``, ``spf_replay_staging``,
+       ``spf_replay_streams``, ``spf_replay``
+     - ``stall``
+   * - A repeat trigger exactly one lap after its region's previous trigger
+       was not cancelled.
+     - ``spf_replay_streams``
+     - ``logwrap``
+   * - A register read whose acknowledge was in flight at a core reset could
+       return a torn word.
+     - ``spf_top_registers``
+     - ``core_reset``
+
+The base revision's equivalence reference is the repaired base RTL (the check
+``make base-equivalence``). A later RTL change needs a reason from a report,
+the review table or a failing test, and is listed with it in the run records.
 
 Data formats
 ------------
@@ -475,12 +501,16 @@ own-entry check state and its place in the replacement order. Log pointers are
 write pointer ``W`` (``log_rd_wptr``) is the position that the next append takes.
 
 A repeat trigger (``hit_valid``) carries the old position p of the region's
-previous trigger. The replay extends p to 12 bits with the lap that makes
-``W - p`` fall in 1 to 2048. The window of an active stream runs from its start
-minus one (the trigger's own entry) to its limit. For each repeat trigger:
+previous trigger. The replay extends p to 12 bits with the lap that places p
+1 to 2048 entries before the trigger's own entry, which is at W - 1. An old
+position equal to the trigger's own position is then the entry that the
+trigger's own append overwrote a lap earlier, and it fails the own-entry check
+on its lap bit. The window of an active stream runs from its start minus one
+(the trigger's own entry) to its limit. For each repeat trigger:
 
 #. Every active stream whose window holds p advances its limit by one and
-   becomes the most recently used stream. No stream is allocated. A window
+   becomes the most recently used stream. Streams extended by the same trigger
+   keep their earlier order among themselves. No stream is allocated. A window
    holds at most 64 entries, so once the stream's own-entry check has passed,
    an advance of a 64-entry window moves its lower end up by one as well.
 #. Otherwise, if the trigger missed in the L2 and allocation is enabled, a
@@ -528,6 +558,9 @@ An index entry can point at a position that has since been overwritten. The
 replay therefore reads position p of each new stream and compares the stored
 region and lap bit with the trigger's region and p's lap. On a mismatch the
 stream ends before any of its blocks is issued, and the cancel is counted.
+Without contention a failing check ends its stream at edge 12, so a repeat
+trigger sampled up to four edges later still extends it. Each cycle in which a
+first read or an older check takes the log port delays the check by one.
 
 Pattern reads and staging
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -547,10 +580,21 @@ Expander and issue queue
 The expander takes staged entries in order and emits one block address per
 cycle, lowest offset first, into a 32-entry issue queue. A staged entry whose
 stream has its own-entry check pending is held until the check completes. The
-queue drives the partition's ``pf_`` port, and a register stage in the top
-drives the block's ``pf_valid`` and ``pf_data``. When the L2 holds ``pf_ready``
-low, the queue fills, the expander stops, the staging store fills and the
-streams stop reading. Nothing is dropped in the replay.
+expander counts each stream's entries from the staging store's input to the
+entry in hand, and at each allocation of the stream marks all of them stale. The
+store keeps entries in order, so the stale ones are the stream's oldest, and the
+expander drops an entry while its stream is inactive or has stale entries. A
+response in flight is judged by its epoch at the staging store's input. This is
+safe because at most six allocations of a stream can occur in a response's
+flight (the edge-8 entry register, the pattern read and the five-cycle
+response), fewer than the eight that bring the 3-bit epoch round. The queue
+drives the partition's ``pf_`` port from an output register, and a two-entry
+skid buffer in the top drives the block's ``pf_valid`` and ``pf_data``. Up to 35
+blocks can therefore stand between the expander and the port: 32 in the queue,
+one in its output register and two in the skid buffer. These are the blocks of a
+replaced or ended stream that can still be issued. When the L2 holds
+``pf_ready`` low, the queue fills, the expander stops, the staging store fills
+and the streams stop reading. Nothing is dropped in the replay.
 
 Top
 ---
@@ -873,10 +917,8 @@ request is taken when the core performs it and raises its acknowledge level,
 which the core cannot do while it is in reset, and ``cfg_ack`` rises only on
 that level. An acknowledge that is still high between the fall of ``cfg_rst_n``
 and the next ``cfg_clk`` edge answers an access performed before the reset.
-The return synchronizer can also raise ``cfg_ack`` during a core reset for an
-access that the core performed just before it. The reset then clears
-that write, and whether it is performed again is given under Resets in the
-interface specification.
+An acknowledge that the core raised before a core reset answers an access
+performed before that reset (see Register-port handshake).
 
 Register-port handshake
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -895,8 +937,15 @@ After every access, and after a reset of the register-port domain, the request
 level is held low for four ``cfg_clk`` cycles and then until the synchronized
 core acknowledge is low. Only then is a request accepted, so an acknowledge
 left from an earlier access or from before the reset cannot answer a new
-request. ``cfg_ack`` falls only after ``cfg_req`` has fallen, so a write whose
-acknowledge is pending is not lost when the core is reset under it.
+request. ``cfg_ack`` falls only after ``cfg_req`` has fallen.
+
+An acknowledge level that the core raised before a core reset stays high
+through the reset until the request level falls, and the read data is kept as
+it was read. Such an access is not performed again. ``cfg_ack`` rises for it
+as usual, during the reset or after it, and a read returns the value read
+before the reset, whole. A request that the core has not performed when it is
+reset waits and is performed after the reset. The outcomes at the port are
+given under Resets in the interface specification.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -1042,8 +1091,9 @@ The final revision adds accuracy throttling to the base revision. The L2's
 feedback on each prefetched block moves a 2-bit confidence in the pattern entry
 that produced the block. A bank masks a pattern whose confidence is below a
 register threshold, and a stream whose prefetches are seldom used reads only
-one log entry ahead. The final revision is not built yet. Its rules are fixed
-now because the prefetch tag and every port they use ship with the base
+one log entry ahead. The final revision is built to GDS at every level in the
+outlines of the base revision, and its sign-off runs are in the run records.
+The prefetch tag and every port that its rules use ship with the base
 revision. What is seen at the ports and registers, with the outcome of each
 collision, is given under Final revision in the interface specification.
 
@@ -1383,9 +1433,8 @@ lists the same one. A level is built as the final revision by naming
 rtl/spf_rev_final_pkg.sv in place of rtl/spf_rev_base_pkg.sv, with no other
 change to the file list. ``ID`` reads ``ID_VALUE``. The final revision's logic
 is elaborated only when ``FINAL_REVISION`` is 1. With 0, every level must
-elaborate to the logic of the frozen base revision, so that the base
-revision's databases rebuild from any later checkout. An equivalence check
-with the frozen RTL shows this.
+elaborate to the base revision's logic, as the equivalence check given under
+RTL freeze shows.
 
 .. list-table:: The final revision's ports and fields in each revision
    :header-rows: 1
