@@ -26,7 +26,7 @@ flat-timing: $(CHECKS_TOP) $(CHECKS_VIEWS) $(call sum,scripts/flat_timing.tcl co
 	    cat $(CHECKS_DIR)/flat/$${mode}_$$corner.log; \
 	  done; \
 	done; \
-	grep -h "setup WNS" $(CHECKS_DIR)/flat/*_SS.log $(CHECKS_DIR)/flat/*_FF.log; \
+	grep -h "setup WNS\|^reset path" $(CHECKS_DIR)/flat/*_SS.log $(CHECKS_DIR)/flat/*_FF.log; \
 	exit $$status
 
 # starting and routed utilization of the partitions
@@ -55,8 +55,8 @@ final-floorplan-%: $(FLOW_DIR)/%/6_final.odb $(call sum,scripts/check_floorplan.
 final-vt-%: $(FLOW_DIR)/%/6_final.odb $(call sum,scripts/check_vt.tcl)
 	LEVEL=$* FLOW_OUT=$(FLOW_DIR)/$* CHECKPOINT=6_final $(CHECKS_OPENROAD) scripts/check_vt.tcl
 
-# each check must fail on a bad input: the top's parasitics missing, a tightened utilization ceiling and a
-# tightened skew limit
+# each check must fail on a bad input: the top's parasitics missing, a reset path limit of 1 ps, a tightened
+# utilization ceiling and a tightened skew limit
 check-own-checks: $(CHECKS_TOP) $(CHECKS_VIEWS) $(foreach partition,$(FLOW_PARTITIONS),$(FLOW_DIR)/$(partition)/2_3_pdn.odb $(FLOW_DIR)/$(partition)/6_final.odb)
 	rm -rf $(CHECKS_DIR)/bad
 	mkdir -p $(CHECKS_DIR)/bad/timing/flat $(CHECKS_DIR)/bad/clocks/flat
@@ -64,6 +64,11 @@ check-own-checks: $(CHECKS_TOP) $(CHECKS_VIEWS) $(foreach partition,$(FLOW_PARTI
 	! FLOW_DIR=$(FLOW_DIR) CHECKS_DIR=$(CHECKS_DIR)/bad/timing CORNER=SS MODE=func $(CHECKS_STA) scripts/flat_timing.tcl \
 	  > $(CHECKS_DIR)/bad/flat_timing.log 2>&1
 	grep "^FAIL .*/spf_top.spef is missing" $(CHECKS_DIR)/bad/flat_timing.log
+	mkdir -p $(CHECKS_DIR)/bad/reset/flat
+	cp $(CHECKS_TOP) $(CHECKS_DIR)/bad/reset/flat/
+	! RESET_PATH_LIMIT=1 FLOW_DIR=$(FLOW_DIR) CHECKS_DIR=$(CHECKS_DIR)/bad/reset CORNER=SS MODE=func $(CHECKS_STA) scripts/flat_timing.tcl \
+	  > $(CHECKS_DIR)/bad/reset_path.log 2>&1
+	grep "^FAIL rst_n to acc_ready takes .* above 1.0 ps" $(CHECKS_DIR)/bad/reset_path.log
 	! UTILIZATION_CEILING=45 $(CHECKS_ENV) $(CHECKS_OPENROAD) scripts/check_utilization.tcl > $(CHECKS_DIR)/bad/utilization.log 2>&1
 	grep "^FAIL spf_bank starts at .* above 45.0%" $(CHECKS_DIR)/bad/utilization.log
 	cp $(CHECKS_TOP) $(CHECKS_DIR)/bad/clocks/flat/

@@ -157,6 +157,32 @@ require {$hold_wns >= 0} [format "hold slack %.1f ps in %s mode at %s" $hold_wns
 report_checks -path_delay max -format full_clock_expanded -digits 1 > $report
 report_checks -path_delay min -format full_clock_expanded -digits 1 >> $report
 
+# reset pin to the core handshake outputs, through the clear of the core reset synchronizer's second stage. sta
+# times no path through a preset or clear arc unless asked to, so the arcs are enabled for this report alone.
+if {$mode eq "func"} {
+  set reset_limit [expr {[info exists ::env(RESET_PATH_LIMIT)] ? $::env(RESET_PATH_LIMIT) : 1000.0}]
+  set second_stage [get_cells -quiet -filter "ref_name =~ *DFF*" u_core_reset.second_stage*]
+  require {[llength $second_stage] == 1} "[llength $second_stage] flops match u_core_reset.second_stage*, one expected"
+  set sta_preset_clear_arcs_enabled 1
+  foreach output {acc_ready fb_ready pf_valid} {
+    foreach side {max min} {
+      set paths [find_timing_paths -from [get_ports rst_n] -through [get_pins -of_objects $second_stage -filter "direction == output"] \
+        -to [get_ports $output] -path_delay $side]
+      require {[llength $paths] == 1} "no $side path from rst_n through the core reset synchronizer to $output"
+      if {[llength $paths] != 1} continue
+      set points [get_property [lindex $paths 0] points]
+      set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+      puts [format "reset path %s %s rst_n to %s: %.1f ps, slack %.1f ps against the port budgets" \
+        $corner $side $output $delay [get_property [lindex $paths 0] slack]]
+      require {$delay <= $reset_limit} [format "rst_n to %s takes %.1f ps (%s) at %s, above %.1f ps" \
+        $output $delay $side $corner $reset_limit]
+      report_checks -from [get_ports rst_n] -through [get_pins -of_objects $second_stage -filter "direction == output"] \
+        -to [get_ports $output] -path_delay $side -format full -digits 1 >> $report
+    }
+  }
+  set sta_preset_clear_arcs_enabled 0
+}
+
 # worst path across each partition boundary: the leaf pins on the far side of every data pin, where a path has
 # already crossed
 puts [format "%-9s %-4s %9s %9s  %-36s %s" boundary dir setup hold "worst setup through" "worst hold through"]
