@@ -86,8 +86,9 @@ compare-pins-base:
 
 signoff-spf_top: signoff-spf_bank signoff-spf_replay
 
+# SIGNOFF_ARGS=--record renews the recorded figures after a change of the design
 $(addprefix signoff-,$(LEVELS)): signoff-%: backend-%
-	signoff run signoff/$*$(REVISION_SUFFIX).toml
+	signoff run signoff/$*$(REVISION_SUFFIX).toml $(SIGNOFF_ARGS)
 
 ci: check-cases fourstate function flow-ci vt-ci early base-equivalence check-base-equivalence check-gatesim-figures check-compare-pins
 
