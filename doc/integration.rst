@@ -12,20 +12,11 @@ in the specification.
 
 The base revision is handed over first. The final revision uses the same
 outline, pins and layers, which the hand-off checks on the routed databases
-(see Hand-off views). Every level of both revisions passed sign-off in run
-``closing-1`` (commit 67d84f0), built by make from an empty build folder; the
-base top was built again from its detailed route in run ``closing-3``
-(commit aa0998d), with its clock balanced across the hierarchy, and passed
-sign-off again. Run ``closing-4`` (commit c88b427) rebuilt the base revision
-and the final partitions from an empty build folder with the same figures,
-and passed sign-off in plain and release runs at those five levels. Run
-``closing-5`` rebuilt both revisions from an empty build folder again: the
-partitions with the same figures (commit ad2cf2e), and the final top with
-its clock balanced across the hierarchy (commit afe6420), which passed
-sign-off. Run ``closing-6`` rewrote the partitions' timing views (earliest
-output arcs, derated input checks; commit 9a50474) and rebuilt both tops on
-them (commit 6e4ff6a): the base top passes sign-off, the final top does not
-(see Open items).
+(see Hand-off views). Every level of both revisions was laid out again in run
+``closing-7``, from an empty build folder, on the RTL with three repairs of
+both revisions (commits 2099fa7, ca7ff1c and 4d3bbf6). Its four partitions
+pass sign-off, and so does the final top. The base top fails sign-off in
+``clocks`` (see Open items).
 
 Figures below name the run that produced them; figures from earlier runs are
 named as such.
@@ -322,8 +313,10 @@ be released in either order.
 #. ``acc_ready``, ``fb_ready`` and ``pf_valid`` fall as soon as ``rst_n``
    falls, before the first ``clk`` edge that clears the logic behind them, so
    no record is taken and no prefetch offered at any edge at which ``rst_n`` is
-   low. The path from the ``rst_n`` pin to these three pins is bounded to one
-   core period.
+   low. The path from the ``rst_n`` pin to these three pins takes less than
+   one core period: at most 770.8 ps at SS and 414.9 ps at FF on the base
+   top, 612.2 ps and 324.9 ps on the final top (run ``closing-7``). Static timing finds it only with preset
+   and clear arcs enabled.
 #. After ``rst_n`` rises, ``acc_ready`` and ``fb_ready`` rise one cycle after
    the core leaves reset, at the third or fourth ``clk`` edge. For the next 256
    cycles each bank clears its tables. Records
@@ -511,16 +504,14 @@ of their 0.75% share, which real memory models may take.
 Open items
 ----------
 
-Every level of both revisions passed sign-off (run ``closing-1``; the base top
-again in runs ``closing-3`` and ``closing-4``, the final top in run ``closing-5``): the base top with setup +86.8 ps and hold +14.5 ps
-(``closing-3``), the final top with +63.5 ps and
-+10.7 ps, port registers within 25.3 ps of the mean at SS, drop 1.37% at
-most (``closing-5``). On the views of commit 9a50474 (run ``closing-6``,
-tops rebuilt at 6e4ff6a) the base top passes with +43.9 ps and +9.8 ps; the
-final top fails ``clocks`` (below). Port registers across the hierarchy are clocked within
-50 ps of each other in both revisions. Flat timing of the whole hierarchy passes in every mode at SS and FF in
-both revisions (setup +33.2 ps and +25.4 ps, hold +5.9 ps and +5.0 ps). These
-misses are open:
+In run ``closing-7`` the four partitions pass sign-off: the base bank with
+setup +25.9 ps and hold +5.6 ps, the base replay +6.1 ps and +5.7 ps, the
+final bank +15.9 ps and +3.7 ps, the final replay +16.7 ps and +4.5 ps. The
+base top has setup +47.0 ps and hold +8.5 ps on the partitions' views, flat
+timing of the whole hierarchy +38.2 ps and +5.9 ps, drop 1.35%. The final
+top passes sign-off with +25.7 ps and +8.4 ps, its port registers within
+38.9 ps of their mean at SS, flat timing +25.4 ps and +5.0 ps, drop 1.37%.
+These misses are open:
 
 .. list-table::
    :header-rows: 1
@@ -528,24 +519,37 @@ misses are open:
    * - item
      - figure
      - run
-   * - final top, sign-off ``clocks``
-     - the top rebuilt on the new views: a long clock leaf at the end of a
-       reach chain of the tree stage (``clock_reach_6_2``, 42 sinks) gives
-       the feedback port's registers a 92.1 ps clock transition at TT (limit 60) and
-       puts them 56.9 ps from the port registers' mean at SS (limit 50).
-       The layout of ``closing-5`` had neither and signed off on the new
-       views as well
-     - ``closing-6``
+   * - base top sign-off ``clocks``
+     - the 96 registers of ``u_prefetch_stage`` behind its two clock gates,
+       which drive ``pf_data``: on the base top up to 77.9 ps after the top's
+       port-register mean at SS (limit 50) and a 68.1 ps clock transition at
+       TT (limit 60), after the routed repair pulled 18 of them onto the
+       output gate's own output. The final top passes
+     - ``closing-7``
+   * - port registers across the hierarchy
+     - the same registers, facing the replay's ``pf_`` outputs: 144 of 1,429
+       pairs over 50 ps at SS and 44 at FF on the base top (100.1 ps at
+       most). On the final top 10 of 1,517 pairs at SS, ``u_bank1``'s
+       ``pat_rsp_footprint`` into the return crossbar, 50.2 to 53.3 ps
+     - ``closing-7``
+   * - pins, final against base
+     - the banks' pins are identical; the replay's (321 differences) and
+       the top's (180) are not, because the base revision's replay and top
+       take their pins from the pin placer, which moved them with the
+       repaired RTL, while the final revision keeps the frozen tables. The
+       pin tables in doc/pins are the frozen ones
+     - ``closing-7``
+   * - replay starting utilization
+     - 52.13% in the base revision (target 50%) and 54.93% in the final one
+       (ceiling 54%) in the frozen outline, from the repaired expander's
+       stale counts. Both routed replays pass sign-off
+     - ``closing-7``
    * - partition views against flat timing
-     - with the views' earliest arcs and derated input checks, hold at FF
-       agrees within 5 ps on all but 13 (base) and 2 (final) of 119
-       interface paths, the views mostly the stricter (at most 6.2 ps less
-       strict, on scan inputs in ``func`` mode). Setup at SS differs on 65
-       and 67 paths: the views are less strict by up to 84.8 ps at a
-       partition output behind a long partition wire (the banks'
-       ``scan_out``), since an output arc takes its driving cell's load
-       dependence without that wire, and by about 11 ps on the replay's
-       input-to-output arcs. Before, hold was up to 96.2 ps (base) and
-       137.5 ps (final) less strict at the replay's ``log_rd_addr``. Flat
-       timing, which passes, stands for these paths
-     - ``closing-4``, ``closing-5``, ``closing-6``
+     - setup at SS differs by more than 5 ps on 64 of 119 interface paths
+       (base) and 69 of 121 (final), the views less strict by up to
+       105.5 ps at the banks' ``scan_out``, since an output arc takes its
+       driving cell's load dependence without the partition's wire. Hold at
+       FF differs on 17 and 14 of 119, the views less strict by at most
+       15.2 and 8.5 ps, on scan inputs in ``func`` mode. Flat timing, which
+       passes, stands for these paths
+     - ``closing-7``

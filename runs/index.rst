@@ -543,6 +543,66 @@ A dash means that the stage was not reached or the figure was not measured.
      - 0
      - 0
      - 1,516
+   * - ``closing-7``
+     - 91badeb
+     - ``spf_bank``
+     - sign-off (SIGNOFF PASS, ``--record``)
+     - +25.9
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 3,082
+   * - ``closing-7``
+     - 91badeb
+     - ``spf_replay``
+     - sign-off (SIGNOFF PASS, ``--record``)
+     - +6.1
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 2,477
+   * - ``closing-7``
+     - 91badeb
+     - ``spf_top``
+     - sign-off (SIGNOFF FAIL: ``clocks``)
+     - +47.0
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 1,318
+   * - ``closing-7``
+     - 91badeb
+     - ``spf_bank`` (final)
+     - sign-off (SIGNOFF PASS, ``--record``)
+     - +15.9
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 3,380
+   * - ``closing-7``
+     - 1aef01d
+     - ``spf_replay`` (final)
+     - sign-off (SIGNOFF PASS, ``--record``)
+     - +16.7
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 2,596
+   * - ``closing-7``
+     - 91badeb
+     - ``spf_top`` (final)
+     - sign-off (SIGNOFF PASS, ``--record`` and plain)
+     - +25.7
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 1,593
 
 Records
 -------
@@ -588,3 +648,4 @@ Records
    closing-4
    closing-5
    closing-6
+   closing-7

@@ -2,18 +2,18 @@ name,figure,value
 spf_bank,bench_accept_rate_pct,100
 spf_bank,bench_drain_cycles,32
 spf_bank,bench_trigger_latency,16
-spf_bank,cell_area_um2,3081.86
+spf_bank,cell_area_um2,3081.92
 spf_bank,core_area_um2,9916.35
 spf_bank,die_area_um2,10378.4
 spf_bank,excepted_endpoints,0
 spf_bank,exceptions,4
-spf_bank,hold_slack_ns,0.00404
+spf_bank,hold_slack_ns,0.005559
 spf_bank,period_ns,1
-spf_bank,power_mw,20.3854
-spf_bank,setup_slack_ns,0.028513
+spf_bank,power_mw,20.3831
+spf_bank,setup_slack_ns,0.025895
 spf_bank,synth_cells,16666
 spf_bank,timed_endpoints,25236
-spf_bank,wire_length_um,117501
+spf_bank,wire_length_um,117492
 spf_bank_final,bench_accept_rate_pct,100
 spf_bank_final,bench_conf_drop_pct,3.04
 spf_bank_final,bench_drain_cycles,32
@@ -33,64 +33,64 @@ spf_bank_final,wire_length_um,131167
 spf_replay,bench_accept_rate_pct,100
 spf_replay,bench_drain_cycles,32
 spf_replay,bench_trigger_latency,16
-spf_replay,cell_area_um2,2340.31
+spf_replay,cell_area_um2,2477.08
 spf_replay,core_area_um2,4508.98
 spf_replay,die_area_um2,4803.73
 spf_replay,excepted_endpoints,0
 spf_replay,exceptions,4
-spf_replay,hold_slack_ns,0.005527
+spf_replay,hold_slack_ns,0.005724
 spf_replay,period_ns,1
-spf_replay,power_mw,16.4128
-spf_replay,setup_slack_ns,0.008111
-spf_replay,synth_cells,12950
-spf_replay,timed_endpoints,18027
-spf_replay,wire_length_um,82374.7
+spf_replay,power_mw,16.7604
+spf_replay,setup_slack_ns,0.006108
+spf_replay,synth_cells,13695
+spf_replay,timed_endpoints,18603
+spf_replay,wire_length_um,83021.6
 spf_replay_final,bench_accept_rate_pct,100
 spf_replay_final,bench_conf_drop_pct,3.04
 spf_replay_final,bench_drain_cycles,32
 spf_replay_final,bench_trigger_latency,16
-spf_replay_final,cell_area_um2,2526.52
+spf_replay_final,cell_area_um2,2596.35
 spf_replay_final,core_area_um2,4508.98
 spf_replay_final,die_area_um2,4803.73
 spf_replay_final,excepted_endpoints,0
 spf_replay_final,exceptions,4
-spf_replay_final,hold_slack_ns,0.005055
+spf_replay_final,hold_slack_ns,0.004461
 spf_replay_final,period_ns,1
-spf_replay_final,power_mw,16.6414
-spf_replay_final,setup_slack_ns,0.009901
-spf_replay_final,synth_cells,14169
-spf_replay_final,timed_endpoints,18561
-spf_replay_final,wire_length_um,92090.8
+spf_replay_final,power_mw,16.8672
+spf_replay_final,setup_slack_ns,0.016682
+spf_replay_final,synth_cells,14767
+spf_replay_final,timed_endpoints,19137
+spf_replay_final,wire_length_um,93819.3
 spf_top,bench_accept_rate_pct,100
 spf_top,bench_drain_cycles,32
 spf_top,bench_trigger_latency,16
-spf_top,cell_area_um2,1328.34
+spf_top,cell_area_um2,1317.87
 spf_top,core_area_um2,100505
 spf_top,die_area_um2,101879
 spf_top,excepted_endpoints,564
 spf_top,exceptions,8
-spf_top,hold_slack_ns,0.009839
+spf_top,hold_slack_ns,0.008484
 spf_top,max_delays_ns,1
 spf_top,period_ns,1
-spf_top,power_mw,117.367
-spf_top,setup_slack_ns,0.043861
-spf_top,synth_cells,5549
+spf_top,power_mw,117.44
+spf_top,setup_slack_ns,0.046979
+spf_top,synth_cells,5661
 spf_top,timed_endpoints,9852
-spf_top,wire_length_um,179379
+spf_top,wire_length_um,176671
 spf_top_final,bench_accept_rate_pct,100
 spf_top_final,bench_conf_drop_pct,3.04
 spf_top_final,bench_drain_cycles,32
 spf_top_final,bench_trigger_latency,16
-spf_top_final,cell_area_um2,1572.48
+spf_top_final,cell_area_um2,1592.97
 spf_top_final,core_area_um2,100505
 spf_top_final,die_area_um2,101879
 spf_top_final,excepted_endpoints,564
 spf_top_final,exceptions,8
-spf_top_final,hold_slack_ns,0.010681
+spf_top_final,hold_slack_ns,0.008371
 spf_top_final,max_delays_ns,1
 spf_top_final,period_ns,1
-spf_top_final,power_mw,119.583
-spf_top_final,setup_slack_ns,0.063498
-spf_top_final,synth_cells,6271
+spf_top_final,power_mw,119.847
+spf_top_final,setup_slack_ns,0.025684
+spf_top_final,synth_cells,6346
 spf_top_final,timed_endpoints,11373
-spf_top_final,wire_length_um,207823
+spf_top_final,wire_length_um,208969
