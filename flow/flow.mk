@@ -59,13 +59,12 @@ FLOW_BLOCKS_spf_top = $(foreach partition,$(FLOW_PARTITIONS),$(addprefix $(FLOW_
 $(FLOW_DIR)/%/2_1_scan.odb: $(FLOW_DIR)/%/1_synth.v $(call sum,flow/scan.tcl) $(FLOW_COMMON) $$(FLOW_BLOCKS_$$*)
 	$(FLOW_ENV) $(OPENROAD_RUN) flow/scan.tcl -log $(@D)/2_1_scan.log
 
-# the final revision takes the base revision's pins at every level from tables frozen from the base floorplans
-# (flow/pins, written by scripts/compare_pins.py export), so that both revisions have the same pins and layers
-ifeq ($(REVISION),final)
+# both revisions take their pins at every level from tables frozen from the base floorplans (flow/pins, written by
+# scripts/compare_pins.py export), so that they have the same pins and layers whatever the pin placer would make of
+# a changed netlist
 FLOW_PIN_TABLE_spf_bank = flow/pins/spf_bank.txt
 FLOW_PIN_TABLE_spf_replay = flow/pins/spf_replay.txt
 FLOW_PIN_TABLE_spf_top = flow/pins/spf_top.txt
-endif
 FLOW_PIN_INPUTS = $(if $(FLOW_PIN_TABLE_$*),$(call sum,$(FLOW_PIN_TABLE_$*) scripts/compare_pins.py))
 
 $(FLOW_DIR)/%/2_2_floorplan.odb: $(FLOW_DIR)/%/2_1_scan.odb $(call sum,flow/floorplan_%.tcl flow/outline.tcl) $(FLOW_COMMON) $$(FLOW_PIN_INPUTS)
