@@ -7,8 +7,15 @@
 # judged them on placement estimates, where the mean stood 31 ps later. before the stage's setup repair, each port
 # register clocked more than the given time after the mean takes its clock from the net that feeds its leaf buffer,
 # up to two levels, when that net's arrival is no more than the same time before the mean, its slew at the leaf
-# buffer is at most 55 ps and one of its loads stands within 15 um of the register; the setup and hold repairs
-# then see the new clocks.
+# buffer is at most 55 ps, one of its loads stands within 15 um of the register and a buffer of the tree drives it;
+# the setup and hold repairs then see the new clocks.
+#
+# clock gates: the net above a gated leaf buffer is the gate's own output. run closing-7 pulled 18 of
+# u_prefetch_stage's pf_data registers onto u_output_gate's ICGx2, which slowed the gate and every register behind
+# it: sign-off read those registers up to 77.9 ps after the mean at SS and a 68.1 ps clock transition at TT. a
+# register stays off a gate's output; where the port registers behind a gate are late, the gate itself takes its
+# clock from the net above its own tree buffer, up to two levels, under the same arrival, slew and distance bounds,
+# judged on the earliest of every register behind it.
 #
 # partition outputs: a partition's output drives the top's wire through its view's output arc. sign-off read
 # 321.1 ps at SS (limit 320) at place2849/A, the top's only load of u_bank3/idx_pos[9], 87 um from the pin
@@ -80,6 +87,115 @@ proc top_port_registers {} {
   return $registers
 }
 
+# a net that a buffer of the clock tree drives, not a clock gate, a port or a register
+proc tree_buffer_net {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]}]
+}
+
+# the clock gate ahead of a register's clock pin through buffers alone, or NULL
+proc clock_gate_of {clock} {
+  set net [$clock getNet]
+  for {set level 0} {$level < 8 && $net ne "NULL"} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getInst]
+    }
+    if {![regexp {^BUF} $master]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return NULL
+}
+
+# the clock pins behind a gate, through buffers and nested gates
+proc gated_clock_pins {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "A" && [regexp {^BUF} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {$pin eq "CLK" && [string match ICG* $master]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {$pin eq "CLK"} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+# the late port registers behind a clock gate take the gate up the tree, up to two levels, where the earliest
+# register behind it stays within the limit before the mean
+proc pull_late_clock_gates {registers mean limit} {
+  set gates [dict create]
+  dict for {name clock} $registers {
+    if {[catch {slow_arrival [sta_pin $clock]} time] || $time - $mean <= $limit} continue
+    set gate [clock_gate_of $clock]
+    if {$gate ne "NULL"} {
+      dict lappend gates [$gate getName] $clock
+    }
+  }
+  set pulled 0
+  dict for {gate_name late} $gates {
+    set gate [[ord::get_db_block] findInst $gate_name]
+    set behind [gated_clock_pins $gate]
+    set levels 0
+    for {set level 0} {$level < 2} {incr level} {
+      set latest -1e9
+      foreach clock $late {
+        set latest [expr {max($latest, [slow_arrival [sta_pin $clock]])}]
+      }
+      if {$latest - $mean <= $limit} break
+      set earliest 1e9
+      foreach clock $behind {
+        if {![catch {slow_arrival [sta_pin $clock]} time]} {
+          set earliest [expr {min($earliest, $time)}]
+        }
+      }
+      set input [$gate findITerm CLK]
+      set leaf [[$input getNet] getFirstOutput]
+      if {$leaf eq "NULL" || ![regexp {^BUF} [[[$leaf getInst] getMaster] getName]]} break
+      set leaf_input [[$leaf getInst] findITerm A]
+      set above [$leaf_input getNet]
+      set gain [expr {[slow_arrival [sta_pin $input]] - [slow_arrival [sta_pin $leaf_input]]}]
+      set slew [get_property [sta_pin $leaf_input] slew_max]
+      lassign [$gate getLocation] x y
+      set near 0
+      foreach load [$above getITerms] {
+        lassign [[$load getInst] getLocation] load_x load_y
+        if {abs($load_x - $x) + abs($load_y - $y) <= [ord::microns_to_dbu 15.0]} {
+          set near 1
+        }
+      }
+      if {![tree_buffer_net $above] || $earliest - $gain < $mean - $limit || $slew > 55.0 || !$near} {
+        puts [format "eco: gate %s stays, its %d late port registers up to %+.1f ps: ahead of %s the earliest of its %d registers would be at %+.1f ps, %.1f ps of slew, %s" \
+          $gate_name [llength $late] [expr {$latest - $mean}] [[$leaf getInst] getName] [llength $behind] \
+          [expr {$earliest - $gain - $mean}] $slew [expr {$near ? "a load near" : "no load within 15 um"}]]
+        break
+      }
+      set was [$input getNet]
+      $input connect $above
+      remove_unloaded_clock_buffers $was
+      incr levels
+      puts [format "eco: gate %s, its %d late port registers up to %+.1f ps, now fed %d level(s) up, about %.1f ps earlier" \
+        $gate_name [llength $late] [expr {$latest - $mean}] $levels $gain]
+    }
+    if {$levels} {
+      incr pulled
+    }
+  }
+  puts "eco: $pulled clock gates of late port registers fed from higher in the tree"
+}
+
 proc pull_late_port_registers {limit} {
   global block
   # the functional mode's constraints, since the test modes' case analysis cuts the data paths from the ports
@@ -89,6 +205,7 @@ proc pull_late_port_registers {limit} {
   set registers [top_port_registers]
   set swapped 0
   puts [format "eco: %d port registers, mean clock arrival %.1f ps at SS" [dict size $registers] $mean]
+  pull_late_clock_gates $registers $mean $limit
   set moved 0
   dict for {name clock} $registers {
     # registers of cfg_clk have no arrival of clk
@@ -101,6 +218,11 @@ proc pull_late_port_registers {limit} {
       if {$leaf eq "NULL" || ![regexp {^BUF} [[[$leaf getInst] getMaster] getName]]} break
       set input [[$leaf getInst] findITerm A]
       set above [$input getNet]
+      if {![tree_buffer_net $above]} {
+        puts [format "eco: %s at %+.1f ps stays: the net ahead of %s is no tree buffer's output" $name \
+          [expr {$time - $mean}] [[$leaf getInst] getName]]
+        break
+      }
       set now [slow_arrival [sta_pin $input]]
       set slew [get_property [sta_pin $input] slew_max]
       lassign [[$clock getInst] getLocation] x y
