@@ -33,18 +33,18 @@ spf_bank_final,wire_length_um,131167
 spf_replay,bench_accept_rate_pct,100
 spf_replay,bench_drain_cycles,32
 spf_replay,bench_trigger_latency,16
-spf_replay,cell_area_um2,2477.08
+spf_replay,cell_area_um2,2451.69
 spf_replay,core_area_um2,4508.98
 spf_replay,die_area_um2,4803.73
 spf_replay,excepted_endpoints,0
 spf_replay,exceptions,4
-spf_replay,hold_slack_ns,0.005724
+spf_replay,hold_slack_ns,0.008549
 spf_replay,period_ns,1
-spf_replay,power_mw,16.7604
-spf_replay,setup_slack_ns,0.006108
+spf_replay,power_mw,16.7536
+spf_replay,setup_slack_ns,0.007319
 spf_replay,synth_cells,13695
 spf_replay,timed_endpoints,18603
-spf_replay,wire_length_um,83021.6
+spf_replay,wire_length_um,83294.8
 spf_replay_final,bench_accept_rate_pct,100
 spf_replay_final,bench_conf_drop_pct,3.04
 spf_replay_final,bench_drain_cycles,32
@@ -64,19 +64,19 @@ spf_replay_final,wire_length_um,93819.3
 spf_top,bench_accept_rate_pct,100
 spf_top,bench_drain_cycles,32
 spf_top,bench_trigger_latency,16
-spf_top,cell_area_um2,1317.87
+spf_top,cell_area_um2,1376.38
 spf_top,core_area_um2,100505
 spf_top,die_area_um2,101879
 spf_top,excepted_endpoints,564
 spf_top,exceptions,8
-spf_top,hold_slack_ns,0.008484
+spf_top,hold_slack_ns,0.010787
 spf_top,max_delays_ns,1
 spf_top,period_ns,1
-spf_top,power_mw,117.44
-spf_top,setup_slack_ns,0.046979
+spf_top,power_mw,117.599
+spf_top,setup_slack_ns,0.05451
 spf_top,synth_cells,5661
 spf_top,timed_endpoints,9852
-spf_top,wire_length_um,176671
+spf_top,wire_length_um,179984
 spf_top_final,bench_accept_rate_pct,100
 spf_top_final,bench_conf_drop_pct,3.04
 spf_top_final,bench_drain_cycles,32
