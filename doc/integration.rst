@@ -12,11 +12,12 @@ in the specification.
 
 The base revision is handed over first. The final revision uses the same
 outline, pins and layers, which the hand-off checks on the routed databases
-(see Hand-off views). Every level of both revisions was laid out again in run
+(see Hand-off views). Every level of both revisions was laid out in run
 ``closing-7``, from an empty build folder, on the RTL with three repairs of
-both revisions (commits 2099fa7, ca7ff1c and 4d3bbf6). Its four partitions
-pass sign-off, and so does the final top. The base top fails sign-off in
-``clocks`` (see Open items).
+both revisions (commits 2099fa7, ca7ff1c and 4d3bbf6). Run ``closing-8`` laid
+out the base revision's levels again on the frozen pin tables, and both tops'
+routed repairs again. Every level of both revisions passes sign-off; the
+misses of the project's own checks are listed under Open items.
 
 Figures below name the run that produced them; figures from earlier runs are
 named as such.
@@ -314,8 +315,8 @@ be released in either order.
    falls, before the first ``clk`` edge that clears the logic behind them, so
    no record is taken and no prefetch offered at any edge at which ``rst_n`` is
    low. The path from the ``rst_n`` pin to these three pins takes less than
-   one core period: at most 770.8 ps at SS and 414.9 ps at FF on the base
-   top, 612.2 ps and 324.9 ps on the final top (run ``closing-7``). Static timing finds it only with preset
+   one core period: at most 584.7 ps at SS and 320.5 ps at FF on the base
+   top, 612.2 ps and 324.9 ps on the final top (run ``closing-8``). Static timing finds it only with preset
    and clear arcs enabled.
 #. After ``rst_n`` rises, ``acc_ready`` and ``fb_ready`` rise one cycle after
    the core leaves reset, at the third or fourth ``clk`` edge. For the next 256
@@ -504,14 +505,16 @@ of their 0.75% share, which real memory models may take.
 Open items
 ----------
 
-In run ``closing-7`` the four partitions pass sign-off: the base bank with
-setup +25.9 ps and hold +5.6 ps, the base replay +6.1 ps and +5.7 ps, the
-final bank +15.9 ps and +3.7 ps, the final replay +16.7 ps and +4.5 ps. The
-base top has setup +47.0 ps and hold +8.5 ps on the partitions' views, flat
-timing of the whole hierarchy +38.2 ps and +5.9 ps, drop 1.35%. The final
-top passes sign-off with +25.7 ps and +8.4 ps, its port registers within
-38.9 ps of their mean at SS, flat timing +25.4 ps and +5.0 ps, drop 1.37%.
-These misses are open:
+Every level passes sign-off. The base bank has setup +25.9 ps and hold
++5.6 ps, the base replay +7.3 ps and +8.5 ps (run ``closing-8``). The final
+bank has +15.9 ps and +3.7 ps, the final replay +16.7 ps and +4.5 ps (run
+``closing-7``). The base top has setup +54.5 ps and hold +10.8 ps on the
+partitions' views. Its port registers stand within 31.6 ps of their mean at
+SS. Flat timing of the whole hierarchy gives +34.3 ps and +5.9 ps, and the
+drop is 1.35%. The final top has +25.7 ps and +8.4 ps, its port registers
+within 38.9 ps of their mean at SS. Flat timing gives +25.4 ps and
++5.0 ps, and the drop is 1.37% (run ``closing-8``). The pins and layers of
+the two revisions are identical at every level. These misses are open:
 
 .. list-table::
    :header-rows: 1
@@ -519,37 +522,23 @@ These misses are open:
    * - item
      - figure
      - run
-   * - base top sign-off ``clocks``
-     - the 96 registers of ``u_prefetch_stage`` behind its two clock gates,
-       which drive ``pf_data``: on the base top up to 77.9 ps after the top's
-       port-register mean at SS (limit 50) and a 68.1 ps clock transition at
-       TT (limit 60), after the routed repair pulled 18 of them onto the
-       output gate's own output. The final top passes
-     - ``closing-7``
    * - port registers across the hierarchy
-     - the same registers, facing the replay's ``pf_`` outputs: 144 of 1,429
-       pairs over 50 ps at SS and 44 at FF on the base top (100.1 ps at
-       most). On the final top 10 of 1,517 pairs at SS, ``u_bank1``'s
-       ``pat_rsp_footprint`` into the return crossbar, 50.2 to 53.3 ps
-     - ``closing-7``
-   * - pins, final against base
-     - the banks' pins are identical; the replay's (321 differences) and
-       the top's (180) are not, because the base revision's replay and top
-       take their pins from the pin placer, which moved them with the
-       repaired RTL, while the final revision keeps the frozen tables. The
-       pin tables in doc/pins are the frozen ones
-     - ``closing-7``
+     - on the final top 10 of 1,517 pairs over 50 ps at SS, ``u_bank1``'s
+       ``pat_rsp_footprint`` into the return crossbar, 50.2 to 53.3 ps; none
+       at FF. The base top passes (widest pair 40.9 ps)
+     - ``closing-8``
    * - replay starting utilization
      - 52.13% in the base revision (target 50%) and 54.93% in the final one
        (ceiling 54%) in the frozen outline, from the repaired expander's
        stale counts. Both routed replays pass sign-off
-     - ``closing-7``
+     - ``closing-8``
    * - partition views against flat timing
-     - setup at SS differs by more than 5 ps on 64 of 119 interface paths
-       (base) and 69 of 121 (final), the views less strict by up to
-       105.5 ps at the banks' ``scan_out``, since an output arc takes its
+     - setup at SS differs by more than 5 ps on 69 of 101 interface paths
+       (base) and 69 of 121 (final), the views less strict by up to 84.7
+       and 94.9 ps at the banks' ``scan_out``, since an output arc takes its
        driving cell's load dependence without the partition's wire. Hold at
-       FF differs on 17 and 14 of 119, the views less strict by at most
-       15.2 and 8.5 ps, on scan inputs in ``func`` mode. Flat timing, which
-       passes, stands for these paths
-     - ``closing-7``
+       FF differs on 2 of 100 (base, the views stricter by 17.0 ps at
+       ``u_bank0``'s ``scan_out``) and 14 of 119 (final, the views less
+       strict by at most 8.5 ps, on scan inputs in ``func`` mode). Flat
+       timing, which passes, stands for these paths
+     - ``closing-8``

@@ -603,6 +603,46 @@ A dash means that the stage was not reached or the figure was not measured.
      - 0
      - 0
      - 1,593
+   * - ``closing-8``
+     - 9c1a3dd
+     - ``spf_bank``
+     - sign-off (SIGNOFF PASS, ``--record``)
+     - +25.9
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 3,082
+   * - ``closing-8``
+     - 9c1a3dd
+     - ``spf_replay``
+     - sign-off (SIGNOFF PASS, ``--record``)
+     - +7.3
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 2,452
+   * - ``closing-8``
+     - d8e7188
+     - ``spf_top``
+     - sign-off (SIGNOFF PASS, ``--record``)
+     - +54.5
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 1,376
+   * - ``closing-8``
+     - d8e7188
+     - ``spf_top`` (final)
+     - sign-off (SIGNOFF PASS, plain)
+     - +25.7
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 1,593
 
 Records
 -------
@@ -649,3 +689,4 @@ Records
    closing-5
    closing-6
    closing-7
+   closing-8

@@ -23,11 +23,15 @@ and three repairs of both revisions (commits 2099fa7, ca7ff1c and 4d3bbf6).
 
 ## Targets and results
 
-Every level of both revisions was laid out again in run closing-7 from an
-empty build folder, on the RTL with the three repairs. The figures below come
-from that run: the partitions and the base top at commit 91badeb for the flow
-(the final replay's routed repair from commit 1aef01d on), the final top
-likewise, and the checks at d058386. Earlier figures are in the run records.
+Every level of both revisions was laid out in run closing-7 from an empty
+build folder, on the RTL with the three repairs (flow at commit 91badeb, the
+final replay's routed repair at 1aef01d, the checks at d058386). Run closing-8
+then laid out the base revision's levels again on the frozen pin tables
+(commit 9c1a3dd) and both tops' routed repairs again (commit d8e7188), and
+ran sign-off and the checks again. The final revision's partitions were not
+laid out again, since none of their sources changed. The figures below come
+from closing-8 where that run made them, and from closing-7 otherwise.
+Earlier figures are in the run records.
 Memory timing, power and drop rest on the kit's typical-only abstract memory
 models and are estimates.
 
@@ -39,29 +43,29 @@ models and are estimates.
 | line and branch coverage, every level | 90% | 100% lines and branches at every level of both revisions | closing-7 | 4874a66 |
 | mutants caught, all / control | 85% / 70% (sign-off's bars) | base bank 28 of 30 / 20 of 20, replay 29 / 20, top 29 / 19; final bank 28 / 20, replay 29 / 18, top 29 / 18 (sign-off runs of closing-7; survivors below) | closing-7 | 4874a66 |
 | bench cases of the three repairs | fail before the repair, pass after it | `stall`, `logwrap` and `core_reset` fail at 49f485b and pass at 4874a66, both revisions | closing-7 | 4874a66 |
-| scan shift through every chain of the routed netlists, flop order checked against the handed-over definition | 24 chains | SCAN PASS at every level of both revisions (base top 20,135 flops, final top 21,483 flops) | closing-7 | d058386 |
-| four-state run, no unknown control output after reset | pass | FOURSTATE PASS, both revisions | closing-7 | d058386 |
-| starting utilization, base, frozen outlines | bank 49%, replay 50% | bank 48.77%; replay 52.13%, missed (the repairs' stale counts) | closing-7 | 91badeb |
+| scan shift through every chain of the routed netlists, flop order checked against the handed-over definition | 24 chains | SCAN PASS at every level of both revisions (base top 20,135 flops, final top 21,483 flops) | closing-8 | d8e7188 |
+| four-state run, no unknown control output after reset | pass | FOURSTATE PASS, both revisions | closing-8 | d8e7188 |
+| starting utilization, base, frozen outlines | bank 49%, replay 50% | bank 48.77%; replay 52.13%, missed (the repairs' stale counts) | closing-8 | 9c1a3dd |
 | starting utilization, final revision, same outlines | at most 53%, 54% | bank 51.18%; replay 54.93%, missed | closing-7 | 91badeb |
-| SLVT share per level, routed | at most 28% | base 1.26%, 1.96%, 0.56%; final 1.03%, 1.19%, 0.70% | closing-7 | 91badeb |
-| every level signed off, both revisions | SIGNOFF PASS | PASS at the four partitions (28 checks each, figures renewed with `--record`) and at the final top (30 checks); the base top fails `clocks` (below) | closing-7 | 91badeb, 1aef01d |
-| setup at SS / hold at FF, partitions | not negative | base bank +25.9 / +5.6 ps, replay +6.1 / +5.7 ps; final bank +15.9 / +3.7 ps, replay +16.7 / +4.5 ps | closing-7 | 91badeb, 1aef01d |
+| SLVT share per level, routed | at most 28% | base 1.26%, 1.43%, 0.61%; final 1.03%, 1.19%, 0.70% | closing-8 | d8e7188 |
+| every level signed off, both revisions | SIGNOFF PASS | PASS at every level: the base bank, replay and top (28, 28 and 29 checks, `--record`) in closing-8, the final top (30 checks) in closing-8, the final bank and replay (28 checks each) in closing-7 | closing-8, closing-7 | d8e7188, 1aef01d |
+| setup at SS / hold at FF, partitions | not negative | base bank +25.9 / +5.6 ps, replay +7.3 / +8.5 ps (closing-8); final bank +15.9 / +3.7 ps, replay +16.7 / +4.5 ps (closing-7) | closing-8, closing-7 | 9c1a3dd, 1aef01d |
 | static IR drop inside a partition (estimate) | at most 0.75% | 0.49% base bank and replay, 0.47% and 0.49% final | closing-7 | 91badeb |
-| DRC and LVS, every level | clean | clean at every level | closing-7 | 91badeb |
-| pins, final against base, routed databases | identical | bank identical (319 pins and the outline); replay (321 differences) and top (180) differ, missed: the base revision's replay and top take their pins from the pin placer, and those moved with the repaired RTL, while the final revision takes the tables frozen from the earlier base floorplans (flow/pins) | closing-7 | d058386 |
-| top sign-off | SIGNOFF PASS | base: FAIL in `clocks` alone, setup +47.0 ps, hold +8.5 ps; final: SIGNOFF PASS, 30 checks, setup +25.7 ps, hold +8.4 ps (plain run after its `--record` run) | closing-7 | 91badeb |
-| static IR drop at the top (estimate) | at most 2.25% | base 1.35%, final 1.37% | closing-7 | 91badeb |
-| top's own port registers against their mean | within 50 ps | base fails: 77.9 / 57.3 ps at SS / TT (31 of 124 port registers over, u_prefetch_stage); final passes: 38.9 / 27.6 / 21.6 ps at SS / TT / FF | closing-7 | 91badeb |
-| clock transition at the registers, TT | at most 60 ps | base fails: 68.1 ps (17 pins of u_prefetch_stage); final passes: 27.1 ps | closing-7 | 91badeb |
-| flat timing, whole hierarchy, every mode | not negative | base setup +38.2 ps, hold +5.9 ps; final final setup +25.4 ps, hold +5.0 ps | closing-7 | d058386 |
-| reset pin to acc_ready, fb_ready and pf_valid | less than one core period | base 770.8 ps at SS, 414.9 ps at FF; final final 612.2 ps at SS, 324.9 ps at FF | closing-7 | d058386 |
-| port registers across levels | pairs within 50 ps | base fails: 144 of 1,429 checks at SS and 44 of 1,364 at FF, all in the replay's `pf` output group (100.1 ps, the same late registers of u_prefetch_stage); final final fails 10 of 1,517 at SS (u_bank1's `pat_rsp_footprint` into u_crossbar_return, 50.2 to 53.3 ps) and none at FF | closing-7 | d058386 |
-| interface paths, views against flat | within 5 ps | fails: setup at SS differs by more than 5 ps on 64 of 119 paths (base) and 69 of 121 (final), the views less strict by up to 105.5 ps at the banks' `scan_out`; hold at FF on 17 and 14 of 119, the views less strict by at most 15.2 and 8.5 ps, on scan inputs in `func` mode | closing-7 | d058386 |
+| DRC and LVS, every level | clean | clean at every level (base levels and both tops in closing-8, final partitions in closing-7) | closing-8, closing-7 | d8e7188, 1aef01d |
+| pins, final against base, routed databases | identical | identical at every level: bank 319 pins, replay 349, top 306, and the outlines (`make compare-pins-base`) | closing-8 | d8e7188 |
+| top sign-off | SIGNOFF PASS | base: SIGNOFF PASS, 29 checks (`--record`), setup +54.5 ps, hold +10.8 ps; final: SIGNOFF PASS, 30 checks, setup +25.7 ps, hold +8.4 ps | closing-8 | d8e7188 |
+| static IR drop at the top (estimate) | at most 2.25% | base 1.35%, final 1.37% | closing-8 | d8e7188 |
+| top's own port registers against their mean | within 50 ps | base 31.6 / 24.7 / 20.6 ps at SS / TT / FF; final 38.9 / 27.6 / 21.6 ps | closing-8 | d8e7188 |
+| clock transition at the registers, TT | at most 60 ps | base 23.3 ps, final 27.1 ps | closing-8 | d8e7188 |
+| flat timing, whole hierarchy, every mode | not negative | base setup +34.3 ps, hold +5.9 ps; final setup +25.4 ps, hold +5.0 ps | closing-8 | d8e7188 |
+| reset pin to acc_ready, fb_ready and pf_valid | less than one core period | base 584.7 ps at SS, 320.5 ps at FF; final 612.2 ps at SS, 324.9 ps at FF | closing-8 | d8e7188 |
+| port registers across levels | pairs within 50 ps | base passes (0 of 1,333 at SS and FF, widest 40.9 ps); final fails 10 of 1,517 at SS (u_bank1's `pat_rsp_footprint` into u_crossbar_return, 50.2 to 53.3 ps) and none at FF | closing-8 | d8e7188 |
+| interface paths, views against flat | within 5 ps | fails: setup at SS differs by more than 5 ps on 69 of 101 paths (base) and 69 of 121 (final), the views less strict by up to 84.7 and 94.9 ps at the banks' `scan_out`; hold at FF on 2 of 100 (base, the views stricter by 17.0 ps at u_bank0's `scan_out`) and 14 of 119 (final, the views less strict by at most 8.5 ps, on scan inputs in `func` mode) | closing-8 | d8e7188 |
 | cells per level (synthesized, base) | bank 20,000, replay 20,000, top 10,000 planned | 16,666, 13,695, 5,661 | closing-7 | 91badeb |
 
 ## Status
 
-Figures in this section come from run closing-7 unless another run is named.
+Figures in this section come from run closing-8 unless another run is named.
 
 Closed:
 
@@ -81,64 +85,55 @@ Closed:
   bench, passing at every level on both revisions, with coverage and mutants
   in CI. The cases `stall`, `logwrap` and `core_reset` each fail at 49f485b
   on one of the repaired faults.
-- Every partition of both revisions and the final top laid out from an empty
-  build folder and SIGNOFF PASS, with DRC, LVS and routing clean; the base
-  top's layout is DRC, LVS and routing clean too.
+- Every level of both revisions laid out and SIGNOFF PASS, with DRC, LVS and
+  routing clean: the base revision's levels and both tops' routed repairs in
+  closing-8, the final revision's partitions in closing-7. The base top's
+  clocks pass: its port registers stand 31.6 ps from their mean at SS, and
+  its clock transition is 23.3 ps at TT. The top's routed repair no longer
+  pulls a register onto a clock gate's output, which in closing-7 had left
+  the prefetch stage's registers 77.9 ps late.
+- Pins and layers are identical between the revisions at every level,
+  compared on the routed databases (`make compare-pins-base`). Both
+  revisions take every level's pins from tables frozen from the base
+  floorplans (flow/pins).
 - `make signoff` runs, for each revision, the sign-off command on every level,
   the own checks (flat timing with the reset pin's path to the handshake
   outputs, utilization, port clocks, floorplan and SLVT share), the scan shift
   of the routed netlists through every chain, the four-state run, and for the
   final revision the comparison of its pins with the base revision's routed
   databases; an unset pin reference fails (`make check-compare-pins`, in CI).
-  In run closing-7 these steps were run as their own make targets, the
-  partitions' and tops' sign-off runs by hand in the order that memory allows,
-  not as one `make signoff` call. The scan shift and the four-state runs pass
-  in both revisions; the pin comparison fails (Open).
+  In runs closing-7 and closing-8 these steps were run as their own make
+  targets, not as one `make signoff` call. The partitions' and tops'
+  sign-off runs were started by hand in the order that memory allows. The
+  scan shift, the four-state runs and the pin comparison pass in both
+  revisions.
 - Hand-off: `make handoff` collects every level's database, GDS, LEF,
   Liberty at SS, TT and FF, netlist, SPEF, SDC per mode and scan chain
   definition; pin order tables are generated from the routed databases.
 - One flow for both revisions: `make REVISION=final` builds the final
-  revision into build/flow_final in the outlines frozen at RTL freeze, and
-  every level of the final revision takes the base revision's pins from
-  tables frozen from the base floorplans (flow/pins).
+  revision into build/flow_final in the outlines frozen at RTL freeze.
 
-Open (the first four in signoff/pending, with the views below):
+Open (in signoff/pending):
 
-- The base top fails sign-off in `clocks`, and the port-clock check across
-  the hierarchy fails on the same registers. The 96 registers of
-  u_prefetch_stage, which drive `pf_data` and face the replay's `pf_`
-  outputs, sit behind two clock gates, and the routed repair's port-register
-  step pulled 18 of the output gate's registers from its leaf buffer onto
-  the gate's own output (ICGx2). That left the gate slow, so that the
-  registers still on the buffer came out up to 77.9 ps after the top's
-  port-register mean at SS (limit 50) and the gate's own loads saw a 68.1 ps
-  clock transition at TT (limit 60). The step needs a bound on what it pulls
-  onto a clock gate; not tried, since it redoes both tops' routed repairs.
-  The final top's tree balanced the same gates otherwise and passes. Its
-  port-clock check across the hierarchy misses by 3.3 ps on 10 of 1,517
-  pairs at SS (u_bank1's `pat_rsp_footprint`).
-- Pins, final against base: the banks' are identical, the replay's (321
-  differences) and the top's (180) are not. The base revision's floorplans
-  place the replay's and the top's pins with the pin placer, whose result
-  moved with the repaired RTL, while the final revision takes the tables
-  frozen from the earlier base floorplans (flow/pins). The base revision's
-  replay and top have to take the same tables, which needs both laid out
-  again; not done. doc/pins, written from the earlier base floorplans, holds
-  the frozen pins, which the final revision keeps.
+- The final top's port-register check across the hierarchy misses by 3.3 ps
+  on 10 of 1,517 pairs at SS (u_bank1's `pat_rsp_footprint` into the return
+  crossbar, up to 53.3 ps against 50). The base top passes the check.
 - The replay's starting utilization, in its frozen outline: 52.13% in the
   base revision (target 50%) and 54.93% in the final revision (ceiling 54%).
   The repaired expander's stale counts (96 flops with their adders) take the
-  difference; the routed replays pass sign-off (60.0% and 62.6% routed).
+  difference; the routed replays pass sign-off (59.4% and 62.6% routed).
 - The partitions' views still differ from flat timing on the interface paths
-  by more than 5 ps: setup at SS on 64 of 119 paths (base) and 69 of 121
-  (final), the views less strict by up to 105.5 ps at partition outputs behind
-  a long partition wire (the banks' `scan_out`: an output arc has the driving
-  cell's load dependence, without that wire); hold at FF on 17 and 14 of 119
-  paths, the views less strict by at most 15.2 and 8.5 ps on scan inputs in
-  `func` mode, where the views hold no case analysis. Flat timing, which
-  passes, stands for those paths.
-- Release 1.0 is not named: the base top's sign-off and the pin comparison fail. No release run
-  (`signoff run --release`) was made in closing-7.
+  by more than 5 ps. Setup at SS differs on 69 of 101 paths (base) and 69 of
+  121 (final). The views are less strict by up to 84.7 and 94.9 ps at
+  partition outputs behind a long partition wire, the banks' `scan_out`: an
+  output arc has the driving cell's load dependence, without that wire. Hold
+  at FF differs on 2 of 100 paths in the base revision, where the views are
+  stricter by 17.0 ps at u_bank0's `scan_out`. In the final revision it
+  differs on 14 of 119 paths, the views less strict by at most 8.5 ps on
+  scan inputs in `func` mode, where the views hold no case analysis. Flat
+  timing, which passes, stands for those paths.
+- Release 1.0 is not named while the misses above stay open. No release
+  run (`signoff run --release`) has been made.
 - The partitions repair by threshold swaps alone where the router's second
   pass would stall: the bank in both revisions and, since run closing-7, the
   final replay, whose one hold buffer left a scan enable pin without an access
@@ -146,7 +141,7 @@ Open (the first four in signoff/pending, with the views below):
 
 Known weaknesses: the final bank's hold of +3.7 ps and the final replay's
 +4.5 ps at FF leave little against the 4 to 6 ps by which flat timing can
-read a block's hold worse; the base replay's setup is +6.1 ps; the drop
+read a block's hold worse; the base replay's setup is +7.3 ps; the drop
 figures rest on typical-only memory models; the base equivalence proof takes
 the clock gates and memories as black boxes and compares only their pins; a
 swapped pair of flops is missed by the scan check with a chance of 1 in 2^32
@@ -156,7 +151,10 @@ change of the read data during a reset that ends before the port captures;
 the reference model has no `pf_ready` stall, so the `stall` case writes the
 replaced stream's blocks from the rules; the reset pin's path to the
 handshake outputs is timed by the project's flat timing, not by the sign-off
-run. Mutants that survive the bench, each to get a better test: a stuck bit
+run; make redoes a stage when a source's content changes but not when only a
+rule's recipe in the makefiles does, so run closing-8 started the base
+partitions' floorplans by hand (`make -W`) after the pin tables were given to
+the base revision. Mutants that survive the bench, each to get a better test: a stuck bit
 of the allocation order (replay, both revisions), which changes only the
 order of two pending own-entry checks; the way choice when way 1 is invalid
 and an inverted bit of the walk's row counter (bank, both revisions); the
