@@ -88,6 +88,19 @@ thread counts were used (6 for a partition, 12 for a top, 2 for the checks).
   for both revisions, with ``compare-pins-base`` for the final one.
 - The CI test (``.ci/run`` on a clean clone, empty HOME) at 78699f4: passed
   in 8 min 56 s.
+- Then ``make -j2 -k signoff`` as one call at 76d4c6d, with plain sign-off
+  runs (no ``--record``), which took 60 minutes. The results:
+
+  - SIGNOFF PASS at all six configurations: 29 checks at each partition and
+    30 at each top, the recorded figures compared;
+  - the four-state runs and the pin comparison pass;
+  - the own checks give the figures above, and fail only on the misses
+    listed below (the replay's starting utilization in the utilization and
+    floorplan checks of both revisions, and the final top's port-register
+    pairs);
+  - make redid no layout, and did not repeat the scan shift of the routed
+    netlists, which was up to date from the run above;
+  - make exits with an error because of those misses.
 
 The final revision's partitions were not laid out again, since none of
 their sources changed. Their sign-off runs of ``closing-7`` stand for them.

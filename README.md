@@ -102,11 +102,12 @@ Closed:
   of the routed netlists through every chain, the four-state run, and for the
   final revision the comparison of its pins with the base revision's routed
   databases; an unset pin reference fails (`make check-compare-pins`, in CI).
-  In runs closing-7 and closing-8 these steps were run as their own make
-  targets, not as one `make signoff` call. The partitions' and tops'
-  sign-off runs were started by hand in the order that memory allows. The
-  scan shift, the four-state runs and the pin comparison pass in both
-  revisions.
+  Run closing-8 called `make -j2 -k signoff` once, on the built layouts at
+  commit 76d4c6d. All six sign-off runs gave SIGNOFF PASS: 29 checks at each
+  partition and 30 at each top. The four-state runs and the pin comparison
+  pass. The scan shift of the routed netlists passes and was up to date from
+  the run before. make ends with an error on the own checks' misses listed
+  below.
 - Hand-off: `make handoff` collects every level's database, GDS, LEF,
   Liberty at SS, TT and FF, netlist, SPEF, SDC per mode and scan chain
   definition; pin order tables are generated from the routed databases.
