@@ -48,7 +48,7 @@ models and are estimates.
 | starting utilization, base, frozen outlines | bank 49%, replay 50% | bank 48.77%; replay 52.13%, missed (the repairs' stale counts) | closing-8 | 9c1a3dd |
 | starting utilization, final revision, same outlines | at most 53%, 54% | bank 51.18%; replay 54.93%, missed | closing-7 | 91badeb |
 | SLVT share per level, routed | at most 28% | base 1.26%, 1.43%, 0.61%; final 1.03%, 1.19%, 0.70% | closing-8 | d8e7188 |
-| every level signed off, both revisions | SIGNOFF PASS | PASS at every level: the base bank, replay and top (28, 28 and 29 checks, `--record`) in closing-8, the final top (30 checks) in closing-8, the final bank and replay (28 checks each) in closing-7 | closing-8, closing-7 | d8e7188, 1aef01d |
+| every level signed off, both revisions | SIGNOFF PASS | PASS at every level of both revisions in one `make signoff` call, with plain runs (29 checks at each partition, 30 at each top) | closing-8 | 76d4c6d |
 | setup at SS / hold at FF, partitions | not negative | base bank +25.9 / +5.6 ps, replay +7.3 / +8.5 ps (closing-8); final bank +15.9 / +3.7 ps, replay +16.7 / +4.5 ps (closing-7) | closing-8, closing-7 | 9c1a3dd, 1aef01d |
 | static IR drop inside a partition (estimate) | at most 0.75% | 0.49% base bank and replay, 0.47% and 0.49% final | closing-7 | 91badeb |
 | DRC and LVS, every level | clean | clean at every level (base levels and both tops in closing-8, final partitions in closing-7) | closing-8, closing-7 | d8e7188, 1aef01d |
