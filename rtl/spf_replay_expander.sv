@@ -8,7 +8,6 @@ module spf_replay_expander
   input  logic [7:0]                  stream_allocated,
   input  logic [7:0]                  stream_checked,
   input  logic                        staged_valid,
-  input  logic [2:0]                  staged_stream,
   input  logic                        head_valid,
   input  logic [REGION_BITS-1:0]      head_region,
   input  logic [FOOTPRINT_BITS-1:0]   head_footprint,
@@ -29,17 +28,24 @@ module spf_replay_expander
   logic [1:0]                current_check;
 
   // stream state of the entry in hand. an entry can wait in the staging store and here for any number of
-  // allocations of its stream, so its epoch cannot tell whether it belongs to the stream's latest allocation. each
-  // stream counts its entries from the staging store's input to the end of the entry in hand, and at each allocation
-  // marks all of them stale. the store and this register keep them in order, so a stream's stale entries are its
-  // oldest ones, and the entry in hand is stale while its stream's stale count is not zero.
-  logic [7:0][5:0] held_count;
+  // allocations of its stream, so its epoch cannot tell whether it belongs to the stream's latest allocation. the
+  // store and this register keep every entry in order, so at an allocation the entries held from the store's input
+  // to the end of the entry in hand are the oldest ones. the stream counts them down as entries are released, and
+  // the entry in hand is stale while its stream's count is not zero.
+  logic [5:0]      held_count;
   logic [7:0][5:0] stale_count;
+  logic [7:0]      stale;
   logic            current_live;
   logic            current_drop;
   logic            current_release;
 
-  assign current_live = stream_valid[current_stream] && stale_count[current_stream] == '0;
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      stale[i] = stale_count[i] != '0;
+    end
+  end
+
+  assign current_live = stream_valid[current_stream] && !stale[current_stream];
   assign current_drop = current_valid && !current_live;
   assign block_valid = current_valid && current_live && stream_checked[current_stream] && queue_room;
 
@@ -74,15 +80,9 @@ module spf_replay_expander
   assign footprint_load = head_pop || block_valid;
 
   // at most 32 staging rows, the word read from them, the staging head register and the entry in hand
-  logic [7:0]      released;
-  logic [7:0][5:0] held_next;
+  logic [5:0] held_next;
 
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      released[i] = current_release && current_stream == 3'(i);
-      held_next[i] = held_count[i] + 6'(staged_valid && staged_stream == 3'(i)) - 6'(released[i]);
-    end
-  end
+  assign held_next = held_count + 6'(staged_valid) - 6'(current_release);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -92,8 +92,8 @@ module spf_replay_expander
       held_count <= held_next;
       for (int i = 0; i < 8; i++) begin
         if (stream_allocated[i]) begin
-          stale_count[i] <= held_next[i];
-        end else if (released[i] && stale_count[i] != '0) begin
+          stale_count[i] <= held_next;
+        end else if (current_release && stale[i]) begin
           stale_count[i] <= stale_count[i] - 6'd1;
         end
       end

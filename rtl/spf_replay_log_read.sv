@@ -19,6 +19,7 @@ module spf_replay_log_read
   input  logic [PTR_BITS-1:0]         grant_pos,
   input  logic [7:0]                  stream_valid,
   input  logic [7:0][2:0]             stream_epoch,
+  input  logic [7:0]                  stream_allocated,
   input  logic [7:0][REGION_BITS-1:0] stream_region,
   output logic                        request_slot_free,
   output logic                        log_rd_valid,
@@ -51,6 +52,7 @@ module spf_replay_log_read
   logic [2:0]          request_stream;
   logic [2:0]          request_epoch;
   logic [PTR_BITS-1:0] request_pos;
+  logic                request_stale;
   logic                request_clk;
 
   assign first_select = hit_valid && hit_miss && allocation_enabled;
@@ -82,6 +84,18 @@ module spf_replay_log_read
     end
   end
 
+  // a request waits here for as long as first reads take the port, and its stream's epoch can come round meanwhile.
+  // an allocation of its stream at its grant or while it waits marks it stale, and its entry or check result is dropped.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_stale <= 1'b0;
+    end else if (grant_valid) begin
+      request_stale <= stream_allocated[grant_stream];
+    end else if (request_valid && stream_allocated[request_stream]) begin
+      request_stale <= 1'b1;
+    end
+  end
+
   // what the log captured at this edge
   logic       first_issued;
   logic       read_issued;
@@ -89,12 +103,14 @@ module spf_replay_log_read
   logic [2:0] issued_stream;
   logic [2:0] issued_epoch;
   logic       issued_lap;
+  logic       issued_stale;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_issued <= 1'b0;
       read_issued <= 1'b0;
       check_issued <= 1'b0;
+      issued_stale <= 1'b0;
       issued_stream <= '0;
       issued_epoch <= '0;
       issued_lap <= 1'b0;
@@ -102,6 +118,7 @@ module spf_replay_log_read
       first_issued <= first_select;
       read_issued <= !first_select && request_valid && !request_check;
       check_issued <= !first_select && request_valid && request_check;
+      issued_stale <= request_stale;
       issued_stream <= request_stream;
       issued_epoch <= request_epoch;
       issued_lap <= request_pos[PTR_BITS-1];
@@ -116,7 +133,7 @@ module spf_replay_log_read
   logic       entry_lap_expected;
 
   assign entry_read = first_issued ? first_read_used : read_issued;
-  assign entry_live = first_issued || (stream_valid[issued_stream] && stream_epoch[issued_stream] == issued_epoch);
+  assign entry_live = first_issued || (!issued_stale && stream_valid[issued_stream] && stream_epoch[issued_stream] == issued_epoch);
   assign entry_stream_read = first_issued ? first_read_stream : issued_stream;
   assign entry_epoch_read = first_issued ? first_read_epoch : issued_epoch;
   assign entry_lap_expected = first_issued ? first_read_lap : issued_lap;
@@ -137,7 +154,7 @@ module spf_replay_log_read
       check_stream <= '0;
       check_epoch <= '0;
     end else begin
-      check_valid <= check_issued;
+      check_valid <= check_issued && !issued_stale;
       check_pass <= entry_region_read == stream_region[issued_stream] && entry_lap == issued_lap;
       check_stream <= issued_stream;
       check_epoch <= issued_epoch;

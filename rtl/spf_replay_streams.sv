@@ -75,6 +75,7 @@ module spf_replay_streams
   logic                   trigger_first;
   logic [POS_BITS-1:0]    trigger_pos;
   logic [REGION_BITS-1:0] trigger_region;
+  logic [PTR_BITS-1:0]    trigger_write_pointer;
   logic                   trigger_clk;
 
   spf_clock_gate u_trigger_gate (
@@ -84,9 +85,11 @@ module spf_replay_streams
     .gated_clk(trigger_clk)
   );
 
+  // the write pointer before this edge counts the appends up to the trigger's own, and no later trigger's
   always_ff @(posedge trigger_clk) begin
     trigger_pos <= hit_pos;
     trigger_region <= hit_region;
+    trigger_write_pointer <= write_pointer;
   end
 
   always_ff @(posedge clk) begin
@@ -99,9 +102,9 @@ module spf_replay_streams
     end
   end
 
-  // old position extended with the lap that puts it 1 to 2048 entries before the trigger's own entry, at W - 1.
-  // an old position equal to the trigger's own is the entry that the trigger's append overwrote, a lap before it,
-  // and fails the own-entry check on its lap bit.
+  // old position extended with the lap that puts it 1 to 2048 entries before the trigger's own entry. an old
+  // position equal to the trigger's own is the entry that the trigger's append overwrote, a lap before it, and
+  // fails the own-entry check on its lap bit.
   logic [PTR_BITS-1:0] own_pos;
   logic                old_lap;
   logic [PTR_BITS-1:0] old_pos;
@@ -110,7 +113,7 @@ module spf_replay_streams
   logic [PTR_BITS-1:0] new_end;
   logic [POS_BITS-1:0] newest_pos;
 
-  assign own_pos = write_pointer - 12'd1;
+  assign own_pos = trigger_write_pointer - 12'd1;
   assign old_lap = (trigger_pos < own_pos[POS_BITS-1:0]) ? own_pos[PTR_BITS-1] : !own_pos[PTR_BITS-1];
   assign old_pos = {old_lap, trigger_pos};
   assign start_pos = old_pos + 12'd1;
