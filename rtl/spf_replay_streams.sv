@@ -121,21 +121,30 @@ module spf_replay_streams
   assign new_end = old_pos + {6'd0, window_size};
   assign newest_pos = own_pos[POS_BITS-1:0];
 
-  // window check, evaluated for both laps so that it does not wait for the lap
+  // window check, evaluated for both laps so that it does not wait for the lap. both laps share one compare of the
+  // position against each end of the window.
+  logic [STREAMS-1:0] end_borrow;
+  logic [STREAMS-1:0] end_upper_equal;
   logic [STREAMS-1:0] window_wrapped;
+  logic [STREAMS-1:0] after_start;
+  logic [STREAMS-1:0] before_end;
   logic [STREAMS-1:0] in_window_low;
   logic [STREAMS-1:0] in_window_high;
   logic [STREAMS-1:0] in_window;
 
   always_comb begin
     for (int i = 0; i < STREAMS; i++) begin
-      window_wrapped[i] = stream_end[i] < stream_old_pos[i];
+      end_borrow[i] = stream_end[i][5:0] < stream_old_pos[i][5:0];
+      end_upper_equal[i] = stream_end[i][PTR_BITS-1:6] == stream_old_pos[i][PTR_BITS-1:6];
+      window_wrapped[i] = stream_end[i][PTR_BITS-1:6] < stream_old_pos[i][PTR_BITS-1:6] || (end_upper_equal[i] && end_borrow[i]);
+      after_start[i] = trigger_pos >= stream_old_pos[i][POS_BITS-1:0];
+      before_end[i] = trigger_pos < stream_end[i][POS_BITS-1:0];
       if (window_wrapped[i]) begin
-        in_window_low[i] = {1'b0, trigger_pos} >= stream_old_pos[i] || {1'b0, trigger_pos} < stream_end[i];
-        in_window_high[i] = {1'b1, trigger_pos} >= stream_old_pos[i] || {1'b1, trigger_pos} < stream_end[i];
+        in_window_low[i] = (!stream_old_pos[i][PTR_BITS-1] && after_start[i]) || stream_end[i][PTR_BITS-1] || before_end[i];
+        in_window_high[i] = !stream_old_pos[i][PTR_BITS-1] || after_start[i] || (stream_end[i][PTR_BITS-1] && before_end[i]);
       end else begin
-        in_window_low[i] = {1'b0, trigger_pos} >= stream_old_pos[i] && {1'b0, trigger_pos} < stream_end[i];
-        in_window_high[i] = {1'b1, trigger_pos} >= stream_old_pos[i] && {1'b1, trigger_pos} < stream_end[i];
+        in_window_low[i] = !stream_old_pos[i][PTR_BITS-1] && after_start[i] && (stream_end[i][PTR_BITS-1] || before_end[i]);
+        in_window_high[i] = (!stream_old_pos[i][PTR_BITS-1] || after_start[i]) && stream_end[i][PTR_BITS-1] && before_end[i];
       end
       in_window[i] = stream_valid[i] && (old_lap ? in_window_high[i] : in_window_low[i]);
     end
@@ -267,17 +276,20 @@ module spf_replay_streams
     assign degree_open = '1;
   end
 
-  // read eligibility and lapping
-  logic [PTR_BITS-1:0] behind [STREAMS];
-  logic [STREAMS-1:0]  readable;
-  logic [STREAMS-1:0]  lapped;
+  // read eligibility and lapping. a stream is lapped once it reads more than 2,048 entries behind the write
+  // pointer, decided from one compare of the low bits.
+  logic [STREAMS-1:0] level_with_write;
+  logic [STREAMS-1:0] behind_low;
+  logic [STREAMS-1:0] readable;
+  logic [STREAMS-1:0] lapped;
 
   // a lapped stream can still win a read in the cycle it ends. the entry register drops that read, because the stream is gone by then.
   always_comb begin
     for (int i = 0; i < STREAMS; i++) begin
-      behind[i] = write_pointer - stream_read[i];
-      readable[i] = stream_valid[i] && stream_read[i] != stream_end[i] && stream_read[i] != write_pointer && degree_open[i];
-      lapped[i] = stream_valid[i] && behind[i] > 12'd2048;
+      level_with_write[i] = stream_read[i][POS_BITS-1:0] == write_pointer[POS_BITS-1:0];
+      behind_low[i] = write_pointer[POS_BITS-1:0] < stream_read[i][POS_BITS-1:0];
+      readable[i] = stream_valid[i] && stream_read[i] != stream_end[i] && (!level_with_write[i] || stream_read[i][PTR_BITS-1] != write_pointer[PTR_BITS-1]) && degree_open[i];
+      lapped[i] = stream_valid[i] && !level_with_write[i] && (write_pointer[PTR_BITS-1] ^ stream_read[i][PTR_BITS-1] ^ behind_low[i]);
     end
   end
 
@@ -381,12 +393,16 @@ module spf_replay_streams
     end
   end
 
-  // window length
+  // window length, at least 64 entries once the upper bits differ by more than the borrow from the lower ones
   logic [STREAMS-1:0] window_full;
 
   always_comb begin
     for (int i = 0; i < STREAMS; i++) begin
-      window_full[i] = stream_end[i] - stream_old_pos[i] >= 12'd64;
+      if (end_borrow[i]) begin
+        window_full[i] = stream_end[i][PTR_BITS-1:6] != stream_old_pos[i][PTR_BITS-1:6] + 6'd1;
+      end else begin
+        window_full[i] = !end_upper_equal[i];
+      end
     end
   end
 
