@@ -1,7 +1,7 @@
 EQUIVALENCE_DIR := build/equivalence
-# the base revision's RTL with its last repairs: staged entries of a replaced allocation, the lap of an old position
-# and a register read across a core reset
-BASE_COMMIT := 4d3bbf6874a6ae06b5169b1e3c0d419bd51e4290
+# the base revision's RTL with its last repairs: a log request that waits behind first reads, the own position of an
+# exact-lap trigger, and one held count for the stale counts
+BASE_COMMIT := 1b937e920fb931a6d5973aa45281f4b23276317e
 EQUIVALENCE_RUN = BASE_COMMIT=$(BASE_COMMIT) scripts/base_equivalence.sh
 EQUIVALENCE_BAD := $(EQUIVALENCE_DIR)/bad
 
