@@ -413,8 +413,9 @@ class Builder:
         last = max(m.issue_free for m in self.models)
         return max(MIN_GAP, last + 40 - self.time)
 
-    def check(self, flags=0, drain=True, allow_drops=(), minimum=0, expect=None):
-        # expect gives the blocks of each stream where the models cannot, as after a stall
+    def check(self, flags=0, drain=True, allow_drops=(), minimum=0, expect=None, alternative=None):
+        # expect gives the blocks of each stream where the models cannot, as after a stall, and
+        # alternative the blocks of a stream's second allowed outcome
         if drain:
             self.idle(self.drain_gap())
         self.sync()
@@ -426,6 +427,8 @@ class Builder:
                                   % (self.name, self.time))
         if expect is not None:
             first = {stream: [list(words), None] for stream, words in expect.items() if words}
+            for stream, words in (alternative or {}).items():
+                first.setdefault(stream, [[], None])[1] = list(words)
         if allow_drops is True:
             allow_drops = ("log", "index", "gen")
         triggers = self.model.counters["triggers"]

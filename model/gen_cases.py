@@ -1660,6 +1660,7 @@ def case_logwrap(revision):
 
     # the own entry one lap back, from a fresh log
     lap_edges(b)
+    lap_follower(b)
     return b.end()
 
 
@@ -1690,9 +1691,10 @@ def degree_wrap(b):
     b.check()
 
 
-def lap_repeat(b, between):
+def lap_repeat(b, between, follower=False):
     # R takes position p and triggers again after between others. At 2047 its own append takes
     # p + 2048 and overwrites p, and a stream allocated anyway would replay S with K's pattern.
+    # A follower, a new region in the next cycle, takes p + 2049 before the stream is allocated.
     learned = b.names.spec(2, 9)
     b.learn([learned])
     region = b.names.spec(1, 1)
@@ -1700,12 +1702,17 @@ def lap_repeat(b, between):
     b.noise(between, gap_every=3)
     mark = b.events_mark()
     b.trigger(region)
-    b.idle(29)
+    if follower:
+        b.noise(1, banks=[3])
+        b.idle(28)
+    else:
+        b.idle(29)
     b.trigger(same_key(b, learned))
     result = b.check()
     b.read(0x4C)
     b.read(0x50)
-    return [event[1] for event in b.model.events[mark:] if event[1] in ("allocate", "cancel")], result
+    ends = ("allocate", "cancel", "lapped")
+    return [event[1] for event in b.model.events[mark:] if event[1] in ends], result
 
 
 def lap_edges(b):
@@ -1718,6 +1725,19 @@ def lap_edges(b):
     assert events == ["allocate"] and len(blocks_for(result)) == 4
     events, result = lap_repeat(b, LOG_ENTRIES)
     assert events == ["allocate", "cancel"] and not result
+    b.flush()
+    b.check()
+    b.counters()
+
+
+def lap_follower(b):
+    # The own entry is one lap back, and a new region is logged before the allocation. The log
+    # laps the stream before its check fails, so the stream ends without a cancel.
+    b.reset()
+    b.write(REG_AGE_LIMIT, 1)
+    b.write(REG_LOOKAHEAD, 4)
+    events, result = lap_repeat(b, LOG_ENTRIES - 1, follower=True)
+    assert events == ["allocate", "lapped"] and not result
     b.flush()
     b.check()
     b.counters()
@@ -1802,12 +1822,20 @@ def case_stall(revision):
 
     # stream 0 replaced eleven times while the L2 holds off
     replaced_allocations(b)
+
+    # eight replacements in consecutive cycles, starting three to eight cycles after the first
+    for start in range(3, 9):
+        replacement_burst(b, start)
     return b.end()
 
 
 # the 32-entry issue queue, the replay's registered pf_ outputs and the top's two-entry skid buffer
 ISSUE_PLACES = 35
 CHAIN_FOOTPRINT = 0x0FFFF000
+
+# edges after a repeat trigger at which its stream is allocated and its first block is emitted
+ALLOCATION_EDGE = 8
+FIRST_EXPANDER_EDGE = 15
 
 
 def issued_words(spec, stream, epoch):
@@ -1854,6 +1882,63 @@ def replaced_allocations(b):
     newest = [w for spec in chain[121:124] for w in issued_words(spec, 0, made[-1][1])]
     following = [w for spec in chain[11:19] for w in issued_words(spec, 1, made[1][1])]
     b.check(expect={0: held[:ISSUE_PLACES] + newest, 1: following})
+    for model in b.models:
+        model.strict = True
+    b.counters()
+
+
+def replacement_burst(b, start):
+    # Eight repeat triggers in consecutive cycles, each outside the window of the one before,
+    # replace stream 0 while it reads C0's window, and their first reads hold the log port. A read
+    # granted to stream 0 waits meanwhile, and by the time it is made the eighth allocation has
+    # brought the epoch round to the first's. C272 then extends the last allocation.
+    b.reset()
+    b.write(REG_AGE_LIMIT, 1)
+    b.write(REG_LOOKAHEAD, 31)
+    b.write(REG_STREAMS, 1)
+    chain = []
+    for number in range(300):
+        bank = number % 4
+        pc, offset = b.names.key(bank)
+        chain.append(Spec(b.names.region(bank), offset, pc, 1 << offset))
+    b.learn(chain)
+    b.flush()
+    b.check()
+
+    for model in b.models:
+        model.strict = False
+    mark = b.events_mark()
+    b.trigger(chain[0])
+    b.idle(start - 1)
+    for number in range(40, 272, 33):
+        b.trigger(chain[number])
+    b.trigger(chain[272])
+    b.idle(b.drain_gap())
+    b.sync()
+    results = b.each(lambda m: m.take_blocks())
+    made = [event[2:] for event in allocations(b, mark)]
+    assert [stream for stream, _ in made] == [0] * 9
+    assert made[0][1] == made[-1][1] == 1
+    newest = results[0][0][0]
+    assert all(result == {0: [newest, None]} for result in results)
+    extended = [w for spec in chain[272:] for w in issued_words(spec, 0, 1)]
+    assert newest[:len(extended)] == extended
+
+    # the burst's appends wait behind the log reads, and some may be dropped
+    drops = ("log",)
+
+    # C1 is the only block of the first allocation that can pass the expander before the first
+    # replacement. Where its emission and the replacement fall at one edge, either outcome is
+    # allowed.
+    held = issued_words(chain[1], 0, 1)
+    replaced = start + ALLOCATION_EDGE
+    if replaced < FIRST_EXPANDER_EDGE:
+        b.check(drain=False, allow_drops=drops, expect={0: newest})
+    elif replaced == FIRST_EXPANDER_EDGE:
+        b.check(drain=False, allow_drops=drops, expect={0: newest},
+                alternative={0: held + newest})
+    else:
+        b.check(drain=False, allow_drops=drops, expect={0: held + newest})
     for model in b.models:
         model.strict = True
     b.counters()

@@ -13,6 +13,7 @@ BANK_EDGE = 4
 LOG_EDGE = 5
 HIT_EDGE = 7
 OWN_CHECK_DELAY = 3
+CHECK_EDGE = 12
 # an append and a log read of its position this close are not ordered by the model
 OVERWRITE_SLACK = 4
 WINDOW_ENTRIES = 64
@@ -660,6 +661,7 @@ class Stream:
         self.allocated_at = 0
         self.count = 0
         self.full = True
+        self.check_end = None
 
 
 class Model:
@@ -705,6 +707,7 @@ class Model:
         for stream in self.streams:
             self.discard(stream, time, check=False)
             stream.valid = False
+            stream.check_end = None
             stream.epoch = 0
             stream.recency = -1
             stream.count = 0
@@ -756,6 +759,7 @@ class Model:
 
     def sync(self, time):
         self.clock = max(self.clock, time)
+        self.finish_checks(self.clock)
 
     def settle(self, until):
         if self.revision:
@@ -826,6 +830,7 @@ class Model:
             self.repeat_trigger(time, stored[1], region, miss)
 
     def append(self, time, position, region, key):
+        self.finish_checks(time + LOG_EDGE)
         for stream in self.streams:
             if stream.valid and position - stream.read >= LOG_ENTRIES:
                 self.end(stream, time + LOG_EDGE, "lapped")
@@ -841,6 +846,7 @@ class Model:
 
     def repeat_trigger(self, time, stored_position, region, miss):
         edge = time + HIT_EDGE
+        self.finish_checks(edge)
         # The old position lies 1 to 2048 entries before the trigger's own entry. At 2048 the own
         # append has overwritten it, so the own-entry check fails on the lap bit.
         pointer = self.write_pointer
@@ -897,17 +903,33 @@ class Model:
         if stored is None:
             self.hazard("own-entry check reads a log entry never written")
         if stored is None or stored[1] != region or lap(stored[0]) != lap(old):
-            self.counters["cancelled"] += 1
-            chosen.valid = False
-            self.events.append((edge, "cancel", chosen.number))
+            # The stream stays active and reads nothing until the check ends it. A lap or a
+            # replacement before then ends it uncounted.
+            chosen.check_end = time + CHECK_EDGE
             return
         self.port_take(edge + OWN_CHECK_DELAY)
         self.advance(edge)
 
     def end(self, stream, time, reason):
+        # an end at this edge takes effect at the next, where a failing check still counts
+        if stream.check_end is not None and stream.check_end <= time + 1:
+            self.cancel(stream)
+            return
+        stream.check_end = None
         self.discard(stream, time, check=True)
         stream.valid = False
         self.events.append((time, reason, stream.number))
+
+    def cancel(self, stream):
+        self.counters["cancelled"] += 1
+        stream.valid = False
+        self.events.append((stream.check_end, "cancel", stream.number))
+        stream.check_end = None
+
+    def finish_checks(self, edge):
+        for stream in self.streams:
+            if stream.valid and stream.check_end is not None and stream.check_end <= edge:
+                self.cancel(stream)
 
     def discard(self, stream, time, check):
         for token in stream.tokens:
@@ -931,7 +953,7 @@ class Model:
         while progress:
             progress = False
             for stream in self.streams:
-                if not stream.valid:
+                if not stream.valid or stream.check_end is not None:
                     continue
                 position = stream.read
                 if position > stream.limit or position >= self.write_pointer:

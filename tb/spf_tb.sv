@@ -975,27 +975,33 @@ module spf_tb;
     return 1'b1;
   endfunction
 
-  task automatic report_mismatch(input int stream);
+  function automatic int same_prefix(input word_queue_t a, input word_queue_t b);
+    int length;
+    length = 0;
+    while (length < a.size() && length < b.size() && a[length] === b[length])
+      length++;
+    return length;
+  endfunction
+
+  task automatic report_mismatch(input int stream, input word_queue_t expected);
     int limit;
     int first;
     first = -1;
-    limit = received[stream].size() < expected_main[stream].size() ?
-            received[stream].size() : expected_main[stream].size();
+    limit = received[stream].size() < expected.size() ? received[stream].size() : expected.size();
     for (int i = 0; i < limit && first < 0; i++)
-      if (received[stream][i] !== expected_main[stream][i])
+      if (received[stream][i] !== expected[i])
         first = i;
     if (first >= 0)
       fail($sformatf("stream %0d block %0d: expected %h, got %h at edge %0d", stream, first,
-                     expected_main[stream][first], received[stream][first],
-                     received_edge[stream][first]));
-    else if (received[stream].size() < expected_main[stream].size())
+                     expected[first], received[stream][first], received_edge[stream][first]));
+    else if (received[stream].size() < expected.size())
       fail($sformatf("stream %0d gave %0d of %0d blocks; next expected %h", stream,
-                     received[stream].size(), expected_main[stream].size(),
-                     expected_main[stream][received[stream].size()]));
+                     received[stream].size(), expected.size(),
+                     expected[received[stream].size()]));
     else
       fail($sformatf("stream %0d gave %0d blocks, expected %0d; first extra %h at edge %0d",
-                     stream, received[stream].size(), expected_main[stream].size(),
-                     received[stream][limit], received_edge[stream][limit]));
+                     stream, received[stream].size(), expected.size(), received[stream][limit],
+                     received_edge[stream][limit]));
   endtask
 
   int phase = 0;
@@ -1022,8 +1028,13 @@ module spf_tb;
         end else if (has_other[s] && same_words(received[s], expected_other[s])) begin
           other_outcomes++;
         end else begin
+          // a stream with two allowed outcomes is reported against the one it follows further
           $display("phase %0d stream %0d mismatch", phase, s);
-          report_mismatch(s);
+          if (has_other[s] && same_prefix(received[s], expected_other[s])
+                              > same_prefix(received[s], expected_main[s]))
+            report_mismatch(s, expected_other[s]);
+          else
+            report_mismatch(s, expected_main[s]);
         end
       end else if (check_mode == MODE_PREFIX) begin
         if (received[s].size() > expected_main[s].size())
