@@ -399,8 +399,8 @@ Where requests meet on one address or resource, the outcome is as follows.
      - The stream is cancelled before it issues anything, and
        ``STREAMS_CANCELLED`` counts it. This includes a repeat trigger exactly
        2,048 triggers after its region's previous one, whose own append
-       overwrote that entry. A stream replaced before its check completes is
-       not counted.
+       overwrote that entry. A stream replaced, or lapped by the log, before
+       its check completes is not counted.
    * - the same block predicted by two streams
      - Each stream issues it. Requests for one block are not merged.
    * - ``pf_ready`` low
