@@ -115,7 +115,7 @@ with it and serve both revisions.
 
 After the freeze the RTL changed for review finding T1 (ports taking records
 during a core reset) at commit 7cf6129, and the final revision's logic was
-added in the same modules under the revision package. Three repairs then
+added in the same modules under the revision package. Five repairs then
 changed the RTL of both revisions. Each has a testbench case that fails
 without it.
 
@@ -138,6 +138,24 @@ without it.
        return a torn word.
      - ``spf_top_registers``
      - ``core_reset``
+   * - A log read or own-entry check that waited behind first reads was
+       judged against a later allocation of its stream once the epoch came
+       round, so a replaced allocation's entry was issued or the newest
+       stream was cancelled.
+     - ``spf_replay_log_read``, ``spf_replay``
+     - ``stall``
+   * - A repeat trigger exactly one lap after its region's previous trigger,
+       with another trigger in the next cycle, was not cancelled, because its
+       own position counted the later trigger's append.
+     - ``spf_replay_streams``
+     - ``logwrap``
+
+With the second pair of repairs the expander keeps one count of the entries
+it holds, from which each stream's stale count is loaded, in place of a held
+count per stream, and the streams unit shares the terms of its window, lap
+and window-length compares. Both changes keep the behaviour. They bring the
+replay back to its starting-utilization targets, and the equivalence check
+covers the second.
 
 The base revision's equivalence reference is the repaired base RTL (the check
 ``make base-equivalence``). A later RTL change needs a reason from a report,
@@ -502,7 +520,9 @@ write pointer ``W`` (``log_rd_wptr``) is the position that the next append takes
 
 A repeat trigger (``hit_valid``) carries the old position p of the region's
 previous trigger. The replay extends p to 12 bits with the lap that places p
-1 to 2048 entries before the trigger's own entry, which is at W - 1. An old
+1 to 2048 entries before the trigger's own entry. That entry is at W - 1 for
+the value of W that the trigger's own append left, before the append of any
+later trigger. An old
 position equal to the trigger's own position is then the entry that the
 trigger's own append overwrote a lap earlier, and it fails the own-entry check
 on its lap bit. The window of an active stream runs from its start minus one
@@ -542,7 +562,10 @@ enabled, and is kept only if the trigger allocates a stream with staging room
 and p+1 is readable. Every later read comes from the stream's registers.
 Log reads are granted one per cycle in this order: the first read of a new
 stream, a pending own-entry check (oldest first), then stream reads in
-round-robin order.
+round-robin order. A granted check or stream read waits in a request register
+for as long as first reads take the log port, which has no bound. An allocation
+of its stream at its grant or while it waits marks the request stale, and a
+stale read's entry and a stale check's result are dropped.
 
 A stream ends when its own-entry check fails, when a log entry it reads has a
 lap bit other than R's, or when an append reaches its read position (the append
@@ -580,14 +603,17 @@ Expander and issue queue
 The expander takes staged entries in order and emits one block address per
 cycle, lowest offset first, into a 32-entry issue queue. A staged entry whose
 stream has its own-entry check pending is held until the check completes. The
-expander counts each stream's entries from the staging store's input to the
-entry in hand, and at each allocation of the stream marks all of them stale. The
-store keeps entries in order, so the stale ones are the stream's oldest, and the
-expander drops an entry while its stream is inactive or has stale entries. A
-response in flight is judged by its epoch at the staging store's input. This is
-safe because at most six allocations of a stream can occur in a response's
-flight (the edge-8 entry register, the pattern read and the five-cycle
-response), fewer than the eight that bring the 3-bit epoch round. The queue
+expander counts the entries held from the staging store's input to the entry in
+hand. At each allocation of a stream it takes that count as the stream's stale
+count, which steps down by one as each entry leaves the expander. The store
+keeps entries in order, so the stream's stale entries are among the oldest held,
+and the expander drops an entry while its stream is inactive or its stale count
+is not zero. A response in flight is judged by its epoch at the staging store's
+input. A read that waited is dropped before then if its stream was allocated
+meanwhile, so from the log read on at most six allocations of a stream can
+occur in a response's flight (the edge-8 entry register, the pattern read and
+the five-cycle response), fewer than the eight that bring the 3-bit epoch
+round. The queue
 drives the partition's ``pf_`` port from an output register, and a two-entry
 skid buffer in the top drives the block's ``pf_valid`` and ``pf_data``. Up to 35
 blocks can therefore stand between the expander and the port: 32 in the queue,
