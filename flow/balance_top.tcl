@@ -253,7 +253,7 @@ proc feed_candidates {iterm reach_um} {
   }
   set reach [ord::microns_to_dbu $reach_um]
   foreach net $::ungated_clock_nets {
-    if {$net eq $own || $net in $found} continue
+    if {$net eq $own || $net in $found || [below_facing_net $net]} continue
     foreach other [$net getITerms] {
       lassign [[$other getInst] getLocation] ox oy
       if {abs($ox - $x) + abs($oy - $y) <= $reach} {
@@ -263,6 +263,23 @@ proc feed_candidates {iterm reach_um} {
     }
   }
   return $found
+}
+
+# a net that clocks registers facing partitions, or hangs below one, moves whenever that net's own registers are
+# moved. in the final top of run closing-8 a leaf net fed from another facing leaf net was taken 48 ps late by that
+# net's move, and the feed that brought it back, 41 um long, read 23 ps later than the routed wire.
+proc below_facing_net {net} {
+  while {$net ne "NULL"} {
+    if {[dict exists $::facing_nets [$net getName]]} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
 }
 
 # nets of the clk port's tree driven by a buffer with no clock gate above them
@@ -1076,6 +1093,10 @@ proc balance_hierarchy_clocks {limit} {
   set ::hierarchy_clock_removed 0
   set ::ungated_clock_nets [ungated_clock_nets]
   set facing [partition_facing_registers]
+  set ::facing_nets [dict create]
+  dict for {key entry} $facing {
+    dict set ::facing_nets [[[sta::sta_to_db_pin [dict get $entry clock]] getNet] getName] 1
+  }
   report_facing $facing [facing_windows $facing $limit] "registers facing partitions, as routed"
   set target [hierarchy_target $facing $limit]
   foreach round {1 2} {
