@@ -34,11 +34,11 @@ $(FLOW_DIR)/%/5_2_detail_route.odb: $(FLOW_DIR)/%/5_1_global_route.odb $(call su
 # the top's stage is the same with buffers at slow partition outputs (flow/eco_top.tcl, which sources it).
 FLOW_ECO = flow/eco_cells.tcl
 FLOW_ECO_spf_bank = flow/eco.tcl
-# the final replay too: its routed repair's one hold buffer left a scan enable pin without an access point, and with
-# that net's wires (34 pins) taken off and routed again the router ended on 586 spacing violations (run closing-7)
-ifeq ($(REVISION),final)
+# the replay too, in both revisions. the final replay's one hold buffer left a scan enable pin without an access
+# point, and with that net's wires (34 pins) taken off and routed again the router ended on 586 spacing violations
+# (run closing-7). in run closing-9 the base replay's three hold buffers left the router on 596 spacing violations at
+# the clock nets of the issue queue's slots, which the repair had not touched.
 FLOW_ECO_spf_replay = flow/eco.tcl
-endif
 FLOW_ECO_spf_top = flow/eco_top.tcl
 FLOW_ECO_SOURCES_spf_top = flow/eco_cells.tcl flow/balance_top.tcl
 # the balance across the hierarchy reads the partitions' port-register and reset-register summaries

@@ -37,21 +37,10 @@ proc add_scenes {} {
 set checkpoint 5_2_detail_route
 source flow/open_corners.tcl
 set ::clock_tree_built 1
-# the replay's routed hold is 7.3 ps at FF, and its 59 hold buffers for a margin of 10 ps stopped the router on a
-# pin without an access point (DRT-1231, run eco-1). it keeps the hold that it has, and repairs setup by threshold
-# swaps alone, so that every wire stays as routed.
-if {$level eq "spf_replay"} {
-  set eco_hold_margin 5
-  set eco_setup_moves vt_swap
-}
-if {![info exists eco_hold_margin]} {
-  set eco_hold_margin 10
-}
+set eco_hold_margin 10
 # setup moves that keep every other net's routing: rebuffering, cloning and splitting stop on the stored global
 # routes (RSZ-0074) and unbuffering crashes (in its slew estimate), as tried on the replay
-if {![info exists eco_setup_moves]} {
-  set eco_setup_moves vt_swap,sizeup,swap
-}
+set eco_setup_moves vt_swap,sizeup,swap
 
 # constraints of each mode, exactly as sign-off reads them
 foreach mode $modes {
