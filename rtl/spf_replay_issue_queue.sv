@@ -27,7 +27,7 @@ module spf_replay_issue_queue (
   assign output_free = !pf_valid || pf_ready;
   assign from_queue = output_free && count != '0;
   assign from_block = output_free && count == '0 && block_valid;
-  assign to_queue = block_valid && !from_block;
+  assign to_queue = block_valid && (count != '0 || !output_free);
   assign queue_room = count != 6'(DEPTH);
 
   spf_clock_gate u_output_gate (
@@ -61,14 +61,15 @@ module spf_replay_issue_queue (
     end
   end
 
-  // queue slots
+  // queue slots. a block that passes the empty queue is written to the tail slot as well, which is not read before
+  // the next write there, so that pf_ready stays off the slot gates' enables.
   for (genvar i = 0; i < DEPTH; i++) begin : slot
     logic        slot_clk;
     logic [47:0] data_q;
 
     spf_clock_gate u_slot_gate (
       .clk      (clk),
-      .enable   (to_queue && tail == 5'(i)),
+      .enable   (block_valid && tail == 5'(i)),
       .scan_en  (scan_en),
       .gated_clk(slot_clk)
     );
