@@ -1,7 +1,7 @@
 EQUIVALENCE_DIR := build/equivalence
 # the base revision's RTL with its last repairs: a log request that waits behind first reads, the own position of an
-# exact-lap trigger, and one held count for the stale counts
-BASE_COMMIT := 1b937e920fb931a6d5973aa45281f4b23276317e
+# exact-lap trigger, one held count for the stale counts, and pf_ready off the issue queue's slot gates
+BASE_COMMIT := a8c52baef8426b065daf2ee68f8b59b1cc421c6f
 EQUIVALENCE_RUN = BASE_COMMIT=$(BASE_COMMIT) scripts/base_equivalence.sh
 EQUIVALENCE_BAD := $(EQUIVALENCE_DIR)/bad
 
