@@ -43,7 +43,7 @@ FLOW_ECO_spf_top = flow/eco_top.tcl
 FLOW_ECO_SOURCES_spf_top = flow/eco_cells.tcl flow/balance_top.tcl
 # the balance across the hierarchy reads the partitions' port-register and reset-register summaries
 FLOW_ECO_INPUTS_spf_top = $(foreach partition,$(FLOW_PARTITIONS),$(foreach kind,port reset,$(FLOW_DIR)/$(partition)/views/$(partition)_$(kind)_clock_ss.txt))
-$(FLOW_DIR)/%/5_3_eco.odb: $(FLOW_DIR)/%/5_2_detail_route.odb $$(call sum,$$(or $$(FLOW_ECO_$$*),$(FLOW_ECO)) $$(FLOW_ECO_SOURCES_$$*)) $(call sum,flow/open_corners.tcl) $(FLOW_COMMON) $$(FLOW_ECO_INPUTS_$$*)
+$(FLOW_DIR)/%/5_3_eco.odb: $(FLOW_DIR)/%/5_2_detail_route.odb $$(call sum,$$(or $$(FLOW_ECO_$$*),$(FLOW_ECO)) $$(FLOW_ECO_SOURCES_$$*)) $(call sum,flow/open_corners.tcl flow/clock_gates.tcl) $(FLOW_COMMON) $$(FLOW_ECO_INPUTS_$$*)
 	$(FLOW_ENV) $(OPENROAD_RUN) $(or $(FLOW_ECO_$*),$(FLOW_ECO)) -log $(@D)/5_3_eco.log
 
 # filler, final database and DEF, then the GDS streamed by KLayout

@@ -21,6 +21,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+source flow/clock_gates.tcl
+swap_late_clock_gates
+report_worst_slack -max
+
 # setup on the extracted wires by threshold swaps alone, with a wider margin than at global route, since sign-off
 # read the first routed bank 5 ps worse than the global routes did. incremental global routing keeps the repair from
 # stopping, but it drops the detailed wires of the nets that it touches.
