@@ -155,7 +155,11 @@ it holds, from which each stream's stale count is loaded, in place of a held
 count per stream, and the streams unit shares the terms of its window, lap
 and window-length compares. Both changes keep the behaviour. They bring the
 replay back to its starting-utilization targets, and the equivalence check
-covers the second.
+covers the second. The issue queue's slot gates then open for every block at
+the tail, also one that passes the empty queue to the output register, so
+that ``pf_ready`` stays off their enables (the final replay's sign-off setup
+report of run ``closing-9``). The tail slot is not read before the next write
+to it, so the ports see the same behaviour.
 
 The base revision's equivalence reference is the repaired base RTL (the check
 ``make base-equivalence``). A later RTL change needs a reason from a report,
