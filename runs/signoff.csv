@@ -33,34 +33,34 @@ spf_bank_final,wire_length_um,131167
 spf_replay,bench_accept_rate_pct,100
 spf_replay,bench_drain_cycles,32
 spf_replay,bench_trigger_latency,16
-spf_replay,cell_area_um2,2451.69
+spf_replay,cell_area_um2,2334.37
 spf_replay,core_area_um2,4508.98
 spf_replay,die_area_um2,4803.73
 spf_replay,excepted_endpoints,0
 spf_replay,exceptions,4
-spf_replay,hold_slack_ns,0.008549
+spf_replay,hold_slack_ns,0.0068
 spf_replay,period_ns,1
-spf_replay,power_mw,16.7536
-spf_replay,setup_slack_ns,0.007319
-spf_replay,synth_cells,13695
-spf_replay,timed_endpoints,18603
-spf_replay,wire_length_um,83294.8
+spf_replay,power_mw,16.616
+spf_replay,setup_slack_ns,0.021346
+spf_replay,synth_cells,12889
+spf_replay,timed_endpoints,18435
+spf_replay,wire_length_um,80365.4
 spf_replay_final,bench_accept_rate_pct,100
 spf_replay_final,bench_conf_drop_pct,3.04
 spf_replay_final,bench_drain_cycles,32
 spf_replay_final,bench_trigger_latency,16
-spf_replay_final,cell_area_um2,2596.35
+spf_replay_final,cell_area_um2,2497.39
 spf_replay_final,core_area_um2,4508.98
 spf_replay_final,die_area_um2,4803.73
 spf_replay_final,excepted_endpoints,0
 spf_replay_final,exceptions,4
-spf_replay_final,hold_slack_ns,0.004461
+spf_replay_final,hold_slack_ns,0.006132
 spf_replay_final,period_ns,1
-spf_replay_final,power_mw,16.8672
-spf_replay_final,setup_slack_ns,0.016682
-spf_replay_final,synth_cells,14767
-spf_replay_final,timed_endpoints,19137
-spf_replay_final,wire_length_um,93819.3
+spf_replay_final,power_mw,16.716
+spf_replay_final,setup_slack_ns,0.023788
+spf_replay_final,synth_cells,14111
+spf_replay_final,timed_endpoints,18969
+spf_replay_final,wire_length_um,90611.6
 spf_top,bench_accept_rate_pct,100
 spf_top,bench_drain_cycles,32
 spf_top,bench_trigger_latency,16
