@@ -23,6 +23,16 @@ and three repairs of both revisions (commits 2099fa7, ca7ff1c and 4d3bbf6).
 
 ## Targets and results
 
+Run closing-9 is under way on the RTL with two more repairs of both
+revisions (commit 1b937e9, with the cases `stall` and `logwrap` that fail at
+9f7855f), the replay's shared compares (b12ed25) and pf_ready off the issue
+queue's slot gates (a8c52ba). Its replays are laid out and pass sign-off
+(base setup +21.3 ps, hold +6.8 ps; final +23.8 ps, +6.1 ps; starting
+utilization 50.22% and 53.43%), and its banks pass sign-off again after the
+routed repair's clock-gate step (1fd8bf8). Its tops are being laid out. Until
+its record lands, the table and the status below give the figures of the
+layout before these repairs.
+
 Every level of both revisions was laid out in run closing-7 from an empty
 build folder, on the RTL with the three repairs (flow at commit 91badeb, the
 final replay's routed repair at 1aef01d, the checks at d058386). Run closing-8
