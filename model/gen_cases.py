@@ -11,7 +11,7 @@ from spf_model import (make_record, make_key, key_check, offsets, bank_of, patte
                        index_tag, prefetch_word,
                        REG_CTRL, REG_STREAMS, REG_LOOKAHEAD, REG_AGE_LIMIT, REG_CONF_THRESHOLD,
                        REG_USEFUL_THRESHOLD, REG_ID, CONTROL_RESET, CONTROL_MASK, COUNTERS, LOG_ENTRIES,
-                       ACTIVE_REGIONS)
+                       ACTIVE_REGIONS, STREAMS)
 from case_builder import (Builder, Spec, OP_PF_READY, OP_LATENCY, OP_MODE, OP_ALLOW, OP_FEEDBACK,
                           OP_CORE_RESET_HOLD, OP_CFG_RESET_WRITE, OP_CFG_STALE_READ,
                           OP_CORE_RESET_WRITE, OP_CFG_RESET_PULSE, OP_DUP_WINDOW, OP_READ_EITHER,
@@ -1826,6 +1826,9 @@ def case_stall(revision):
     # eight replacements in consecutive cycles, starting three to eight cycles after the first
     for start in range(3, 9):
         replacement_burst(b, start)
+
+    # a check or read of each stream in turn waits behind first reads
+    waiting_requests(b)
     return b.end()
 
 
@@ -1941,6 +1944,60 @@ def replacement_burst(b, start):
         b.check(drain=False, allow_drops=drops, expect={0: held + newest})
     for model in b.models:
         model.strict = True
+    b.counters()
+
+
+# Repeat triggers of one step, and the cycles from the first to the other two. Their first reads
+# take the log port at edges 10 and 11 of the first, where its own-entry check would read, or at
+# edges 22 and 23, while it reads its window.
+STEP_TRIGGERS = 3
+CHECK_BURST = 3
+READ_BURST = 15
+
+
+def waiting_requests(b):
+    # Each step allocates a stream with one repeat trigger, and two more in consecutive cycles take
+    # the log port with their first reads while that stream's check or read waits in the request
+    # register. They allocate other streams meanwhile, never the waiting one. The heads are triggered
+    # from the top of the chain down, so that each lies below every window, and a step replaces the
+    # three streams used least recently, which have read their windows. Three allocations a step put
+    # every stream first in turn.
+    b.reset()
+    b.write(REG_AGE_LIMIT, 1)
+    b.write(REG_LOOKAHEAD, 31)
+    top = 2 * STREAMS * STEP_TRIGGERS
+    chain = []
+    for number in range(top + 32):
+        bank = number % 4
+        pc, offset = b.names.key(bank)
+        chain.append(Spec(b.names.region(bank), offset, pc, 1 << offset))
+    b.learn(chain)
+    b.flush()
+    b.check()
+
+    waiting = {CHECK_BURST: [], READ_BURST: []}
+    head = top
+    for delay in (CHECK_BURST, READ_BURST):
+        for _ in range(STREAMS):
+            heads = range(head, head - STEP_TRIGGERS, -1)
+            head -= STEP_TRIGGERS
+            mark = b.events_mark()
+            b.trigger(chain[heads[0]])
+            b.idle(delay - 1)
+            for number in heads[1:]:
+                b.trigger(chain[number])
+            result = b.check()
+            assert all(event[1] in ("allocate", "replaced") for event in b.model.events[mark:])
+            made = [event[2:] for event in allocations(b, mark)]
+            assert len({stream for stream, _ in made}) == STEP_TRIGGERS
+            waiting[delay].append(made[0][0])
+
+            # every allocation reads its whole window
+            for number, (stream, epoch) in zip(heads, made):
+                window = chain[number + 1:number + 32]
+                words = [w for spec in window for w in issued_words(spec, stream, epoch)]
+                assert result[stream] == [words, None]
+    assert all(sorted(streams) == list(range(STREAMS)) for streams in waiting.values())
     b.counters()
 
 
