@@ -134,7 +134,12 @@ foreach net [$block getNets] {
 puts "eco: [dict size $wires] of [llength $signal_nets] signal nets routed"
 
 source flow/clock_gates.tcl
+proc super_low_clock_gates {} {
+  llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] ICG*_ASAP7_75t_SL]
+}
+set gate_swaps [expr {-[super_low_clock_gates]}]
 swap_late_clock_gates
+incr gate_swaps [super_low_clock_gates]
 scene_slacks gates
 
 # setup by threshold swaps, sizing and pin swaps, then hold by delay cells and sizing. the global router watches every change (a swap
