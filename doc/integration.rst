@@ -15,9 +15,11 @@ outline, pins and layers, which the hand-off checks on the routed databases
 (see Hand-off views). Every level of both revisions was laid out in run
 ``closing-7``, from an empty build folder, on the RTL with three repairs of
 both revisions (commits 2099fa7, ca7ff1c and 4d3bbf6). Run ``closing-8`` laid
-out the base revision's levels again on the frozen pin tables, and both tops'
-routed repairs again. Every level of both revisions passes sign-off; the
-misses of the project's own checks are listed under Open items.
+out the base revision's levels again on the frozen pin tables. Run
+``closing-9`` laid out both revisions' replays and tops again on the RTL with
+two more repairs (commit 1b937e9) and the replay's area and timing changes
+(b12ed25, a8c52ba), and repeated the banks' routed repair. The misses of the
+project's own checks are listed under Open items.
 
 Figures below name the run that produced them; figures from earlier runs are
 named as such.
@@ -315,8 +317,8 @@ be released in either order.
    falls, before the first ``clk`` edge that clears the logic behind them, so
    no record is taken and no prefetch offered at any edge at which ``rst_n`` is
    low. The path from the ``rst_n`` pin to these three pins takes less than
-   one core period: at most 584.7 ps at SS and 320.5 ps at FF on the base
-   top, 612.2 ps and 324.9 ps on the final top (run ``closing-8``). Static timing finds it only with preset
+   one core period: at most 609.5 ps at SS and 330.8 ps at FF on the base
+   top, 668.4 ps and 350.8 ps on the final top (run ``closing-9``). Static timing finds it only with preset
    and clear arcs enabled.
 #. After ``rst_n`` rises, ``acc_ready`` and ``fb_ready`` rise one cycle after
    the core leaves reset, at the third or fourth ``clk`` edge. For the next 256
@@ -505,16 +507,16 @@ of their 0.75% share, which real memory models may take.
 Open items
 ----------
 
-Every level passes sign-off. The base bank has setup +25.9 ps and hold
-+5.6 ps, the base replay +7.3 ps and +8.5 ps (run ``closing-8``). The final
-bank has +15.9 ps and +3.7 ps, the final replay +16.7 ps and +4.5 ps (run
-``closing-7``). The base top has setup +54.5 ps and hold +10.8 ps on the
-partitions' views. Its port registers stand within 31.6 ps of their mean at
-SS. Flat timing of the whole hierarchy gives +34.3 ps and +5.9 ps, and the
-drop is 1.35%. The final top has +25.7 ps and +8.4 ps, its port registers
-within 38.9 ps of their mean at SS. Flat timing gives +25.4 ps and
-+5.0 ps, and the drop is 1.37% (run ``closing-8``). The pins and layers of
-the two revisions are identical at every level. These misses are open:
+The banks, the replays and the base top pass sign-off (run ``closing-9``).
+The base bank has setup +25.9 ps and hold +5.6 ps, the base replay +21.3 ps
+and +6.8 ps, the final bank +14.2 ps and +3.7 ps, the final replay +23.8 ps
+and +6.1 ps. The base top has setup +10.4 ps and hold +7.4 ps on the
+partitions' views, its port registers within 43.2 ps of their mean at SS, and
+a drop of 1.35%. Flat timing of the whole hierarchy gives +31.6 ps and
++5.9 ps. The final top has setup +25.5 ps and hold +1.7 ps, flat timing
++26.5 ps and +1.7 ps, and a drop of 1.37%. The pins and layers of the two
+revisions are identical at every level, and the port-register pairs across
+the hierarchy are within 50 ps in both revisions. These misses are open:
 
 .. list-table::
    :header-rows: 1
@@ -522,16 +524,12 @@ the two revisions are identical at every level. These misses are open:
    * - item
      - figure
      - run
-   * - port registers across the hierarchy
-     - on the final top 10 of 1,517 pairs over 50 ps at SS, ``u_bank1``'s
-       ``pat_rsp_footprint`` into the return crossbar, 50.2 to 53.3 ps; none
-       at FF. The base top passes (widest pair 40.9 ps)
-     - ``closing-8``
-   * - replay starting utilization
-     - 52.13% in the base revision (target 50%) and 54.93% in the final one
-       (ceiling 54%) in the frozen outline, from the repaired expander's
-       stale counts. Both routed replays pass sign-off
-     - ``closing-8``
+   * - final top, clocks
+     - 27 of ``u_ingress``'s 167 port registers (the feedback records
+       behind ``fb_data``) up to 75.9 ps from the mean at SS, and a 128.9 ps
+       clock transition at TT on 31 pins, after the routed repair fed 33 late
+       port registers from nets higher in the tree
+     - ``closing-9``
    * - partition views against flat timing
      - setup at SS differs by more than 5 ps on 69 of 101 interface paths
        (base) and 69 of 121 (final), the views less strict by up to 84.7

@@ -643,6 +643,66 @@ A dash means that the stage was not reached or the figure was not measured.
      - 0
      - 0
      - 1,593
+   * - ``closing-9``
+     - 1fd8bf8
+     - ``spf_bank``
+     - sign-off (SIGNOFF PASS, ``--record``)
+     - +25.9
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 3,082
+   * - ``closing-9``
+     - 1fd8bf8
+     - ``spf_replay``
+     - sign-off (SIGNOFF PASS, ``--record``)
+     - +21.3
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 2,334
+   * - ``closing-9``
+     - e01d705
+     - ``spf_top``
+     - sign-off (SIGNOFF PASS, ``--record``)
+     - +10.4
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 1,365
+   * - ``closing-9``
+     - 1fd8bf8
+     - ``spf_bank`` (final)
+     - sign-off (SIGNOFF PASS, ``--record``)
+     - +14.2
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 3,380
+   * - ``closing-9``
+     - 1fd8bf8
+     - ``spf_replay`` (final)
+     - sign-off (SIGNOFF PASS, ``--record``)
+     - +23.8
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 2,497
+   * - ``closing-9``
+     - e01d705
+     - ``spf_top`` (final)
+     - sign-off (FAIL in ``clocks``, ``--record``)
+     - +25.5
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 1,509
 
 Records
 -------
@@ -690,3 +750,4 @@ Records
    closing-6
    closing-7
    closing-8
+   closing-9

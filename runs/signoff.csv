@@ -25,8 +25,8 @@ spf_bank_final,excepted_endpoints,0
 spf_bank_final,exceptions,4
 spf_bank_final,hold_slack_ns,0.003727
 spf_bank_final,period_ns,1
-spf_bank_final,power_mw,20.7369
-spf_bank_final,setup_slack_ns,0.015901
+spf_bank_final,power_mw,20.7372
+spf_bank_final,setup_slack_ns,0.014171
 spf_bank_final,synth_cells,19143
 spf_bank_final,timed_endpoints,26907
 spf_bank_final,wire_length_um,131167
@@ -64,33 +64,33 @@ spf_replay_final,wire_length_um,90611.6
 spf_top,bench_accept_rate_pct,100
 spf_top,bench_drain_cycles,32
 spf_top,bench_trigger_latency,16
-spf_top,cell_area_um2,1376.38
+spf_top,cell_area_um2,1364.63
 spf_top,core_area_um2,100505
 spf_top,die_area_um2,101879
 spf_top,excepted_endpoints,564
 spf_top,exceptions,8
-spf_top,hold_slack_ns,0.010787
+spf_top,hold_slack_ns,0.007367
 spf_top,max_delays_ns,1
 spf_top,period_ns,1
-spf_top,power_mw,117.599
-spf_top,setup_slack_ns,0.05451
+spf_top,power_mw,117.809
+spf_top,setup_slack_ns,0.010441
 spf_top,synth_cells,5661
 spf_top,timed_endpoints,9852
-spf_top,wire_length_um,179984
+spf_top,wire_length_um,181633
 spf_top_final,bench_accept_rate_pct,100
 spf_top_final,bench_conf_drop_pct,3.04
 spf_top_final,bench_drain_cycles,32
 spf_top_final,bench_trigger_latency,16
-spf_top_final,cell_area_um2,1592.97
+spf_top_final,cell_area_um2,1508.86
 spf_top_final,core_area_um2,100505
 spf_top_final,die_area_um2,101879
 spf_top_final,excepted_endpoints,564
 spf_top_final,exceptions,8
-spf_top_final,hold_slack_ns,0.008371
+spf_top_final,hold_slack_ns,0.001671
 spf_top_final,max_delays_ns,1
 spf_top_final,period_ns,1
-spf_top_final,power_mw,119.847
-spf_top_final,setup_slack_ns,0.025684
+spf_top_final,power_mw,119.569
+spf_top_final,setup_slack_ns,0.025523
 spf_top_final,synth_cells,6346
 spf_top_final,timed_endpoints,11373
-spf_top_final,wire_length_um,208969
+spf_top_final,wire_length_um,208221
