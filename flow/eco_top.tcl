@@ -7,8 +7,10 @@
 # judged them on placement estimates, where the mean stood 31 ps later. before the stage's setup repair, each port
 # register clocked more than the given time after the mean takes its clock from the net that feeds its leaf buffer,
 # up to two levels, when that net's arrival is no more than the same time before the mean, its slew at the leaf
-# buffer is at most 55 ps, one of its loads stands within 15 um of the register and a buffer of the tree drives it;
-# the setup and hold repairs then see the new clocks.
+# buffer is at most 55 ps, one of its loads stands within 15 um of the register and a buffer of the tree drives it,
+# and no net takes more than two registers so. where several late port registers share a leaf net, a buffer above
+# them skips the next buffer up first, judged on estimated wires (pull_late_clock_buffers). the setup and hold
+# repairs then see the new clocks.
 #
 # clock gates: the net above a gated leaf buffer is the gate's own output. run closing-7 pulled 18 of
 # u_prefetch_stage's pf_data registers onto u_output_gate's ICGx2, which slowed the gate and every register behind
@@ -109,23 +111,12 @@ proc clock_gate_of {clock} {
   return NULL
 }
 
-# the clock pins behind a gate, through buffers and nested gates
-proc gated_clock_pins {gate} {
+# the registers' clock pins at and below an instance's output, through buffers and clock gates
+proc clock_pins_below {inst} {
   set pins {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    if {$net eq "NULL"} continue
+  foreach net [downstream_clock_nets $inst] {
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {$pin eq "A" && [regexp {^BUF} $master]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      } elseif {$pin eq "CLK" && [string match ICG* $master]} {
-        lappend nets [[$inst findITerm GCLK] getNet]
-      } elseif {$pin eq "CLK"} {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
         lappend pins $iterm
       }
     }
@@ -147,7 +138,7 @@ proc pull_late_clock_gates {registers mean limit} {
   set pulled 0
   dict for {gate_name late} $gates {
     set gate [[ord::get_db_block] findInst $gate_name]
-    set behind [gated_clock_pins $gate]
+    set behind [clock_pins_below $gate]
     set levels 0
     for {set level 0} {$level < 2} {incr level} {
       set latest -1e9
@@ -196,6 +187,140 @@ proc pull_late_clock_gates {registers mean limit} {
   puts "eco: $pulled clock gates of late port registers fed from higher in the tree"
 }
 
+# the port registers' excess over the limit, summed, and the worst clock slew at them, at SS on the current wires
+proc port_register_excess {registers limit} {
+  set mean [expr {[mean_clock_arrival clk func_slow] * 1.0}]
+  set excess 0.0
+  set slew 0.0
+  dict for {name clock} $registers {
+    if {[catch {slow_arrival [sta_pin $clock]} time]} continue
+    set excess [expr {$excess + max(0.0, abs($time - $mean) - $limit)}]
+    set slew [expr {max($slew, [get_property [sta_pin $clock] slew_max])}]
+  }
+  return [list $excess $slew]
+}
+
+# where several late port registers share a leaf net, a buffer above them takes its input from the net above the
+# next buffer up, which skips that buffer for every register behind it and adds one load to that net. run closing-9
+# pulled 33 of u_ingress's feedback registers one by one instead, each judged on its new net's arrival before any
+# other had joined it: the trunk net clknet_3_5_0_clk_regs went from 6 loads to 27, and sign-off read the registers
+# below it up to 75.9 ps after the mean at SS and a 128.9 ps clock transition at TT. for each group the leaf buffer
+# and the buffer above it are candidates, where no partition, memory or register facing a partition is behind the
+# moved buffer, the earliest register behind it stays within the limit before the mean, the slew at the skipped
+# buffer's input is at most 55 ps and a load of the new net stands within 60 um. each candidate is judged on
+# estimated wires in the slow functional scene by the port registers' summed excess over the limit, and the best
+# is kept where it lowers that sum and leaves every port register's clock slew at most 55 ps.
+proc pull_late_clock_buffers {registers mean limit} {
+  global block
+  # the candidates are judged on the clock balance's wire estimates
+  if {!$::balance_hierarchy} {
+    return 0
+  }
+  set groups [dict create]
+  dict for {name clock} $registers {
+    if {[catch {slow_arrival [sta_pin $clock]} time] || $time - $mean <= $limit} continue
+    if {![tree_buffer_net [$clock getNet]]} continue
+    dict lappend groups [[[[$clock getNet] getFirstOutput] getInst] getName] $clock
+  }
+  set facing [dict create]
+  if {$::balance_hierarchy} {
+    dict for {key entry} [partition_facing_registers] {
+      dict set facing [[[sta::sta_to_db_pin [dict get $entry clock]] getInst] getName] 1
+    }
+  }
+  set pulled 0
+  dict for {leaf_name late} $groups {
+    if {[llength $late] < 2 || [$block findInst $leaf_name] eq "NULL"} continue
+    # an earlier group's move can have taken this one within the limit
+    set latest -1e9
+    foreach clock $late {
+      set latest [expr {max($latest, [slow_arrival [sta_pin $clock]])}]
+    }
+    if {$latest - $mean <= $limit} continue
+    set candidates {}
+    set buffer [$block findInst $leaf_name]
+    for {set level 0} {$level < 2} {incr level} {
+      set input [$buffer findITerm A]
+      set feed_net [$input getNet]
+      if {![tree_buffer_net $feed_net]} break
+      set feed [[$feed_net getFirstOutput] getInst]
+      set feed_input [$feed findITerm A]
+      set above [$feed_input getNet]
+      if {![tree_buffer_net $above]} break
+      set behind [clock_pins_below $buffer]
+      set others 0
+      set earliest 1e9
+      foreach pin $behind {
+        if {[dict exists $facing [[$pin getInst] getName]]} {
+          incr others
+        } elseif {![catch {slow_arrival [sta_pin $pin]} time]} {
+          set earliest [expr {min($earliest, $time)}]
+        }
+      }
+      foreach net [downstream_clock_nets $buffer] {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {A CLK}} {
+            incr others
+          }
+        }
+      }
+      set gain [expr {[slow_arrival [sta_pin $input]] - [slow_arrival [sta_pin $feed_input]]}]
+      set slew [get_property [sta_pin $feed_input] slew_max]
+      lassign [$buffer getLocation] x y
+      # the skipped buffer stays where it keeps other loads, and the net's wire then passes it
+      set feed_loads 0
+      foreach iterm [$feed_net getITerms] {
+        incr feed_loads [$iterm isInputSignal]
+      }
+      set near 0
+      foreach load [$above getITerms] {
+        if {[$load getInst] eq $feed && $feed_loads < 2} continue
+        lassign [[$load getInst] getLocation] load_x load_y
+        if {abs($load_x - $x) + abs($load_y - $y) <= [ord::microns_to_dbu 60.0]} {
+          set near 1
+        }
+      }
+      if {$others || $earliest - $gain < $mean - $limit || $slew > 55.0 || !$near} {
+        puts [format "eco: %d late port registers below %s up to %+.1f ps: %s ahead of %s is no candidate, since %s" \
+          [llength $late] $leaf_name [expr {$latest - $mean}] [$buffer getName] [$feed getName] \
+          [expr {$others ? "a partition, memory or facing register is behind it" : [format \
+          "the earliest of its %d registers would be at %+.1f ps, %.1f ps of slew, %s" [llength $behind] \
+          [expr {$earliest - $gain - $mean}] $slew [expr {$near ? "a load near" : "no other load within 60 um"}]]}]]
+      } else {
+        lappend candidates [list $buffer $feed_net $above $feed [llength $behind] $gain]
+      }
+      set buffer $feed
+    }
+    if {![llength $candidates]} continue
+    lassign [port_register_excess $registers $limit] excess slew
+    set best {}
+    foreach candidate $candidates {
+      lassign $candidate buffer feed_net above feed count gain
+      [$buffer findITerm A] connect $above
+      spef_estimate_moves func_slow
+      lassign [port_register_excess $registers $limit] tried tried_slew
+      [$buffer findITerm A] connect $feed_net
+      puts [format "eco: %d late port registers below %s up to %+.1f ps: %s ahead of %s gives an excess of %.1f ps over the limit (now %.1f) and %.1f ps of slew" \
+        [llength $late] $leaf_name [expr {$latest - $mean}] [$buffer getName] [$feed getName] $tried $excess $tried_slew]
+      if {$tried < $excess && $tried_slew <= 55.0} {
+        set excess $tried
+        set best $candidate
+      }
+    }
+    if {[llength $best]} {
+      lassign $best buffer feed_net above feed count gain
+      [$buffer findITerm A] connect $above
+      remove_unloaded_clock_buffers $feed_net
+      incr pulled
+      puts [format "eco: %s now fed ahead of %s, %d registers behind it about %.1f ps earlier" [$buffer getName] \
+        [$feed getName] $count $gain]
+    }
+    spef_estimate_moves func_slow
+  }
+  puts "eco: $pulled clock buffers above groups of late port registers fed from higher in the tree"
+  return $pulled
+}
+
 proc pull_late_port_registers {limit} {
   global block
   # the functional mode's constraints, since the test modes' case analysis cuts the data paths from the ports
@@ -206,6 +331,11 @@ proc pull_late_port_registers {limit} {
   set swapped 0
   puts [format "eco: %d port registers, mean clock arrival %.1f ps at SS" [dict size $registers] $mean]
   pull_late_clock_gates $registers $mean $limit
+  if {[pull_late_clock_buffers $registers $mean $limit] && $::balance_hierarchy} {
+    estimate_moved_clocks "late clock buffers"
+  }
+  # a net takes at most two single registers in this step, each judged on the net as it stood before the step
+  set joined [dict create]
   set moved 0
   dict for {name clock} $registers {
     # registers of cfg_clk have no arrival of clk
@@ -233,11 +363,14 @@ proc pull_late_port_registers {limit} {
           set near 1
         }
       }
-      if {$now < $mean - $limit || $slew > 55.0 || !$near} {
-        puts [format "eco: %s at %+.1f ps stays: ahead of %s it would be at %+.1f ps, %.1f ps of slew, %s" $name \
-          [expr {$time - $mean}] [[$leaf getInst] getName] [expr {$now - $mean}] $slew [expr {$near ? "a load near" : "no load within 15 um"}]]
+      set full [expr {[dict exists $joined [$above getName]] && [dict get $joined [$above getName]] >= 2}]
+      if {$now < $mean - $limit || $slew > 55.0 || !$near || $full} {
+        puts [format "eco: %s at %+.1f ps stays: ahead of %s it would be at %+.1f ps, %.1f ps of slew, %s%s" $name \
+          [expr {$time - $mean}] [[$leaf getInst] getName] [expr {$now - $mean}] $slew [expr {$near ? "a load near" : "no load within 15 um"}] \
+          [expr {$full ? ", and [$above getName] has taken two registers already" : ""}]]
         break
       }
+      dict incr joined [$above getName]
       $clock connect $above
       set time $now
       incr levels
@@ -265,6 +398,35 @@ proc pull_late_port_registers {limit} {
     }
   }
   puts "eco: $moved late port registers fed from higher in the tree, $swapped clock buffers on their paths swapped"
+  sta::set_cmd_scene $scene
+}
+
+# the port registers' clock arrivals against their mean and the clock slew at them, at SS on the current wires
+proc report_port_registers {label limit} {
+  set scene [sta::cmd_scene]
+  sta::set_cmd_scene [sta::find_scene func_slow]
+  set mean [expr {[mean_clock_arrival clk func_slow] * 1.0}]
+  set count 0
+  set outside 0
+  set widest {0.0 none}
+  set slowest {0.0 none}
+  dict for {name clock} [top_port_registers] {
+    if {[catch {slow_arrival [sta_pin $clock]} time]} continue
+    incr count
+    set offset [expr {$time - $mean}]
+    if {abs($offset) > $limit} {
+      incr outside
+    }
+    if {abs($offset) > abs([lindex $widest 0])} {
+      set widest [list $offset $name]
+    }
+    set slew [get_property [sta_pin $clock] slew_max]
+    if {$slew > [lindex $slowest 0]} {
+      set slowest [list $slew $name]
+    }
+  }
+  puts [format "eco: %s: %d of %d port registers more than %.1f ps from the mean %.1f ps at SS, widest %+.1f ps (%s), clock slew up to %.1f ps (%s)" \
+    $label $outside $count $limit $mean {*}$widest {*}$slowest]
   sta::set_cmd_scene $scene
 }
 
@@ -628,6 +790,7 @@ proc repair_timing {args} {
     if {$::balance_hierarchy} {
       estimate_moved_clocks "port registers"
     }
+    report_port_registers "port registers moved" 40.0
   }
   if {"-hold" in $args} {
     widen_input_hold 15.0
