@@ -1661,6 +1661,8 @@ def case_logwrap(revision):
     # the own entry one lap back, from a fresh log
     lap_edges(b)
     lap_follower(b)
+    lap_extension(b)
+    window_boundary(b)
     return b.end()
 
 
@@ -1738,6 +1740,92 @@ def lap_follower(b):
     b.write(REG_LOOKAHEAD, 4)
     events, result = lap_repeat(b, LOG_ENTRIES - 1, follower=True)
     assert events == ["allocate", "lapped"] and not result
+    b.flush()
+    b.check()
+    b.counters()
+
+
+def filler_runs(b, count):
+    # runs of five with a lookahead of 4, so that no head lies in the window of the run before.
+    # their streams hold the lower stream numbers, since every stream has its own compares.
+    runs = [sequence(b, [(number + i) % 4 for i in range(5)], sizes=[2] * 5) for number in range(count)]
+    for run in runs:
+        b.learn(run)
+    return [run[0] for run in runs]
+
+
+def occupy(b, heads):
+    mark = b.events_mark()
+    for head in heads:
+        b.trigger(head)
+        b.idle(30)
+    b.check()
+    assert [e[2] for e in allocations(b, mark)] == list(range(len(heads)))
+
+
+def lap_extension(b):
+    # stream 1 has read up to its limit, the fifth entry, when that region triggers again exactly
+    # one lap later. The own append leaves the read pointer 2048 entries behind the write pointer,
+    # which does not lap the stream, so the trigger extends it and it reads the sixth entry before
+    # the next append overwrites it.
+    b.reset()
+    b.write(REG_AGE_LIMIT, 2)
+    b.write(REG_LOOKAHEAD, 4)
+    chain = sequence(b, [1, 2, 3, 0, 1, 2], sizes=[3] * 6)
+    last = b.model.write_pointer + 4
+    b.learn(chain)
+    assert b.model.write_pointer == last + 2
+    heads = filler_runs(b, 1)
+    b.flush()
+    b.check()
+    occupy(b, heads)
+    mark = b.events_mark()
+    b.trigger(chain[0])
+    result = b.check()
+    assert blocks_for(result) == set().union(*(block_set(spec) for spec in chain[1:5]))
+    assert [e[2] for e in allocations(b, mark)] == [1]
+    noise_to(b, last + LOG_ENTRIES)
+    mark = b.events_mark()
+    b.trigger(chain[4], pc=chain[4].pc ^ 0x9)
+    result = b.check()
+    assert blocks_for(result) == block_set(chain[5])
+    assert b.model.events[mark:] == [(b.model.events[mark][0], "extend", 1)]
+    b.read(0x4C)
+    b.read(0x50)
+    b.flush()
+    b.check()
+
+
+def window_boundary(b):
+    # stream 5 gets a window from 62 to 66, which crosses 64 with fewer than 64 entries, so
+    # extensions keep its lower end. After two of them a trigger of the entry at 63 extends it
+    # again and allocates no stream.
+    b.reset()
+    b.write(REG_AGE_LIMIT, 4)
+    b.write(REG_LOOKAHEAD, 4)
+    noise_to(b, 62)
+    chain = sequence(b, [0, 1, 2, 3, 0, 1, 2, 3], sizes=[2] * 8)
+    b.learn(chain)
+    assert b.model.write_pointer == 70
+    heads = filler_runs(b, 5)
+    b.flush()
+    b.check()
+    occupy(b, heads)
+    mark = b.events_mark()
+    b.trigger(chain[0])
+    result = b.check()
+    assert blocks_for(result) == set().union(*(block_set(spec) for spec in chain[1:5]))
+    assert [e[2] for e in allocations(b, mark)] == [5]
+    mark = b.events_mark()
+    for spec in (chain[3], chain[2]):
+        b.trigger(spec, miss=0, pc=spec.pc ^ 0x9)
+        result = b.check()
+    assert blocks_for(result) == block_set(chain[6])
+    b.trigger(chain[1], pc=chain[1].pc ^ 0x9)
+    result = b.check()
+    assert blocks_for(result) == block_set(chain[7])
+    assert [e[1:] for e in b.model.events[mark:]] == [("extend", 5)] * 3
+    b.read(0x4C)
     b.flush()
     b.check()
     b.counters()
