@@ -2152,9 +2152,51 @@ def case_drops(revision):
     b.read_count(0x40, COUNT_ACCESSES)
     b.read_count(0x48, COUNT_PREFETCHES)
     b.read(0x60)
+    ordered_checks(b)
     if revision:
         feedback_bursts(b)
+        useful_counts(b)
     return b.end()
+
+
+def ordered_checks(b):
+    # the heads of two chains take streams 1 and 2, and an overwritten region then replaces stream
+    # 0. its first read and those of two extensions of stream 2 hold stream 1's check in the request
+    # register, so the checks of streams 2 and 0 wait together and go out oldest first. the failing
+    # check ends stream 0 at edge 14 of its trigger, and the second overwritten region, six cycles
+    # later in its window, extends it.
+    b.reset()
+    b.write(REG_AGE_LIMIT, 1)
+    b.write(REG_LOOKAHEAD, 4)
+    b.write(REG_STREAMS, 3)
+    overwritten = [b.names.spec(0, 2), b.names.spec(1, 2)]
+    b.learn(overwritten)
+    b.flush()
+
+    # old entries half a lap back, so the log does not lap stream 0 first
+    noise_to(b, position_of(b, overwritten[0].region) + LOG_ENTRIES + LOG_ENTRIES // 2)
+    chains = [sequence(b, [(number + i) % 4 for i in range(6)], sizes=[2] * 6) for number in range(3)]
+    for chain in chains:
+        b.learn(chain)
+    b.flush()
+    b.check()
+    b.trigger(chains[0][0])
+    b.check()
+    b.read(0x4C)
+
+    # the models end a failing check at edge 12 whatever the contention, so they let R allocate
+    allocated = b.model.read(0x4C)
+    b.trigger(chains[1][0])
+    b.trigger(chains[2][0])
+    b.trigger(overwritten[0])
+    b.trigger(chains[2][1])
+    b.trigger(chains[2][2])
+    b.idle(3)
+    b.trigger(overwritten[1])
+    b.check(allow_drops=("log",))
+    assert b.model.read(0x4C) == allocated + 4
+    b.read_range(0x4C, allocated + 3, allocated + 3)
+    b.read_range(0x50, 1, 1)
 
 
 def feedback_bursts(b):
@@ -2215,6 +2257,70 @@ def feedback_bursts(b):
         b.idle(60)
         b.read(0x60)
     assert b.model.read(0x60) > 0
+
+
+def useful_counts(b):
+    # below a useful threshold of 2 a stream reads one entry ahead. Stream 4 reaches full degree
+    # with two used records and is then replaced, and its new allocation starts again at a count
+    # of 0. Stream 5 takes unused records at a count of 0, which leave the count where it is.
+    b.reset()
+    b.write(REG_AGE_LIMIT, 4)
+    b.write(REG_LOOKAHEAD, 8)
+    b.write(REG_USEFUL_THRESHOLD, 2)
+    b.write(REG_STREAMS, 5)
+    runs = [[b.names.spec(i % 4, 2)] + sequence(b, [(i + j) % 4 for j in range(1, 10)], sizes=[2] * 9)
+            for i in range(7)]
+    for run in runs:
+        b.learn(run)
+        b.flush()
+    b.check()
+
+    # streams 0 to 4 at one entry ahead
+    mark = b.events_mark()
+    for run in runs[:5]:
+        b.trigger(run[0])
+        b.idle(30)
+    result = b.check()
+    made = [event[2:] for event in allocations(b, mark)]
+    assert [stream for stream, _ in made] == list(range(5))
+    assert blocks_for(result, 4) == block_set(runs[4][1])
+
+    # stream 4 at full degree
+    phantom = b.names.spec(1, 2)
+    used = prefetch_word(phantom.region, 0, 4, made[4][1], 0)
+    b.feedback([(used, 1), (used, 1)])
+    result = b.check()
+    assert blocks_for(result, 4) == set().union(*(block_set(s) for s in runs[4][2:9]))
+
+    # extensions leave stream 4 the least recently used, and the next repeat trigger replaces it
+    for run in runs[:4]:
+        b.trigger(run[1], miss=0, pc=run[1].pc ^ 0x6)
+        b.idle(30)
+    b.check()
+    mark = b.events_mark()
+    b.trigger(runs[5][0])
+    result = b.check()
+    assert [event[2] for event in allocations(b, mark)] == [4]
+    assert blocks_for(result) == block_set(runs[5][1])
+
+    # unused records at a count of 0
+    b.write(REG_STREAMS, 6)
+    mark = b.events_mark()
+    b.trigger(runs[6][0])
+    result = b.check()
+    _, stream, epoch = allocations(b, mark)[0][1:]
+    assert stream == 5
+    assert blocks_for(result) == block_set(runs[6][1])
+    unused = prefetch_word(phantom.region, 0, stream, epoch, 0)
+    b.feedback([(unused, 0), (unused, 0)])
+    b.idle(40)
+    b.trigger(runs[6][1], miss=0, pc=runs[6][1].pc ^ 0x6)
+    result = b.check()
+    assert blocks_for(result) == block_set(runs[6][2])
+    b.write(REG_USEFUL_THRESHOLD, 0)
+    b.write(REG_STREAMS, 8)
+    b.flush()
+    b.check()
 
 
 # resets
