@@ -18,8 +18,10 @@ both revisions (commits 2099fa7, ca7ff1c and 4d3bbf6). Run ``closing-8`` laid
 out the base revision's levels again on the frozen pin tables. Run
 ``closing-9`` laid out both revisions' replays and tops again on the RTL with
 two more repairs (commit 1b937e9) and the replay's area and timing changes
-(b12ed25, a8c52ba), and repeated the banks' routed repair. The misses of the
-project's own checks are listed under Open items.
+(b12ed25, a8c52ba), and repeated the banks' routed repair. Run
+``closing-10`` ran both tops' routed repair again with a mended step for
+late port registers (f93e66e). The misses of the project's own checks are
+listed under Open items.
 
 Figures below name the run that produced them; figures from earlier runs are
 named as such.
@@ -318,7 +320,7 @@ be released in either order.
    no record is taken and no prefetch offered at any edge at which ``rst_n`` is
    low. The path from the ``rst_n`` pin to these three pins takes less than
    one core period: at most 609.5 ps at SS and 330.8 ps at FF on the base
-   top, 668.4 ps and 350.8 ps on the final top (run ``closing-9``). Static timing finds it only with preset
+   top, 668.3 ps and 350.7 ps on the final top (run ``closing-10``). Static timing finds it only with preset
    and clear arcs enabled.
 #. After ``rst_n`` rises, ``acc_ready`` and ``fb_ready`` rise one cycle after
    the core leaves reset, at the third or fourth ``clk`` edge. For the next 256
@@ -507,16 +509,17 @@ of their 0.75% share, which real memory models may take.
 Open items
 ----------
 
-The banks, the replays and the base top pass sign-off (run ``closing-9``).
-The base bank has setup +25.9 ps and hold +5.6 ps, the base replay +21.3 ps
-and +6.8 ps, the final bank +14.2 ps and +3.7 ps, the final replay +23.8 ps
-and +6.1 ps. The base top has setup +10.4 ps and hold +7.4 ps on the
-partitions' views, its port registers within 43.2 ps of their mean at SS, and
-a drop of 1.35%. Flat timing of the whole hierarchy gives +31.6 ps and
-+5.9 ps. The final top has setup +25.5 ps and hold +1.7 ps, flat timing
-+26.5 ps and +1.7 ps, and a drop of 1.37%. The pins and layers of the two
-revisions are identical at every level, and the port-register pairs across
-the hierarchy are within 50 ps in both revisions. These misses are open:
+Every level of both revisions passes sign-off (run ``closing-10``). The
+base bank has setup +25.9 ps and hold +5.6 ps, the base replay +21.3 ps and
++6.8 ps, the final bank +14.2 ps and +3.7 ps, the final replay +23.8 ps and
++6.1 ps. The base top has setup +10.4 ps and hold +7.4 ps on the
+partitions' views, its port registers within 43.2 ps of their mean at SS,
+and a drop of 1.35%. The final top has setup +28.1 ps and hold +5.2 ps,
+its port registers within 31.6 ps of their mean at SS, and a drop of 1.37%.
+Flat timing of the whole hierarchy gives setup +31.6 ps and hold +5.9 ps (base) and +26.5 ps and +5.0 ps
+(final). The pins and layers of the two revisions are identical at every
+level, and the port-register pairs across the hierarchy are within 50 ps in
+both revisions. This miss is open:
 
 .. list-table::
    :header-rows: 1
@@ -524,19 +527,13 @@ the hierarchy are within 50 ps in both revisions. These misses are open:
    * - item
      - figure
      - run
-   * - final top, clocks
-     - 27 of ``u_ingress``'s 167 port registers (the feedback records
-       behind ``fb_data``) up to 75.9 ps from the mean at SS, and a 128.9 ps
-       clock transition at TT on 31 pins, after the routed repair fed 33 late
-       port registers from nets higher in the tree
-     - ``closing-9``
    * - partition views against flat timing
-     - setup at SS differs by more than 5 ps on 69 of 101 interface paths
-       (base) and 69 of 121 (final), the views less strict by up to 84.7
-       and 94.9 ps at the banks' ``scan_out``, since an output arc takes its
+     - setup at SS differs by more than 5 ps on 65 of 119 interface paths
+       (base) and 68 of 119 (final), the views less strict by up to 98.2
+       and 71.7 ps at the banks' ``scan_out``, since an output arc takes its
        driving cell's load dependence without the partition's wire. Hold at
-       FF differs on 2 of 100 (base, the views stricter by 17.0 ps at
-       ``u_bank0``'s ``scan_out``) and 14 of 119 (final, the views less
-       strict by at most 8.5 ps, on scan inputs in ``func`` mode). Flat
-       timing, which passes, stands for these paths
-     - ``closing-8``
+       FF differs on 16 of 119 (base, the views stricter by up to 24.2 ps at
+       ``u_bank0``'s ``scan_out`` and less strict by up to 11.6 ps on scan
+       inputs in ``func`` mode) and 2 of 119 (final, the views stricter by
+       up to 10.5 ps). Flat timing, which passes, stands for these paths
+     - ``closing-10``

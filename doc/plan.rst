@@ -939,8 +939,8 @@ to these three pins is the only one from an input pin to an output pin, and it
 must take less than one core period. The sign-off run does not time it, because
 OpenSTA times no path through a clear arc unless told to. The flat timing check
 enables those arcs for this path alone and measures at most 609.5 ps at SS and
-330.8 ps at FF on the base top, and 668.4 ps and 350.8 ps on the final top
-(run ``closing-9``). With ``test_mode``
+330.8 ps at FF on the base top, and 668.3 ps and 350.7 ps on the final top
+(run ``closing-10``). With ``test_mode``
 high the three follow their registers alone, so that no path runs from the
 reset pin to an output in the test modes. There the reset pin clears their
 registers at the first edge at which it is low, as it does every other flop.

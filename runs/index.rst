@@ -703,6 +703,26 @@ A dash means that the stage was not reached or the figure was not measured.
      - 0
      - 0
      - 1,509
+   * - ``closing-10``
+     - a83f4d5
+     - ``spf_top``
+     - sign-off (SIGNOFF PASS, ``--record``)
+     - +10.4
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 1,365
+   * - ``closing-10``
+     - a83f4d5
+     - ``spf_top`` (final)
+     - sign-off (SIGNOFF PASS, ``--record``)
+     - +28.1
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 1,504
 
 Records
 -------
@@ -751,3 +771,4 @@ Records
    closing-7
    closing-8
    closing-9
+   closing-10

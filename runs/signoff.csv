@@ -81,16 +81,16 @@ spf_top_final,bench_accept_rate_pct,100
 spf_top_final,bench_conf_drop_pct,3.04
 spf_top_final,bench_drain_cycles,32
 spf_top_final,bench_trigger_latency,16
-spf_top_final,cell_area_um2,1508.86
+spf_top_final,cell_area_um2,1504.45
 spf_top_final,core_area_um2,100505
 spf_top_final,die_area_um2,101879
 spf_top_final,excepted_endpoints,564
 spf_top_final,exceptions,8
-spf_top_final,hold_slack_ns,0.001671
+spf_top_final,hold_slack_ns,0.005167
 spf_top_final,max_delays_ns,1
 spf_top_final,period_ns,1
-spf_top_final,power_mw,119.569
-spf_top_final,setup_slack_ns,0.025523
+spf_top_final,power_mw,119.549
+spf_top_final,setup_slack_ns,0.028051
 spf_top_final,synth_cells,6346
 spf_top_final,timed_endpoints,11373
-spf_top_final,wire_length_um,208221
+spf_top_final,wire_length_um,208023

@@ -25,12 +25,13 @@ more (1b937e9), and the replay's area and timing changes (b12ed25, a8c52ba).
 ## Targets and results
 
 Run closing-9 laid out both revisions' replays and tops again on the RTL with
-the second repairs (commit a8c52ba), repeated the banks' routed repair, and
-called `make -j2 -k signoff SIGNOFF_ARGS=--record` once at commit e01d705.
-Five of the six configurations give SIGNOFF PASS; the final top fails sign-off
-in `clocks` (below). The figures below come from closing-9 unless another run
-is named. Earlier figures are in the run records. Memory timing, power and
-drop rest on the kit's typical-only abstract memory models and are estimates.
+the second repairs (commit a8c52ba) and repeated the banks' routed repair.
+Run closing-10 mended the tops' routed repair (commit f93e66e), ran it again
+on both tops, and called `make -j2 -k signoff SIGNOFF_ARGS=--record` once at
+commit a83f4d5: every level of both revisions gives SIGNOFF PASS. The figures
+below come from closing-10 unless another run is named. Earlier figures are
+in the run records. Memory timing, power and drop rest on the kit's
+typical-only abstract memory models and are estimates.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -38,31 +39,31 @@ drop rest on the kit's typical-only abstract memory models and are estimates.
 | 32-block footprint through the port | at most 32 cycles | 32, both revisions | closing-7 | 4874a66 |
 | access records taken, outside reset | 100% | 100%, both revisions | closing-7 | 4874a66 |
 | line and branch coverage, every level | 90% | 100% lines and branches at every level of both revisions | closing-7 | 4874a66 |
-| mutants caught, all / control | 85% / 70% (sign-off's bars) | the mutants check passes at every level of both revisions; survivors below | closing-9 | e01d705 |
-| bench cases of the repairs | fail before the repair, pass after it | `stall`, `logwrap` and `core_reset` fail at 49f485b (first repairs); `stall` and `logwrap` fail at 9f7855f (second repairs); all pass at 4ffdc79, both revisions | closing-7, closing-9 | 4ffdc79 |
-| scan shift through every chain of the routed netlists, flop order checked against the handed-over definition | 24 chains | SCAN PASS at every level of both revisions | closing-9 | e01d705 |
-| four-state run, no unknown control output after reset | pass | FOURSTATE PASS, both revisions | closing-9 | e01d705 |
+| mutants caught, all / control | 85% / 70% (sign-off's bars) | the mutants check passes at every level of both revisions: banks 28 of 30 / 20 of 20, replays 30 of 30 / 19 of 20, tops 29 of 30 / 19 of 20 (base) and 28 of 30 / 18 of 20 (final); survivors below | closing-10 | a83f4d5 |
+| bench cases of the repairs | fail before the repair, pass after it | `stall`, `logwrap` and `core_reset` fail at 49f485b (first repairs); `stall` and `logwrap` fail at 9f7855f (second repairs); all pass at a83f4d5, both revisions | closing-7, closing-9, closing-10 | a83f4d5 |
+| scan shift through every chain of the routed netlists, flop order checked against the handed-over definition | 24 chains | SCAN PASS at every level of both revisions | closing-10 | a83f4d5 |
+| four-state run, no unknown control output after reset | pass | FOURSTATE PASS, both revisions | closing-10 | a83f4d5 |
 | starting utilization, base, frozen outlines | bank 49%, replay 50% | bank 48.77%, replay 50.22% | closing-9 | a8c52ba |
 | starting utilization, final revision, same outlines | at most 53%, 54% | bank 51.18%, replay 53.43% | closing-9 | a8c52ba |
-| SLVT share per level, routed | at most 28% | base 1.26%, 0.80%, 0.80%; final 1.03%, 0.69%, 0.62% | closing-9 | e01d705 |
-| every level signed off, both revisions | SIGNOFF PASS | PASS at five of six configurations in one `make signoff` call (28 checks at each partition, 29 at the base top); the final top fails in `clocks` alone (28 checks pass) | closing-9 | e01d705 |
-| setup at SS / hold at FF, partitions | not negative | base bank +25.9 / +5.6 ps, replay +21.3 / +6.8 ps; final bank +14.2 / +3.7 ps, replay +23.8 / +6.1 ps | closing-9 | e01d705 |
+| SLVT share per level, routed | at most 28% | base 1.26%, 0.80%, 0.80%; final 1.03%, 0.69%, 0.60% | closing-10 | a83f4d5 |
+| every level signed off, both revisions | SIGNOFF PASS | SIGNOFF PASS at all six configurations in one `make signoff` call (28 checks at each partition, 29 at each top) | closing-10 | a83f4d5 |
+| setup at SS / hold at FF, partitions | not negative | base bank +25.9 / +5.6 ps, replay +21.3 / +6.8 ps; final bank +14.2 / +3.7 ps, replay +23.8 / +6.1 ps | closing-10 | a83f4d5 |
 | static IR drop inside a partition (estimate) | at most 0.75% | 0.49% base bank and replay, 0.47% and 0.49% final | closing-7 | 91badeb |
-| DRC and LVS, every level | clean | clean at every level of both revisions | closing-9 | e01d705 |
-| pins, final against base, routed databases | identical | identical at every level: bank 319 pins, replay 349, top 306, and the outlines (`make compare-pins-base`) | closing-9 | e01d705 |
-| top sign-off | SIGNOFF PASS | base: SIGNOFF PASS, 29 checks, setup +10.4 ps, hold +7.4 ps; final: fails in `clocks` (port registers 75.9 ps from their mean at SS, 128.9 ps clock transition at TT), setup +25.5 ps, hold +1.7 ps | closing-9 | e01d705 |
-| static IR drop at the top (estimate) | at most 2.25% | base 1.35%, final 1.37% | closing-9 | e01d705 |
-| top's own port registers against their mean | within 50 ps | base 43.2 / 31.3 / 26.6 ps at SS / TT / FF; final fails, 75.9 / 68.8 / 65.4 ps (u_ingress's feedback records) | closing-9 | e01d705 |
-| clock transition at the registers, TT | at most 60 ps | base 43.8 ps; final fails, 128.9 ps | closing-9 | e01d705 |
-| flat timing, whole hierarchy, every mode | not negative | base setup +31.6 ps, hold +5.9 ps; final setup +26.5 ps, hold +1.7 ps | closing-9 | e01d705 |
-| reset pin to acc_ready, fb_ready and pf_valid | less than one core period | base 609.5 ps at SS, 330.8 ps at FF; final 668.4 ps at SS, 350.8 ps at FF | closing-9 | e01d705 |
-| port registers across levels | pairs within 50 ps | pass in both revisions: 0 of 1,333 (base, widest 42.4 ps) and 0 of 1,517 (final, widest 44.6 ps) at SS and FF | closing-9 | e01d705 |
-| interface paths, views against flat | within 5 ps | not compared on the layout of closing-9; on that of closing-8 it failed: setup at SS differs by more than 5 ps on 69 of 101 paths (base) and 69 of 121 (final), the views less strict by up to 84.7 and 94.9 ps at the banks' `scan_out`; hold at FF on 2 of 100 (base, the views stricter by 17.0 ps at u_bank0's `scan_out`) and 14 of 119 (final, the views less strict by at most 8.5 ps, on scan inputs in `func` mode) | closing-8 | d8e7188 |
+| DRC and LVS, every level | clean | clean at every level of both revisions | closing-10 | a83f4d5 |
+| pins, final against base, routed databases | identical | identical at every level: bank 319 pins, replay 349, top 306, and the outlines (`make compare-pins-base`) | closing-10 | a83f4d5 |
+| top sign-off | SIGNOFF PASS | base: SIGNOFF PASS, 29 checks, setup +10.4 ps, hold +7.4 ps; final: SIGNOFF PASS, 29 checks, setup +28.1 ps, hold +5.2 ps | closing-10 | a83f4d5 |
+| static IR drop at the top (estimate) | at most 2.25% | base 1.35%, final 1.37% | closing-10 | a83f4d5 |
+| top's own port registers against their mean | within 50 ps | base 43.2 / 31.3 / 26.6 ps at SS / TT / FF; final 31.6 / 25.6 / 26.9 ps | closing-10 | a83f4d5 |
+| clock transition at the registers, TT | at most 60 ps | base 43.8 ps; final 34.5 ps | closing-10 | a83f4d5 |
+| flat timing, whole hierarchy, every mode | not negative | base setup +31.6 ps, hold +5.9 ps; final setup +26.5 ps, hold +5.0 ps | closing-10 | a83f4d5 |
+| reset pin to acc_ready, fb_ready and pf_valid | less than one core period | base 609.5 ps at SS, 330.8 ps at FF; final 668.3 ps at SS, 350.7 ps at FF | closing-10 | a83f4d5 |
+| port registers across levels | pairs within 50 ps | pass in both revisions: 0 of 1,333 (base, widest 42.4 ps) and 0 of 1,517 (final, widest 44.6 ps) at SS and FF | closing-10 | a83f4d5 |
+| interface paths, views against flat | within 5 ps | fails: setup at SS differs by more than 5 ps on 65 of 119 paths (base) and 68 of 119 (final), the views less strict by up to 98.2 and 71.7 ps at the banks' `scan_out`; hold at FF on 16 of 119 (base, the views stricter by up to 24.2 ps at u_bank0's `scan_out` and less strict by up to 11.6 ps on scan inputs in `func` mode) and 2 of 119 (final, the views stricter by up to 10.5 ps at u_bank0's `scan_out`) | closing-10 (`make compare-views`) | e283f1e |
 | cells per level (synthesized, base) | bank 20,000, replay 20,000, top 10,000 planned | 16,666, 12,889, 5,661 | closing-9 | a8c52ba |
 
 ## Status
 
-Figures in this section come from run closing-9 unless another run is named.
+Figures in this section come from run closing-10 unless another run is named.
 
 Closed:
 
@@ -91,6 +92,10 @@ Closed:
   9f7855f on the second repairs' faults. The `stall` case also makes every
   stream's log read and own-entry check wait behind first reads (commit
   4ffdc79), which catches the inverted stale-mark bits that had survived.
+  The `logwrap` case extends a stream exactly one lap after its limit and
+  across a 64-entry window boundary (3da8361), and the `drops` case orders
+  two contended own-entry checks and clears useful counts at allocation
+  (9a28b76); each part catches a mutant that had survived.
 - The replay's starting utilization is back within its targets in the frozen
   outline: 50.22% in the base revision (target 50%, within 0.25) and 53.43%
   in the final one (ceiling 54%).
@@ -98,11 +103,17 @@ Closed:
   over 50 ps at SS and FF, widest 44.6 ps at SS. The clock balance across
   the hierarchy takes no feed from a net that clocks registers facing
   partitions, or hangs below one (commit 8ccdc08).
+- The final top's clocks pass sign-off: its port registers stand within
+  31.6 ps of their mean at SS, with a clock transition of at most 34.5 ps at
+  TT. The routed repair pulls late port registers that share a leaf net as a
+  group, by a buffer above them, judged on estimated wires, and puts at most
+  two single registers onto one net (commit f93e66e).
 - Every level of both revisions laid out, with DRC, LVS and routing clean:
   both revisions' replays and tops in closing-9, the banks' routed repair
-  again in closing-9 on their closing-8 (base) and closing-7 (final) routes.
-  Five of the six configurations pass sign-off (SIGNOFF PASS) in one `make
-  -j2 -k signoff SIGNOFF_ARGS=--record` call at commit e01d705.
+  again in closing-9 on their closing-8 (base) and closing-7 (final) routes,
+  and both tops' routed repair again in closing-10. Every level of both
+  revisions passes sign-off (SIGNOFF PASS) in one `make -j2 -k signoff
+  SIGNOFF_ARGS=--record` call at commit a83f4d5.
 - Pins and layers are identical between the revisions at every level,
   compared on the routed databases (`make compare-pins-base`). Both
   revisions take every level's pins from tables frozen from the base
@@ -113,9 +124,8 @@ Closed:
   of the routed netlists through every chain, the four-state run, and for the
   final revision the comparison of its pins with the base revision's routed
   databases; an unset pin reference fails (`make check-compare-pins`, in CI).
-  In closing-9 the own checks, the scan shift, the four-state runs and the pin
-  comparison pass in both revisions; make ends with an error on the final
-  top's sign-off run alone.
+  In closing-10 the sign-off runs, the own checks, the scan shift, the
+  four-state runs and the pin comparison pass in both revisions.
 - Hand-off: `make handoff` collects every level's database, GDS, LEF,
   Liberty at SS, TT and FF, netlist, SPEF, SDC per mode and scan chain
   definition; pin order tables are generated from the routed databases.
@@ -124,23 +134,16 @@ Closed:
 
 Open (in signoff/pending):
 
-- The final top fails sign-off in `clocks`: 27 of u_ingress's 167 port
-  registers, the feedback records behind `fb_data`, stand up to 75.9 ps from
-  the mean at SS (limit 50), and 31 clock pins see a 128.9 ps transition at TT
-  (limit 60). The routed repair's port-register step fed 33 late port
-  registers from nets one or two levels up, each judged alone, and those nets
-  took them all; the step needs a bound on the loads it adds to one net. Not
-  tried. Every other check of the final top passes. Because of this miss
-  the second repairs' layout is not signed off at every level.
 - The partitions' views differ from flat timing on the interface paths by
-  more than 5 ps, with the figures of closing-8 (not compared on the layout of
-  closing-9). Setup at SS differed on 69 of 101 paths (base) and 69 of 121
-  (final), the views less strict by up to 84.7 and 94.9 ps at partition
-  outputs behind a long partition wire, the banks' `scan_out`: an output arc
-  has the driving cell's load dependence, without that wire. Hold at FF
-  differed on 2 of 100 paths in the base revision (the views stricter by
-  17.0 ps) and on 14 of 119 in the final revision (the views less strict by
-  at most 8.5 ps, on scan inputs in `func` mode). Flat timing, which passes,
+  more than 5 ps (`make compare-views` on the layout of closing-10). Setup at
+  SS differs on 65 of 119 paths (base) and 68 of 119 (final), the views less
+  strict by up to 98.2 and 71.7 ps at partition outputs behind a long
+  partition wire, the banks' `scan_out`: an output arc has the driving cell's
+  load dependence, without that wire. Hold at FF differs on 16 of 119 paths
+  in the base revision (the views stricter by up to 24.2 ps at u_bank0's
+  `scan_out`, and less strict by up to 11.6 ps on scan inputs in `func` mode,
+  where the views hold no case analysis) and on 2 of 119 in the final
+  revision (the views stricter by up to 10.5 ps). Flat timing, which passes,
   stands for those paths.
 - Release 1.0 is not named while the misses above stay open. No release
   run (`signoff run --release`) has been made.
@@ -150,9 +153,11 @@ Open (in signoff/pending):
   on the base replay's three hold buffers in closing-9 (596 spacing
   violations at nets that the repair had not touched).
 
-Known weaknesses: the final top's hold of +1.7 ps at FF (sign-off and flat
-timing) and the final bank's +3.7 ps leave little margin; the base top's
-setup is +10.4 ps; the drop figures rest on typical-only memory models; the
+Known weaknesses: the final bank's hold of +3.7 ps at FF and the final
+top's +5.2 ps (+5.0 ps in flat timing) leave little margin; the base top's
+setup is +10.4 ps; the tops' routed repair judges its clock moves on
+estimated wires, which read 7.7 ps short of sign-off on closing-9's
+overloaded nets; the drop figures rest on typical-only memory models; the
 base equivalence proof takes the clock gates and memories as black boxes and
 compares only their pins; a swapped pair of flops is missed by the scan check
 with a chance of 1 in 2^32 per pair; the flow times the test-mode reset
@@ -167,18 +172,26 @@ counted by the model and not by the design (no case reaches it); the
 block comes; the reset pin's path to the handshake outputs is timed by the
 project's flat timing, not by the sign-off run; make redoes a stage when a
 source's content changes but not when only a rule's recipe in the makefiles
-does. Mutants that survive the bench in the sign-off runs of closing-9,
-each to get a better test: a stuck bit of the allocation order (replay, both
-revisions), which changes only the order of two pending own-entry checks;
-in the replay's lap check the valid and low-bit term stuck at 1, and in its
-window-length check the borrow case inverted (top, both revisions), which
-the bench does not show at the ports; the way choice when way 1 is invalid
-and an inverted bit of the walk's row counter (bank, both revisions); the
-reset term of the access counter's gate enable and a pattern read's
-confidence decision in bank 3 (top, both revisions), and in the final top
-an inverted region compare of bank 3's confidence-update pairing; and in the
-final replay the reset and allocation term of stream 4's useful-count gate
-enable stuck at 0, and the inverted record test of stream 5's useful count.
+does. Of the mutants that survived the bench in the sign-off runs of
+closing-9, five are caught by the `logwrap` and `drops` parts added in
+closing-10, each tried by hand on the mutated RTL. The `drops` part that
+orders two contended own-entry checks gives its own allocation and cancel
+counts, since the model ends a failing check at its uncontended edge.
+Mutants that survive in the sign-off runs of closing-10: three with no
+effect at the ports, as read from the RTL and not proved, which the bench
+cannot catch: the access counter's gate enable with its reset term stuck at
+1 (top, both revisions) and the replay's stream-state enable with the same
+fault (replay, both revisions), each of which only adds edges on which the
+registers reload their own values, and the bank's walk with row bit 1
+inverted (bank, both revisions), which clears the same rows in the same
+cycles in another order while every lookup and write waits. The bank's way
+choice with its way-1-invalid term stuck at 0 (bank, both revisions)
+differs only where a row's last-written bit is set while way 1 of that row
+is invalid, which no write sequence after reset reaches (a bench probe
+counted none in either revision). Three still need a better test: a pattern
+read's confidence decision in bank 3 (top, both revisions), and in the final
+top bit 34 of a region compare in bank 2's confidence-update pairing stuck
+at 0 and the same compare inverted in bank 3.
 
 ## Use
 
