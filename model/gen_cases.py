@@ -932,6 +932,11 @@ def case_sweep(revision):
             update_and_closing(b, delay % 4, delay, None)
         for offset in (3, 4, 5, 6, 7, 8, 9, 10, 12, 13):
             update_and_read(b, offset % 4, offset)
+        # a read that holds off the update's write, in the other banks
+        for bank in (0, 2, 3):
+            update_and_read(b, bank, 9)
+        for bank in range(4):
+            merge_slots(b, bank)
         for delay, offset in ((1, 6), (1, 8), (1, 10), (2, 6), (2, 7), (2, 9), (2, 12), (3, 8)):
             update_and_closing(b, (delay + offset) % 4, delay, offset)
         b.counters()
@@ -1009,6 +1014,25 @@ def update_and_read(b, bank, offset):
                    (offset - 11, lambda: b.trigger(head))])
     replay_of(b, target, offset <= 7)
     b.write(REG_CONF_THRESHOLD, 1)
+
+
+def merge_slots(b, bank):
+    # four pairs arrive at one per cycle behind a matching head, and a second record of the
+    # fourth pair merges into it while the queue is full, so a missed merge shows as a drop. One
+    # record between rounds moves the fourth pair through every queue entry. Its region has bit 34,
+    # the top bit of the region compare, set.
+    specs = [b.names.spec(bank, 2) for _ in range(5)]
+    if not specs[3].region >> 34 & 1:
+        specs[3].region = b.names.alias(specs[3].region)
+    b.learn(specs)
+    b.flush()
+    b.check()
+    for _ in range(4):
+        b.feedback([record_for(spec, 1) for spec in specs[:4]] + [record_for(specs[3], 0)])
+        b.idle(40)
+        b.feedback([record_for(specs[4], 1)])
+        b.idle(20)
+    b.read(0x60)
 
 
 # active-region table at its full size
