@@ -133,7 +133,25 @@ is set while way 1 of that row is invalid, which no write sequence after
 reset reaches (a bench probe counted no such lookup among 2,855 and 2,893
 candidates in the two revisions). The bank's walk with row bit 1 inverted
 clears the same 256 rows in the same 256 cycles in another order, while
-every lookup and write is held off.
+every lookup and write is held off. The base top's bank 3 confidence
+decision stuck in its read term also stays, since the base revision keeps a
+confidence that no decision reads.
+
+Three mutants of the final top survived this run's sign-off call: bank 3's
+confidence decision stuck in its read term, and in the confidence-update
+pairing bit 34 of a region compare stuck at 0 (bank 2) and the compare
+inverted (bank 3). Two ``sweep`` parts of the final revision catch them
+(commit 8d19fed, after the call): a pattern read that holds off an update's
+write in every bank, and a record that must merge while the update queue is
+full, moved through every queue entry. On the mutants the bench reads::
+
+    BENCH FAIL sweep: unexpected prefetch bb6b69a7c235 from stream 1 (edge 50124, 50125000)
+    BENCH FAIL sweep: register 0060 read 00000001, expected 00000000 under mask ffffffff (edge 51414, 51414000)
+
+``make function`` on the final revision at 8d19fed (bench, coverage and
+mutants): bank 28 of 30 and 20 of 20, replay 30 of 30 and 20 of 20, top 29
+of 30 and 20 of 20, with the access counter's gate the top's only survivor.
+The base revision's cases are unchanged.
 
 What ran
 --------
@@ -277,5 +295,7 @@ Open and not run
   ``scan_out`` and less strict by up to 11.6 ps on scan inputs in ``func``
   mode, and the final views stricter by up to 10.5 ps. Flat timing passes
   and stands for these paths.
-- Three surviving mutants still need a better test (README).
+- The sign-off call ran before the ``sweep`` parts (8d19fed); the final
+  revision's bench, coverage and mutants were run again after them
+  (``make function``), not the whole sign-off.
 - Not run: a release run.

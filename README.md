@@ -39,7 +39,7 @@ typical-only abstract memory models and are estimates.
 | 32-block footprint through the port | at most 32 cycles | 32, both revisions | closing-7 | 4874a66 |
 | access records taken, outside reset | 100% | 100%, both revisions | closing-7 | 4874a66 |
 | line and branch coverage, every level | 90% | 100% lines and branches at every level of both revisions | closing-7 | 4874a66 |
-| mutants caught, all / control | 85% / 70% (sign-off's bars) | the mutants check passes at every level of both revisions: banks 28 of 30 / 20 of 20, replays 30 of 30 / 19 of 20, tops 29 of 30 / 19 of 20 (base) and 28 of 30 / 18 of 20 (final); survivors below | closing-10 | a83f4d5 |
+| mutants caught, all / control | 85% / 70% (sign-off's bars) | the mutants check passes at every level of both revisions: banks 28 of 30 / 20 of 20, replays 30 of 30 / 19 of 20, tops 29 of 30 / 19 of 20 (base) and 28 of 30 / 18 of 20 (final); after the `sweep` parts (8d19fed), `make function` on the final revision: bank 28 of 30 / 20 of 20, replay 30 of 30 / 20 of 20, top 29 of 30 / 20 of 20; survivors below | closing-10 | a83f4d5, 8d19fed |
 | bench cases of the repairs | fail before the repair, pass after it | `stall`, `logwrap` and `core_reset` fail at 49f485b (first repairs); `stall` and `logwrap` fail at 9f7855f (second repairs); all pass at a83f4d5, both revisions | closing-7, closing-9, closing-10 | a83f4d5 |
 | scan shift through every chain of the routed netlists, flop order checked against the handed-over definition | 24 chains | SCAN PASS at every level of both revisions | closing-10 | a83f4d5 |
 | four-state run, no unknown control output after reset | pass | FOURSTATE PASS, both revisions | closing-10 | a83f4d5 |
@@ -95,7 +95,10 @@ Closed:
   The `logwrap` case extends a stream exactly one lap after its limit and
   across a 64-entry window boundary (3da8361), and the `drops` case orders
   two contended own-entry checks and clears useful counts at allocation
-  (9a28b76); each part catches a mutant that had survived.
+  (9a28b76), and the final revision's `sweep` case holds off confidence
+  writes in every bank and merges into every queue entry of the
+  confidence updates (8d19fed); each part catches a mutant that had
+  survived.
 - The replay's starting utilization is back within its targets in the frozen
   outline: 50.22% in the base revision (target 50%, within 0.25) and 53.43%
   in the final one (ceiling 54%).
@@ -177,21 +180,23 @@ closing-9, five are caught by the `logwrap` and `drops` parts added in
 closing-10, each tried by hand on the mutated RTL. The `drops` part that
 orders two contended own-entry checks gives its own allocation and cancel
 counts, since the model ends a failing check at its uncontended edge.
-Mutants that survive in the sign-off runs of closing-10: three with no
-effect at the ports, as read from the RTL and not proved, which the bench
-cannot catch: the access counter's gate enable with its reset term stuck at
-1 (top, both revisions) and the replay's stream-state enable with the same
-fault (replay, both revisions), each of which only adds edges on which the
-registers reload their own values, and the bank's walk with row bit 1
+Mutants that survive in the sign-off runs of closing-10 (a83f4d5): four with
+no effect at the ports, as read from the RTL and not proved, which the
+bench cannot catch: the access counter's gate enable with its reset term
+stuck at 1 (top, both revisions) and the replay's stream-state enable with
+the same fault (replay, both revisions), each of which only adds edges on
+which the registers reload their own values; the bank's walk with row bit 1
 inverted (bank, both revisions), which clears the same rows in the same
-cycles in another order while every lookup and write waits. The bank's way
-choice with its way-1-invalid term stuck at 0 (bank, both revisions)
-differs only where a row's last-written bit is set while way 1 of that row
-is invalid, which no write sequence after reset reaches (a bench probe
-counted none in either revision). Three still need a better test: a pattern
-read's confidence decision in bank 3 (top, both revisions), and in the final
-top bit 34 of a region compare in bank 2's confidence-update pairing stuck
-at 0 and the same compare inverted in bank 3.
+cycles in another order while every lookup and write waits; and a pattern
+read's confidence decision in bank 3 of the base top, since the base
+revision keeps a confidence that no decision reads. The bank's way choice with its way-1-invalid term stuck at 0
+(bank, both revisions) differs only where a row's last-written bit is set
+while way 1 of that row is invalid, which no write sequence after reset
+reaches (a bench probe counted none in either revision). Three more, in the
+final top, are caught by the `sweep` parts of commit 8d19fed, after the
+sign-off call (`make function` on the final revision at 8d19fed): bank 3's
+confidence decision, and bit 34 of a region compare in the confidence-update
+pairing stuck at 0 (bank 2) and that compare inverted (bank 3).
 
 ## Use
 
